@@ -1,0 +1,366 @@
+==========================================
+Ulithi-SVD interface specification
+==========================================
+
+Ulithi-SVD receives one upper bidiagonal matrix B with its left factor U and
+right factor V on a 64-bit AXI4-Stream from the bidiagonalization stage, runs
+implicit-shift QR sweeps until every superdiagonal entry has converged, and
+returns the singular values with the updated U and V on a second 64-bit
+AXI4-Stream to the writeback stage. An APB3 port sets the problem size and
+iteration limits, starts memory BIST and reads status. This document gives
+what is seen at the ports and registers of both levels, the top
+``ulithi_svd`` and the hardened slice ``svd_slice``.
+
+1 Top-level ports
+=================
+
+The top's ports are grouped by prefix and placed on the die edge given in
+the table.
+
+============================  =====  ===========  =====  ==============================================
+Port                          Dir    Clock        Edge   Description
+============================  =====  ===========  =====  ==============================================
+``core_clk``                  in     .            S      Core clock, 850 MHz
+``core_rst_n``                in     async        S      Core reset, active low
+``apb_clk``                   in     .            S      APB clock, 100 MHz, asynchronous to core_clk
+``apb_rst_n``                 in     async        S      APB reset, active low
+``test_clk``                  in     .            S      Scan shift clock, 100 MHz
+``s_axis_tdata[63:0]``        in     core_clk     W      Input stream data
+``s_axis_tvalid``             in     core_clk     W      Input stream valid
+``s_axis_tready``             out    core_clk     W      Input stream ready
+``s_axis_tlast``              in     core_clk     W      Last beat of each part of a problem
+``m_axis_tdata[63:0]``        out    core_clk     E      Output stream data
+``m_axis_tvalid``             out    core_clk     E      Output stream valid
+``m_axis_tready``             in     core_clk     E      Output stream ready
+``m_axis_tlast``              out    core_clk     E      Last beat of each part of a result
+``apb_psel``                  in     apb_clk      S      APB select
+``apb_penable``               in     apb_clk      S      APB enable
+``apb_pwrite``                in     apb_clk      S      APB write
+``apb_paddr[11:0]``           in     apb_clk      S      APB byte address
+``apb_pwdata[31:0]``          in     apb_clk      S      APB write data
+``apb_prdata[31:0]``          out    apb_clk      S      APB read data
+``apb_pready``                out    apb_clk      S      APB ready
+``apb_pslverr``               out    apb_clk      S      APB slave error
+``scan_en``                   in     test_clk     S      Scan shift enable
+``scan_in[79:0]``             in     test_clk     S      Scan chain inputs
+``scan_out[79:0]``            out    test_clk     S      Scan chain outputs
+``test_mode``                 in     static       S      Scan test mode
+``bist_mode``                 in     static       S      Memory BIST mode
+``bist_done``                 out    apb_clk      S      BIST finished
+``bist_fail``                 out    apb_clk      S      BIST found a fault, valid while bist_done is high
+============================  =====  ===========  =====  ==============================================
+
+The scan width is the slice count times the slice's eight chains plus the
+top's sixteen chains. The static pins ``test_mode`` and ``bist_mode`` change
+only while ``core_rst_n`` is asserted.
+
+2 Problem sequence
+==================
+
+A problem passes through four phases: commit, input, solve and output.
+
+1. Software writes ``M``, ``N``, ``SWEEP_LIMIT``, ``TOL`` and the two
+   ``INJECT`` registers, then writes ``CTRL.COMMIT``. The commit transfers
+   all settings to the core together, and they apply to exactly one problem.
+2. ``s_axis_tready`` is high only while a commit is pending, the core is idle
+   and ``bist_mode`` is low. The first accepted beat consumes the commit.
+3. After the last input beat the core runs the chase and then returns the
+   result on ``m_axis``.
+4. The core is idle again once the last output beat has left ``m_axis``.
+   The next problem needs its own commit, which software may write at any
+   time after the previous problem's first input beat.
+
+A second ``CTRL.COMMIT`` while one is pending ends with ``apb_pslverr`` and
+has no effect.
+
+3 Input stream
+==============
+
+One problem is sent as three parts, each closed by ``s_axis_tlast`` on its
+last beat. The core counts beats from the committed m and n. A ``tlast`` on
+another beat, or a missing one, sets ``STATUS.FRAME_ERR`` and the count
+still governs.
+
+======  ==========================  ===============================================
+Part    Beats                       Beat contents
+======  ==========================  ===============================================
+B       n                           ``{e_i, d_i}``, FP32 each, e_i in bits 63:32
+U       m x ceil(n/2), row-major    entry 2p in bits 23:0, entry 2p+1 in bits 47:24
+V       n x ceil(n/2), row-major    as U
+======  ==========================  ===============================================
+
+Beat i of part B holds d_i and e_i for i = 0 to n-1. e_(n-1) is ignored and
+taken as zero. U and V entries are 24-bit two's complement Q1.22 numbers
+(1.0 is 0x400000). Bits 63:48 of U and V beats are ignored, and so is the
+upper entry of a row's last beat when n is odd. FP32 inputs are read with
+subnormals flushed to zero. Infinities and NaNs in B give undefined results.
+
+4 Output stream
+===============
+
+The result has the same three parts, each closed by ``m_axis_tlast``.
+
+================  ==========================  ===================================================
+Part              Beats                       Beat contents
+================  ==========================  ===================================================
+Singular values   ceil(n/2)                   sigma_2p in bits 31:0, sigma_2p+1 in bits 63:32
+U                 m x ceil(n/2), row-major    entry 2p in bits 23:0, entry 2p+1 in bits 47:24
+V                 n x ceil(n/2), row-major    as U
+================  ==========================  ===================================================
+
+sigma_i is |d_i| of the converged diagonal as FP32, in diagonal order. The
+values are not sorted. Where the final d_i is negative, column i of V is
+negated on the way out, with saturation (the negation of 0x800000 is
+0x7FFFFF). Unused bits and the upper entry or word of a part's last beat for
+odd n are zero. The core never stalls the chase for output backpressure.
+It stops sending rows while its 32-word output FIFO has no free credit.
+
+5 APB registers
+===============
+
+The APB port is an APB3 slave with 32-bit registers at word addresses.
+Registers marked *core* live in the core_clk domain and are reached through
+a request and acknowledge handshake, so each access to them takes wait
+states. An access to a *core* register while the core is in reset ends with
+``apb_pslverr`` and has no effect. A write with a value outside a register's
+range, a write to a read-only register and an access to an unmapped address
+end with ``apb_pslverr`` and have no effect.
+
+======  ===============  ======  ======  ============  ================================================
+Offset  Name             Access  Domain  Reset         Contents
+======  ===============  ======  ======  ============  ================================================
+0x000   ``ID``           RO      apb     0x55535644    Block identifier
+0x004   ``CTRL``         WO      core    .             Commands, see below
+0x008   ``M``            RW      apb     128           Rows of U, 1 to 128
+0x00C   ``N``            RW      apb     64            Order of B, 1 to 64
+0x010   ``SWEEP_LIMIT``  RW      apb     1024          Sweeps allowed, 0 to 65535
+0x014   ``TOL``          RW      apb     0x35000000    Convergence tolerance, FP32 (2^-21)
+0x018   ``INJECT0``      RW      apb     0             ECC error injection, first slot
+0x01C   ``INJECT1``      RW      apb     0             ECC error injection, second slot
+0x020   ``STATUS``       RO      core    0             Problem and BIST state
+0x024   ``SWEEPS``       RO      core    0             Sweeps of the last problem
+0x028   ``STEP_MAX``     RO      core    0             Longest step interval of the last problem, cycles
+0x02C   ``ECC_COUNT``    RO      core    0             Corrected count in 15:0, uncorrectable in 31:16
+0x030   ``BIST_RESULT0`` RO      core    0             Fail bits of macros 0 to 31
+0x034   ``BIST_RESULT1`` RO      core    0             Fail bits of macros 32 to 48 in bits 16:0
+0x038   ``CYCLES``       RO      core    0             Core cycles of the last problem
+======  ===============  ======  ======  ============  ================================================
+
+The ``CTRL`` bits are commands. A write with more than one bit set ends with
+``apb_pslverr``.
+
+===  ==============  ================================================================
+Bit  Name            Action
+===  ==============  ================================================================
+0    ``COMMIT``      Transfer M, N, SWEEP_LIMIT, TOL and INJECT0/1 for the next problem
+1    ``BIST_START``  Start BIST on all 49 macros (only with bist_mode high and the core idle)
+2    ``ECC_POLL``    Send an ECC beat along the chain and update ECC_COUNT
+===  ==============  ================================================================
+
+``COMMIT`` with ``bist_mode`` high, and ``BIST_START`` with ``bist_mode``
+low or while a problem or BIST runs, end with ``apb_pslverr``.
+
+The ``STATUS`` bits are the following.
+
+===  ==================  =============================================================
+Bit  Name                Meaning
+===  ==================  =============================================================
+0    ``BUSY``            A problem is being received, solved or returned
+1    ``COMMIT_PENDING``  A commit waits for its problem's first beat
+2    ``DONE``            The last problem has been returned completely
+3    ``LIMIT``           The sweep limit ended the last problem before convergence
+4    ``UNCORR``          An uncorrectable ECC error was counted during the last problem
+5    ``FRAME_ERR``       The last problem's input had a misplaced or missing tlast
+6    ``BIST_BUSY``       BIST is running
+7    ``BIST_DONE``       BIST has finished since the last BIST_START
+8    ``BIST_FAIL``       At least one macro failed, or BIST timed out
+9    ``BIST_TIMEOUT``    BIST did not finish within 20,000 cycles
+===  ==================  =============================================================
+
+``INJECT0`` and ``INJECT1`` each name one word of U or V whose LOAD is
+corrupted on its way into the slice. The slice flips bit 0 (single) or bits
+0 and 1 (double) of entry 2p's 30-bit codeword before it writes the word.
+
+=====  ==========  ================================
+Bits   Field       Meaning
+=====  ==========  ================================
+4:0    ``PAIR``    Column pair p
+11:5   ``ROW``     Row r
+12     ``V``       1 for V, 0 for U
+13     ``DOUBLE``  1 for two bits, 0 for one
+14     ``EN``      Injection enabled
+=====  ==========  ================================
+
+Macro numbers in ``BIST_RESULT0`` and ``BIST_RESULT1`` are 6s + j for local
+macro j of slice s, and 48 for the top's own macro. The local macro numbers
+are: 0 bank 0 U rows 0 to 7, 1 bank 0 U rows 8 to 15, 2 bank 0 V rows 0 to 7,
+3 to 5 the same in bank 1.
+
+``ECC_COUNT`` holds the slices' saturating counts as of the last ECC beat.
+The core sends an ECC beat after each problem's last output row and on
+``CTRL.ECC_POLL``. Counts are cumulative from the last core reset.
+``STEP_MAX`` is the longest interval between the first ROT beats of two
+consecutive steps of one sweep. ``CYCLES`` counts from a problem's first
+input beat to its last output beat.
+
+6 Slice ports
+=============
+
+The slice has no parameters. Everything between the top and the slices,
+apart from clock, reset and test pins, rides the chain.
+
+==========================  =====  ======  ================================================
+Port                        Dir    Edge    Description
+==========================  =====  ======  ================================================
+``core_clk``                in     S       Core clock (test_clk in scan test)
+``core_rst_n``              in     S       Synchronous reset from the top's reset pipeline
+``test_mode``               in     S       Scan test mode
+``scan_en``                 in     S       Scan shift enable
+``bist_mode``               in     S       Memory BIST mode
+``scan_in[7:0]``            in     S       Scan chain inputs
+``scan_out[7:0]``           out    S       Scan chain outputs
+``chain_in_valid``          in     W       Chain beat valid
+``chain_in_op[2:0]``        in     W       Chain beat opcode
+``chain_in_data[63:0]``     in     W       Chain beat data
+``chain_out_valid``         out    E       Chain beat valid, same heights as chain_in
+``chain_out_op[2:0]``       out    E       Chain beat opcode
+``chain_out_data[63:0]``    out    E       Chain beat data
+==========================  =====  ======  ================================================
+
+7 Chain beats
+=============
+
+The chain carries one beat per cycle when ``valid`` is high and never
+stalls. Every beat passes a slice in exactly 2 cycles. The opcodes and data
+fields are the following.
+
+==  ==========  =======================================================================================
+Op  Name        Data fields
+==  ==========  =======================================================================================
+0   ``CFG``     m in 7:0, n in 14:8, slice index in 18:15
+1   ``LOAD``    entry 2p in 23:0, entry 2p+1 in 47:24, pair p in 52:48, row r in 59:53, V in 60, inject in 62:61
+2   ``ROT``     c in 23:0, s in 47:24, column k in 53:48, V in 54, first step of a sweep in 55
+3   ``READ``    row r in 59:53, V in 60
+4   ``DATA``    two entries in 47:0, or two FP32 singular values in 63:0
+5   ``BIST``    none
+6   ``STATUS``  fail bits by position in 47:0, done in 63
+7   ``ECC``     corrected count in 15:0, uncorrectable count in 31:16
+==  ==========  =======================================================================================
+
+Unlisted bits are zero. The rules for each beat are these.
+
+* ``CFG``: each slice takes the incoming index as its own and forwards the
+  index plus one. The head sends index 0. m and n hold until the next CFG.
+* ``LOAD``: the owner of row r (r mod 8 equal to its index) encodes both
+  entries and writes the word. The inject field is 0 for none, 1 for a flip
+  of bit 0 and 2 for a flip of bits 0 and 1 of entry 2p's codeword.
+* ``ROT``: each slice applies x' = c x + s y and y' = c y - s x to columns k
+  (x) and k+1 (y) of every row that it owns and that exists (r < m for U,
+  r < n for V). V = 1 is a right rotation, applied to V, and V = 0 is a left
+  rotation, applied to U. Each step sends its V beat first. c and s are
+  Q1.22.
+* ``READ``: the owner fills the ceil(n/2) slots that start 4 slots after the
+  READ with DATA beats of the row, one column pair per beat in order. Entries
+  are corrected where ECC allows, and an uncorrectable entry is sent as its
+  raw data bits. The head leaves those slots empty.
+* ``DATA``: passed unchanged. The head inserts the singular values as DATA
+  beats, so the whole result leaves from the chain's east end.
+* ``BIST``: starts every slice's BIST.
+* ``STATUS``: each slice shifts the incoming fail field left by 6, inserts
+  its own fail bits (bit j for local macro j) at bits 5:0, and ANDs its done
+  bit into bit 63. The head sends zero fail bits and done set. Slice s's bits
+  therefore arrive at bits 6(7-s)+5 to 6(7-s).
+* ``ECC``: each slice adds its own counts to both fields, saturating at
+  0xFFFF. The head sends zeros.
+
+The head spaces the two ROT beats of a step at least one step's update count
+(the U rows plus the V rows that one slice owns) after the previous step's.
+It sends READ beats only against free output FIFO credits, and only after
+the last step's updates have finished in every slice. Singular-value DATA
+beats take a credit each, from the same counter.
+
+8 Slice memory organization
+===========================
+
+Each entry is stored as a 30-bit (30,24) Hsiao SEC-DED codeword, data in
+bits 23:0 and check bits in 29:24. Column pair p of a row is one 64-bit
+word: entry 2p's codeword in bits 29:0, entry 2p+1's in bits 59:30, bits
+63:60 zero. Even pairs are in bank 0 and odd pairs in bank 1.
+
+============  =======================  ======================================
+Local macro   Contents                 Word address
+============  =======================  ======================================
+0, 3          U local rows 0 to 7      (local_row mod 8) x 16 + p div 2
+1, 4          U local rows 8 to 15     (local_row mod 8) x 16 + p div 2
+2, 5          V local rows 0 to 7      (local_row mod 8) x 16 + p div 2
+============  =======================  ======================================
+
+The local row is r div 8. A rotation on columns k and k+1 reads and writes
+one word when k is even, and one word in each bank with a half-word mask
+when k is odd.
+
+9 Meeting requests
+==================
+
+Where two requests can meet on one address or resource, the outcome is
+defined here.
+
+============================================  ====================================================================
+Case                                          Outcome
+============================================  ====================================================================
+Same-word read and write in one cycle,        The read returns the word as written in that cycle: the new half
+slice bank or ``bd_ram``                      under the mask and the old half that the pipeline holds
+Row update whose word has a write in          The update is held, and released in the write's own cycle, where
+flight (stages M to E)                        the forward serves it
+READ fill slots                               Empty at the head, filled only by the row's owner
+Output FIFO full                              READ and singular-value DATA beats wait for a credit; nothing is lost
+APB access to a core register during a        ``apb_pslverr``, no effect
+core reset
+APB access in the first cycle after a core    Either ``apb_pslverr`` with no effect or a normal completion, as the
+reset ends                                    core's reset synchronizer releases; never a partial effect
+APB access during an APB reset                ``apb_pready`` stays low until the reset has been released
+APB access in the first cycle after an APB    Completes normally, after wait states
+reset ends
+``CTRL.COMMIT`` and an input beat in one      The beat is accepted only if a commit was pending before that
+cycle                                         cycle
+BIST against function                         BIST runs only with ``bist_mode`` high, when the stream ports are
+                                              idle (``s_axis_tready`` and ``m_axis_tvalid`` low)
+Single ECC error in a used entry              Corrected, counted once per decode, and written back corrected
+Uncorrectable ECC error in a used entry       Counted once per decode; the row update's writes are cancelled, so
+                                              the entry stays as stored
+============================================  ====================================================================
+
+10 Resets
+=========
+
+Each reset can be asserted alone. The outcome of each is the following.
+
+*Core reset alone.* The problem in progress is abandoned, the chain, the
+output FIFO and the pending commit are cleared, and BIST is abandoned with
+its results cleared. ``s_axis_tready`` and ``m_axis_tvalid`` are low during
+the reset and stay low until the next ``CTRL.COMMIT``, because a new
+problem must start at its B part. The west neighbour must abandon its
+partial problem and the east neighbour must drop a partial result before
+software writes the next commit. The APB registers keep their values.
+``ECC_COUNT``, ``STATUS``, ``SWEEPS``, ``STEP_MAX``, ``CYCLES`` and the BIST
+results return to zero.
+
+*APB reset alone.* The APB registers return to their reset values, and a
+commit that has not yet met its first input beat is cancelled, so a problem
+never starts with settings that software can no longer read back. A problem
+that has already started finishes with its own settings. ``bist_done`` and
+``bist_fail`` are low during the reset and show the BIST state again within
+four apb_clk cycles after it.
+
+11 BIST
+=======
+
+``CTRL.BIST_START`` clears the results, sends a BIST beat along the chain
+and starts the top macro's own sequencer. Every macro runs March C- over both
+ports and a write-mask pass at once. The top then sends STATUS beats every
+256 cycles until the returned done bit is set and its own sequencer has
+finished, or until 20,000 cycles have passed. At the end it stores the 49
+fail bits, sets ``STATUS.BIST_DONE`` and raises ``bist_done``. ``bist_fail``
+is the OR of the 49 fail bits and the timeout, and it is valid whenever
+``bist_done`` is high. An unfinished test therefore never reads as a pass.
+BIST never reads and writes one word in the same cycle.
