@@ -1,0 +1,27 @@
+{
+  "top": "ulithi_svd",
+  "files": ["rtl/*.v"],
+  "inc": ["rtl"],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "apb_clk",  "period_ns": 10.0,  "target_ns": 10.0},
+    {"port": "test_clk", "period_ns": null,  "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "ulithi_svd_tb",
+    "files": ["tb/models/fakeregfile_64x64.v", "tb/models/fakeregfile_128x64.v", "tb/ulithi_svd_tb.sv"],
+    "inc": ["rtl"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ulithi_model.py",
+  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "svd_slice"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ulithi_svd/config.mk", "sdc": ["constraints/ulithi_svd_func.sdc"]},
+  "goal": {"figure": "bench_max_step_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
