@@ -1,0 +1,18 @@
+# ------------------------------------------------------------------------------
+# tools.mk
+# Commands for synthesis, layout, simulation and equivalence
+# ------------------------------------------------------------------------------
+
+# Synthesis, run as $(SYNTH) $(SYNTH_SCRIPT) TOP NETLIST SDC REPORTS RTL_FILES
+SYNTH          ?= gatesyn
+SYNTH_SCRIPT   := tools/synth.tcl
+
+# Place and route, which OpenROAD-flow-scripts runs as OPENROAD_EXE
+OPENROAD_EXE   ?= $(shell command -v laypnr)
+
+# Simulator and equivalence checker
+SIM            ?= poppy
+EQCHECK        ?= eqcheck
+
+# Equivalence of a placed netlist, run as $(EQUIV) TOP NETLIST WORK RTL_FILES
+EQUIV          := tools/equiv.sh
