@@ -1,0 +1,34 @@
+# ------------------------------------------------------------------------------
+# ulithi_svd_mbist.sdc
+# Top constraints in memory BIST mode
+# ------------------------------------------------------------------------------
+
+# Core and APB clocks, asynchronous to each other
+create_clock -name core_clk -period 1176  [get_ports core_clk]
+create_clock -name apb_clk  -period 10000 [get_ports apb_clk]
+
+source constraints/ulithi_svd_common.sdc
+
+# Memory BIST runs on the core clock with scan off
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# bist_mode is static and high through the whole test
+set_case_analysis 1 [get_ports bist_mode]
+
+# test_clk is held low outside scan test
+set_case_analysis 0 [get_ports test_clk]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside  [at_mean_arrival apb_clk]
+source constraints/ulithi_svd_streams.sdc
+source constraints/ulithi_svd_apb.sdc
+
+# Scan ports on the stream budget, since scan data pins stay timed
+set_input_delay  {*}$core_outside -max 470 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+
+source constraints/ulithi_svd_crossings.sdc
