@@ -1,25 +1,72 @@
 {
   "top": "svd_slice",
-  "files": ["rtl/svd_slice.v", "rtl/chain_stage.v", "rtl/upd_ctrl.v", "rtl/bank_port.v", "rtl/ecc_enc.v", "rtl/ecc_dec.v",
-            "rtl/rotator.v", "rtl/mem_collar.v", "rtl/mbist_seq.v", "rtl/sram_2p_128x64.v", "rtl/clk_gate.v"],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176}
+  "files": [
+    "rtl/svd_slice.v",
+    "rtl/bank_port.v",
+    "rtl/chain_stage.v",
+    "rtl/clk_gate.v",
+    "rtl/csa_tree.v",
+    "rtl/dec_stage.v",
+    "rtl/ecc_dec.v",
+    "rtl/ecc_enc.v",
+    "rtl/mbist_seq.v",
+    "rtl/mem_collar.v",
+    "rtl/merge_stage.v",
+    "rtl/pipe_reg.v",
+    "rtl/rotator.v",
+    "rtl/sram_2p_128x64.v",
+    "rtl/upd_ctrl.v"
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "svd_slice_tb",
-    "files": ["tb/models/fakeregfile_128x64.v", "tb/svd_slice_tb.sv"],
-    "inc": ["rtl"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/models/fakeregfile_128x64.v",
+      "tb/svd_slice_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=rotations"]
+    "plusargs": [
+      "+test=rotations"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/slice_arith.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/svd_slice/config.mk", "sdc": ["constraints/svd_slice_func.sdc"]},
-  "goal": {"figure": "bench_max_pass_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/svd_slice/config.mk",
+    "sdc": [
+      "constraints/svd_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
