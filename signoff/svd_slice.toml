@@ -43,6 +43,25 @@ modes     = ["shift"]
 input_ns  = [0.0, 7.0]
 output_ns = [0.0, 7.0]
 
+# Ports outside their own mode are held to the same budgets as the
+# functional chain, so no port is left unbudgeted in any mode.
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name      = ["chain_in_*", "core_rst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.70]
+
+[[timing.port]]
+name      = ["chain_out_*"]
+modes     = ["shift"]
+output_ns = [-0.035, 0.70]
+
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"

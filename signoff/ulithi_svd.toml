@@ -33,6 +33,32 @@ name      = ["bist_done", "bist_fail"]
 modes     = ["func", "mbist"]
 output_ns = [0.0, 5.5]
 
+# Ports outside their own mode keep the budget of their interface, so no
+# port is left unbudgeted in any mode.
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name      = ["s_axis_*", "m_axis_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name      = ["apb_p*", "bist_done", "bist_fail"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name      = ["core_rst_n", "apb_rst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"

@@ -1,0 +1,11 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,note
+01_slice_trial,2026-12-22,svd_slice,synth,,,,,,3256,10730,4212dc0,1832 flops; SLVT 0.3% of cells; register files included in the area
+01_slice_trial,2026-12-22,svd_slice,place,0.116,0.000,-0.000,,,3528,,4212dc0,func and mbist alike; hold not yet repaired
+01_slice_trial,2026-12-22,svd_slice,cts,0.036,0.000,0.009,,,3552,,4212dc0,flow repair stopped at -0.003 ns on bist_mode to the register files
+02_test_pin_budget,2026-12-22,svd_slice,synth,,,,,,3280,10657,4212dc0,static test pins without outside delay in the flow SDC
+02_test_pin_budget,2026-12-22,svd_slice,place,0.135,0.000,0.000,,,3520,11566,4212dc0,func and mbist alike; SLVT 0.8% of placed cells
+02_test_pin_budget,2026-12-22,svd_slice,cts,0.089,0.000,0.009,,,,,4212dc0,estimated parasitics after the tree and repair
+03_top_trial,2026-12-22,ulithi_svd,synth,-0.041,-1.323,,,,4305,25675,4212dc0,slice as a black box; 7402 flops; SLVT 1.0%; static pins on the stream budget
+03_top_trial,2026-12-22,ulithi_svd,synth,-0.036,,,,,4292,25508,4212dc0,static pins without outside delay; 7369 flops; SLVT 1.6%; estimate before layout
+04_rtl_update,2026-12-22,svd_slice,synth,,,,,,3334,10979,4212dc0,RTL grew to 1964 flops; outline 54.000 x 125.280 um at 52.2%
+04_rtl_update,2026-12-22,svd_slice,place,0.136,0.000,-0.000,,,3586,11801,4212dc0,func and mbist alike; 8 chains of 246 flops; SLVT 0.7% of placed cells
