@@ -9,3 +9,10 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 03_top_trial,2026-12-22,ulithi_svd,synth,-0.036,,,,,4292,25508,4212dc0,static pins without outside delay; 7369 flops; SLVT 1.6%; estimate before layout
 04_rtl_update,2026-12-22,svd_slice,synth,,,,,,3334,10979,4212dc0,RTL grew to 1964 flops; outline 54.000 x 125.280 um at 52.2%
 04_rtl_update,2026-12-22,svd_slice,place,0.136,0.000,-0.000,,,3586,11801,4212dc0,func and mbist alike; 8 chains of 246 flops; SLVT 0.7% of placed cells
+06_top_floorplan,2026-12-22,ulithi_svd,place,0.064,0.000,0.010,,,5949,36528,9e987d2,func and mbist alike; trial slice views from the placed slice; area without the slices; 15 core chains of 493 flops
+10_top_slice_views,2026-12-22,ulithi_svd,place,0.107,0.000,0.009,,,5956,36632,e173834,func and mbist alike; routed slice's hand-off views; area without the slices; early run passed; 15 core chains of 493 flops
+07_slice_clock_tree,2026-12-22,svd_slice,cts,0.112,0.000,0.010,,,3678,,e173834,register files on BUFx12f fed two levels above the nearest leaf; 699 hold buffers; flop spread 16.1 ps at SS and 18.1 ps at FF
+08_slice_route,2026-12-22,svd_slice,grt,0.105,0.000,,0,,3686,,e173834,no overflow after three congestion rounds; 246 hold buffers at global route
+08_slice_route,2026-12-22,svd_slice,route,0.119,0.000,0.002,,0,3686,,e173834,extracted; hold 3.0 ps in sign-off's timing; 95399 um of wire
+08_slice_route,2026-12-22,svd_slice,eco,0.117,0.000,0.013,,0,3700,,e173834,hold ECO on extracted wires; 283 hold buffers and 182 resized cells
+09_slice_signoff,2026-12-22,svd_slice,signoff,0.128,0.000,0.013,,0,3700,13198,e173834,failed on the missing bench test and the missing [[inserted]] entry; all layout and timing checks passed

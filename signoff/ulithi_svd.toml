@@ -79,3 +79,11 @@ name = "svd_slice"
 lef  = "build/svd_slice/views/svd_slice.lef"
 gds  = "build/svd_slice/final/svd_slice.gds"
 lib  = { slow = "build/svd_slice/views/svd_slice_slow.lib", fast = "build/svd_slice/views/svd_slice_fast.lib", typical = "build/svd_slice/views/svd_slice_typical.lib" }
+
+# Scan
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after a first placement"

@@ -63,7 +63,34 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 
 # Port budgets follow the tree, so the SDC is read again after it
 export SKIP_CTS_REPAIR_TIMING        = 1
+export PRE_CTS_TCL                   = $(SLICE_FLOW)/cts_setup.tcl
 export POST_CTS_TCL                  = $(SLICE_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN             = 10
 export SETUP_SLACK_MARGIN            = 0
 export TNS_END_PERCENT               = 100
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export FASTROUTE_TCL                 = $(SLICE_FLOW)/route.tcl
+
+# The kit's technology LEF has no antenna rules, so there is nothing to repair
+export SKIP_ANTENNA_REPAIR           = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+# The kit's register files have no layout, so the GDS merge leaves them as
+# empty cells
+export GDS_ALLOW_EMPTY               = fake.*
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each view's session loads one corner, given as CORNERS = slow, fast or
+# typical, and the typical one takes these
+export TYPICAL_LIB_FILES             = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
