@@ -12,6 +12,7 @@ OPENROAD_EXE   ?= $(shell command -v laypnr)
 
 # Simulator and equivalence checker
 SIM            ?= poppy
+SIM_RUN        := tools/sim_run.sh
 EQCHECK        ?= eqcheck
 
 # Equivalence of a placed netlist, run as $(EQUIV) TOP NETLIST WORK RTL_FILES
