@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 include tools/tools.mk
+include scripts/checks.mk
 
 SHELL             := /usr/bin/env bash
 .SHELLFLAGS       := -o pipefail -c

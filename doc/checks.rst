@@ -1,0 +1,175 @@
+===================================
+Ulithi-SVD project checks
+===================================
+
+Ulithi-SVD is signed off level by level, the top ``ulithi_svd`` and the
+hardened slice ``svd_slice``. Sign-off does not measure scan chain length,
+the latency bounds, the memory read cycle, the SLVT share, the BIST length or
+flat timing across the hierarchy. Short scripts in ``scripts/`` measure these
+targets (Ulithi-SVD block implementation specification, section Targets) on
+the netlists and the testbench. Each one exits non-zero on a miss, and also
+on any input that it cannot read, a missing report line, a simulator error or
+a time-out.
+
+1 Checks
+========
+
+The checks, their make targets and their limits are listed below.
+``make checks`` runs every target except ``flat-timing``, which needs the
+final layouts, and fails if any of them fails.
+
+====================  ========================================  ===============================
+Target                Reads                                     Limit
+====================  ========================================  ===============================
+``checks-scan``       Netlists of both levels                   400 flops a chain, equal slices
+``checks-reset``      Top RTL                                   No X or Z on a control output
+``checks-latency``    Slice netlist, latest top bench log       9 and 3 cycles
+``checks-readpath``   Netlists of both levels                   3 gates
+``checks-vt``         Netlists of both levels                   28% of cells in SLVT
+``checks-bist``       Top testbench runs on the RTL             20,000 core cycles
+``flat-timing``       Netlists and parasitics of both levels    Setup at SS, hold at SS and FF
+====================  ========================================  ===============================
+
+The final netlists are the ones that sign-off writes
+(``build/signoff/LEVEL/layout/final.v``). Until they exist the checks read
+the placed netlists (``build/LEVEL/placed.v``). ``SLICE_CHECK_V`` and
+``TOP_CHECK_V`` override the choice.
+
+2 Methods
+=========
+
+2.1 Scan shift (check_scan.py)
+------------------------------
+
+Each level's netlist is simulated in four states in the simulator with the
+kit's cell models, copied at run time under ``build/checks/cells`` for the LVT
+and SLVT flavours. ``scan_en``, ``test_mode`` and the resets are held high,
+and the shift clock is ``core_clk`` in the slice and ``test_clk`` at the top.
+Every chain is flushed with zeros for 1,000 cycles and then given 1,000
+random bits. A chain passes when its output repeats its input after a fixed
+number of cycles, with either polarity and with no unknown bit after the
+flush. That number is the chain's length in flops. The top is simulated with
+the slice netlist in all eight instances, and each slice chain is traced from
+its top scan port to the slice pin. The result file lists every chain and
+compares the slice chains across the instances.
+
+The run-time cell models give every flop output a 10 ps delay, because the
+netlist has no delays and its clock buffers would otherwise let the scan data
+pass two flops in one edge.
+
+2.2 Four-state reset (reset_tb.sv)
+----------------------------------
+
+``reset_tb`` holds both resets low for 20 ``apb_clk`` cycles, releases them,
+and reads the ``ID`` register over APB. From the release on it checks
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``apb_pready``,
+``apb_pslverr``, ``bist_done`` and ``bist_fail`` on every falling edge of
+both clocks for 600 core cycles. Registers start unknown, as the simulator
+runs in four states.
+
+2.3 Latency (check_latency.py)
+------------------------------
+
+The slice netlist is read as a graph of registers joined through
+combinational cells. Scan inputs and clock gate enables end a path, so only
+functional paths count. The read-to-write-back figure runs from every macro's
+``rdata_out`` to any macro's ``wdata_in``. The fewest register stages come
+from a breadth-first search. The most come from a longest-path search over the
+register groups, in which an edge back into a first-stage register is left
+out, because the forwarding into the read stage belongs to a later update.
+Any other loop fails the check. The cycle count is the register stages plus
+one, from the macro's read edge to its write edge. The pass-through figure is
+the fewest register stages from each ``chain_in`` bit to its own
+``chain_out`` bit. Paths through the slice's own beats (a READ that starts
+a fill, BIST and STATUS) are longer and are not held to the bound.
+
+The chase step is a testbench figure (``FIGURE step_cycles``), which
+sign-off's goal judges. The check only compares the latest top bench log with
+the bound of 64 cycles, if one exists.
+
+2.4 Memory read cycle (check_readpath.py)
+-----------------------------------------
+
+From each ``rdata_out`` bit the deepest combinational path to the first
+register is counted in gates. A cell whose instance name is missing from the
+netlist that the layout started from was added by the layout. Such buffers and
+inverters are counted apart and reported, and any other added cell counts as a
+gate.
+
+2.5 SLVT share (check_vt.py)
+----------------------------
+
+Standard cells are counted by flavour in each level's netlist, without taps,
+fill and decap cells, macros and slice instances.
+
+2.6 BIST (check_bist.py)
+------------------------
+
+The top testbench runs its ``bist`` test once and its ``bist_fault`` test 97
+times, one run at a time. Each of the 49 macros gets a run with bit 9 of word
+5 stuck at 1 on reads, and each of the 48 slice macros a run with bit 9 of the
+write mask stuck on. The top macro's model has no mask fault. The faults are
+set through the macro models' parameters from a small generated module. The
+testbench fails unless ``bist_fail`` and the result registers read over APB
+show exactly the expected macro. The check reads ``FIGURE bist_cycles`` from
+every log and needs a passing run for every fault.
+
+2.7 Flat timing (flat_timing.py)
+--------------------------------
+
+Both netlists are read into OpenSTA and linked flat. The top's parasitics are
+read once and the slice's once for each instance with ``read_spef -path``.
+Each of the three modes is timed at the slow and the fast corner in a session
+of its own, with the mode's constraints as sign-off reads them. The report
+gives WNS and TNS of setup and hold, the parasitic annotation, every hop from
+``u_slice_N/chain_out_*`` to ``u_slice_N+1/chain_in_*``, and the worst paths
+between the top and each slice. ``FLAT_STAGE=final`` reads sign-off's final
+netlists and extracted parasitics with propagated clocks.
+``FLAT_STAGE=placed`` reads the placed netlists with parasitics that OpenROAD
+estimates from the placed layouts, and ideal clocks, so its figures are
+estimates.
+
+3 Results
+=========
+
+The scan and BIST results are hand-off items. They are written by the
+scripts as listed below and carry the name of their generator.
+
+==========================================  ==================================
+File                                        Content
+==========================================  ==================================
+``build/checks/scan_results.txt``           Every chain's length, both levels
+``build/checks/bist_results.txt``           BIST length and every fault run
+``build/checks/flat_timing_STAGE.txt``      Flat timing by mode and corner
+``build/checks/latency.txt``                Latency figures
+==========================================  ==================================
+
+4 Rejected inputs
+=================
+
+Each check was run once on a bad input in ``tests/cases/checks_bad/`` and
+failed, as listed below. ``make checks-bad`` repeats all seven and fails if
+any check accepts its input.
+
+========================  ===================================  ==================================================
+Check                     Bad input                            Failure seen
+========================  ===================================  ==================================================
+Scan shift                ``scan_slice.v``, second chain cut   ``FAIL chain scan_in[1]: scan_out never repeats
+                                                               scan_in``
+Four-state reset          ``reset_top.v``, valid not reset     ``RESET FAIL`` with ``m_axis_tvalid x`` on every
+                                                               edge
+Latency                   ``latency_slice.v``                  ``FAIL read_to_write`` at 10 cycles and
+                                                               ``FAIL pass_through`` at 4 stages
+Memory read cycle         ``readpath_slice.v``                 ``FAIL read_path``, 4 gates
+SLVT share                ``vt_slice.v``                       ``FAIL slvt_share``, 60.0%
+BIST                      ``bist_slow.log``                    ``FAIL bist_slow: 20480 cycles``
+Flat timing               A parasitics file that is missing    ``ERROR missing or empty``
+========================  ===================================  ==================================================
+
+5 Not covered
+=============
+
+The scan simulation checks shifting only, not capture. The latency figures
+are structural and say nothing of the cycles that the control adds to a
+beat. Flat timing at the placed stage has no clock tree and no extracted
+parasitics.
