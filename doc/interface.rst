@@ -273,8 +273,12 @@ Unlisted bits are zero. The rules for each beat are these.
 * ``ECC``: each slice adds its own counts to both fields, saturating at
   0xFFFF. The head sends zeros.
 
-The head spaces the two ROT beats of a step at least one step's update count
-(the U rows plus the V rows that one slice owns) after the previous step's.
+The head sends a step's two ROT beats back to back, the V beat first, and
+holds the step's first beat at least one step's update count R (the U rows
+plus the V rows that one slice owns) after the previous step's. A slice
+needs steps at least max(R, 6) cycles apart, because a row's next update
+waits for its write-back. The chase engine issues steps no closer than 38
+cycles, so steps reach the slices at least max(R, 38) cycles apart.
 It sends READ beats only against free output FIFO credits, and only after
 the last step's updates have finished in every slice. Singular-value DATA
 beats take a credit each, from the same counter.

@@ -27,6 +27,49 @@ module fakeregfile_128x64 #(
     reg [63:0] word;
     reg [63:0] mask;
 
+    // Bench fault hook: +fault_macro=<instance path> picks this macro,
+    // +fault_kind=stuck holds bit +fault_bit of word +fault_word at 1 on
+    // reads, and +fault_kind=mask writes that bit whatever its mask bit.
+    // Paths are compared on their letters and digits alone, so that the
+    // escaped names of a flattened netlist match too.
+    reg [8*200-1:0] fault_path;
+    reg [8*200-1:0] fault_self;
+    reg [8*8-1:0]   fault_kind;
+    integer         fault_bit;
+    integer         fault_word;
+    reg             fault_stuck;
+    reg [63:0]      fault_force;
+
+    function [8*200-1:0] fault_key(input [8*200-1:0] text);
+        integer    i;
+        reg [7:0]  c;
+        begin
+            fault_key = 0;
+            for (i = 199; i >= 0; i = i - 1) begin
+                c = text[8*i +: 8];
+                if ((c >= "0" && c <= "9") || (c >= "A" && c <= "Z") || (c >= "a" && c <= "z"))
+                    fault_key = {fault_key[8*199-1:0], c};
+            end
+        end
+    endfunction
+
+    initial begin
+        fault_stuck = 1'b0;
+        fault_force = 64'd0;
+        fault_bit   = 0;
+        fault_word  = 0;
+        fault_kind  = "stuck";
+        $sformat(fault_self, "%m");
+        if ($value$plusargs("fault_macro=%s", fault_path) && fault_key(fault_path) == fault_key(fault_self)) begin
+            if ($value$plusargs("fault_bit=%d", fault_bit)) ;
+            if ($value$plusargs("fault_word=%d", fault_word)) ;
+            if ($value$plusargs("fault_kind=%s", fault_kind)) ;
+            fault_stuck = (fault_kind == "stuck");
+            fault_force = (fault_kind == "mask") ? (64'd1 << fault_bit) : 64'd0;
+            $display("fault hook: %m %0s bit %0d", fault_kind, fault_bit);
+        end
+    end
+
     // Read; a write to the same word in the same cycle makes the result
     // undefined in the macro, which the model shows as a scrambled word
     always @(posedge rclk) begin
@@ -34,6 +77,9 @@ module fakeregfile_128x64 #(
             word = mem[raddr_in];
             if ((STUCK_WORD >= 0) && (raddr_in == STUCK_WORD)) begin
                 word[STUCK_BIT] = STUCK_VALUE;
+            end
+            if (fault_stuck && (raddr_in == fault_word)) begin
+                word[fault_bit] = 1'b1;
             end
             if (wen_in && (waddr_in == raddr_in)) begin
                 word = word ^ SCRAMBLE;
@@ -46,6 +92,7 @@ module fakeregfile_128x64 #(
     always @(posedge wclk) begin
         if (wen_in) begin
             mask = wmask_in;
+            mask = mask | fault_force;
             if (STUCK_MASK >= 0) begin
                 mask[STUCK_MASK] = 1'b1;
             end
