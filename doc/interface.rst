@@ -126,25 +126,25 @@ states. An access to a *core* register while the core is in reset ends with
 range, a write to a read-only register and an access to an unmapped address
 end with ``apb_pslverr`` and have no effect.
 
-======  ===============  ======  ======  ============  ================================================
-Offset  Name             Access  Domain  Reset         Contents
-======  ===============  ======  ======  ============  ================================================
-0x000   ``ID``           RO      apb     0x55535644    Block identifier
-0x004   ``CTRL``         WO      core    .             Commands, see below
-0x008   ``M``            RW      apb     128           Rows of U, 1 to 128
-0x00C   ``N``            RW      apb     64            Order of B, 1 to 64
-0x010   ``SWEEP_LIMIT``  RW      apb     1024          Sweeps allowed, 0 to 65535
-0x014   ``TOL``          RW      apb     0x35000000    Convergence tolerance, FP32 (2^-21)
-0x018   ``INJECT0``      RW      apb     0             ECC error injection, first slot
-0x01C   ``INJECT1``      RW      apb     0             ECC error injection, second slot
-0x020   ``STATUS``       RO      core    0             Problem and BIST state
-0x024   ``SWEEPS``       RO      core    0             Sweeps of the last problem
-0x028   ``STEP_MAX``     RO      core    0             Longest step interval of the last problem, cycles
-0x02C   ``ECC_COUNT``    RO      core    0             Corrected count in 15:0, uncorrectable in 31:16
-0x030   ``BIST_RESULT0`` RO      core    0             Fail bits of macros 0 to 31
-0x034   ``BIST_RESULT1`` RO      core    0             Fail bits of macros 32 to 48 in bits 16:0
-0x038   ``CYCLES``       RO      core    0             Core cycles of the last problem
-======  ===============  ======  ======  ============  ================================================
+======  ==================  ======  ======  ============  ================================================
+Offset  Name                Access  Domain  Reset         Contents
+======  ==================  ======  ======  ============  ================================================
+0x000   ``ID``              RO      apb     0x55535644    Block identifier
+0x004   ``CTRL``            WO      core    .             Commands, see below
+0x008   ``M``               RW      apb     128           Rows of U, 1 to 128
+0x00C   ``N``               RW      apb     64            Order of B, 1 to 64
+0x010   ``SWEEP_LIMIT``     RW      apb     1024          Sweeps allowed, 0 to 65535
+0x014   ``TOL``             RW      apb     0x35000000    Convergence tolerance, FP32 (2^-21)
+0x018   ``INJECT0``         RW      apb     0             ECC error injection, first slot
+0x01C   ``INJECT1``         RW      apb     0             ECC error injection, second slot
+0x020   ``STATUS``          RO      core    0             Problem and BIST state
+0x024   ``SWEEPS``          RO      core    0             Sweeps of the last problem
+0x028   ``STEP_MAX``        RO      core    0             Longest step interval of the last problem, cycles
+0x02C   ``ECC_COUNT``       RO      core    0             Corrected count in 15:0, uncorrectable in 31:16
+0x030   ``BIST_RESULT0``    RO      core    0             Fail bits of macros 0 to 31
+0x034   ``BIST_RESULT1``    RO      core    0             Fail bits of macros 32 to 48 in bits 16:0
+0x038   ``CYCLES``          RO      core    0             Core cycles of the last problem
+======  ==================  ======  ======  ============  ================================================
 
 The ``CTRL`` bits are commands. A write with more than one bit set ends with
 ``apb_pslverr``.

@@ -1,0 +1,1442 @@
+==============================
+Ulithi-SVD block specification
+==============================
+
+1 Design
+========
+
+Ulithi-SVD is the bidiagonal QR stage of a dense-SVD engine. It takes an
+upper bidiagonal matrix B of order n (up to 64) with its left factor U
+(m x n, m up to 128) and right factor V (n x n), runs implicit-shift QR
+sweeps until every superdiagonal entry has converged, and returns the
+singular values with the updated U and V. The top keeps B in one 64 x 64
+two-port SRAM and runs the bulge chase on one FP32 FMA pipeline. Each chase
+step produces one right rotation, applied to columns k and k+1 of V, and one
+left rotation, applied to the same columns of U. The rotations travel west
+to east on a chain through eight identical rotation slices, and every slice
+applies them to the rows that it stores.
+
+The design has two levels, named as follows.
+
+=================  ==============  =========  ==========================================
+Level              Module          Instances  Contents
+=================  ==============  =========  ==========================================
+top                ``ulithi_svd``  1          Chase engine, streams, APB, BIST manager
+hardened slice     ``svd_slice``   8, all R0  16 rows of U and 8 of V in six SRAMs
+=================  ==============  =========  ==========================================
+
+The slice count NUM_SLICES is set once in ``rtl/ulithi_svd_cfg.vh``,
+because a hardened block takes no parameter override. U row r and V row r
+belong to slice r mod 8, at local row r div 8.
+
+The planned size was about 25,000 cells a slice, 19,000 for the top and
+219,000 in all as placed. The trial netlists (run 05 in ``runs/``) hold
+10,979 cells and 1,964 flops a slice and 25,508 cells and 7,369 flops in the
+top, so the design is about 121,000 cells as placed. NUM_SLICES is 8, the
+count of the allowed range of 6 to 8 that comes nearest the plan, and the
+planned size is corrected to these figures.
+
+The ports, stream formats, APB registers, chain beats and the outcome of
+every meeting of requests are given in the Ulithi-SVD interface
+specification. This document gives the function, the units and their
+timing, and the physical plan.
+
+2 Operation
+===========
+
+A problem runs in four phases.
+
+1. *Commit and input.* After a commit, ``axis_rx`` writes the n words of B
+   into ``bd_ram`` and turns every U and V word into a LOAD beat. The chain
+   head sends a CFG beat first, so every slice learns m, n and its own
+   index.
+2. *Chase.* ``chase_ctrl`` runs sweeps. Each sweep tests every
+   superdiagonal entry for convergence, picks the lowest unreduced block,
+   computes a shift or chooses the zero-shift step, and chases the bulge
+   down the block. Every step sends a right (V) and a left (U) ROT beat.
+3. *Singular values.* After convergence, or when the sweep limit is
+   reached, every negative d_i is made positive and its bit in the sign
+   vector is set. The values leave the chain head as DATA beats.
+4. *Unload.* The head sends one READ beat for every row of U and then of V.
+   The owning slice fills the empty slots behind each READ with the row's
+   words. ``axis_tx`` at the chain's east end negates the flagged columns of
+   V and sends everything on ``m_axis``.
+
+The chain never stalls. Flow control is by spacing and credits at the
+head, so no slice queue or output FIFO can overflow.
+
+3 Chase engine
+==============
+
+The chase engine keeps the bidiagonal B in the top's 64 x 64 memory
+(``bd_ram``, word i = {e_i, d_i}), runs implicit-shift QR sweeps on it with
+one FP32 fused multiply-add pipeline, and sends each step's two plane
+rotations to the chain as ROT beats. When every superdiagonal entry has
+converged, or the sweep limit is reached, it returns abs(d_i) as the singular
+values and the signs of d_i as the sign vector.
+
+A sweep works on one unreduced block: the bottom run of nonzero e_i. It
+computes a shift once, then chases the bulge from the top of the block to
+the bottom, one step per column pair. Every step sends its right rotation
+(applied to V) first and its left rotation (applied to U) second.
+
+The bit-exact reference is ``model/chase.py``. Every arithmetic operation of
+the engine is one rounded FMA or one exact exponent operation, in the order
+listed in sections 3.4.6 to 3.4.8, and the model executes the same operation
+lists (``model/chase_programs.py``) that the microcode is scheduled from.
+
+
+3.1 Structure
+-------------
+
+The engine is built from the units below.
+
+===================  ===============================================================
+Unit                 Function
+===================  ===============================================================
+``chase_ctrl``       Phase sequencer, microcode issue, convergence test, ROT FIFO
+``chase_ucode``      Microcode ROM of the shift, step and zero-shift step programs
+``chase_regfile``    FP32 registers with clock gates and six operand ports
+``fp_fma``           FP32 fused multiply-add, four stages
+``fp_expunit``       Pair scaling, power-of-two scaling, exponent maximum, compare
+``rsqrt_seed``       Seed table lookup with exponent folding (``fp_rsqrt_rom``)
+``rot_quant``        FP32 to Q1.22 conversion of c and s
+``bd_ram``           Macro wrapper with BIST collar, held write and forward
+``sram_2p_64x64``    Wrapper of ``fakeregfile_64x64``
+===================  ===============================================================
+
+``chase_ucode.v`` and ``fp_rsqrt_rom.v`` are generated by
+``model/chase_ucode.py``, which also checks the schedule. The register file
+holds 16 general registers written by the FMA, four pairs written by the
+exponent unit, four pairs written by memory reads and the three seed
+registers. Each register has its own clock gate.
+
+
+3.2 Ports
+---------
+
+``chase_ctrl`` is in the core_clk domain with a synchronous active-low reset.
+Its ports are listed below.
+
+=======================  =====  ========================================================
+Port                     Dir    Description
+=======================  =====  ========================================================
+``cfg_m``, ``cfg_n``     in     Problem size, n from 1 to 64, stable from start to done
+``cfg_sweep_limit``      in     Sweeps allowed, 0 to 65535
+``cfg_tol``              in     Convergence tolerance, FP32
+``bd_load_*``            in     B word i from the input stream, only while idle
+``start``                in     One-cycle pulse after the last B word
+``rot_*``                out    ROT payloads, valid and ready handshake
+``sv_*``                 out    Singular-value DATA payloads, ceil(n/2) beats
+``sign_vec[63:0]``       out    Bit i set where the final d_i < 0
+``done``                 out    One-cycle pulse after the last singular-value beat
+``limit_hit``            out    The sweep limit ended the problem, valid from done
+``sweeps[15:0]``         out    Sweeps of the problem
+``busy``                 out    High from start to done
+``mem_*``                both   Functional port of ``bd_ram``
+=======================  =====  ========================================================
+
+``sign_vec`` is valid from the first singular-value beat until the next
+start. ``test_mode`` and ``cfg_m`` are not used by the engine.
+
+
+3.3 Sweep sequence
+------------------
+
+3.3.1 Load and scan
+~~~~~~~~~~~~~~~~~~~
+
+While idle, each B word is written to ``bd_ram`` as it arrives, with
+subnormal d_i and e_i flushed to zero of the same sign. After ``start`` the
+engine reads words 0 to n-1 once, writes e_(n-1) = +0, and finds the largest
+exponent field F over d_0 to d_(n-1) and e_0 to e_(n-2). The absolute floor
+of the convergence test is tol x 2^(F-150), formed by an exponent operation
+(zero when B is zero).
+
+3.3.2 Convergence test
+~~~~~~~~~~~~~~~~~~~~~~
+
+Before every sweep all e_i, i = 0 to n-2, are tested in order. e_i has
+converged when any of the following holds:
+
+* e_i is zero.
+* abs(e_i) <= fma(tol, min(abs(d_i), abs(d_(i+1))), 0), where min picks the
+  operand with the smaller magnitude bits.
+* abs(e_i) <= the floor of section 3.3.1.
+
+A converged e_i is written back as +0. The comparisons are FP32 comparisons
+in which zeros of either sign are equal.
+
+3.3.3 Sweep loop
+~~~~~~~~~~~~~~~~
+
+The loop runs as follows, with the sweep count starting at zero:
+
+1. Run the convergence test.
+2. If no e_i is nonzero, the problem has converged.
+3. If the sweep count equals the sweep limit, the problem ends with
+   ``limit_hit`` set. A limit of 0 therefore runs one test and no sweep.
+4. Take the block [lo, hi]: hi - 1 is the highest i with e_i nonzero, and lo
+   is the lowest index such that e_lo to e_(hi-1) are all nonzero.
+5. Run the shift program (section 3.4.6). It decides between the shifted and
+   the zero-shift step.
+6. Run steps k = lo to hi - 1 (sections 3.4.7 and 3.4.8).
+7. Add one to the sweep count and return to 1.
+
+n = 1 needs no test and no sweep. n = 2 has at most one block.
+
+3.3.4 Results
+~~~~~~~~~~~~~
+
+After the loop the engine reads d_0 to d_(n-1) twice. The first pass sets
+bit i of ``sign_vec`` where d_i has its sign bit set and a nonzero exponent
+field. The second pass sends ceil(n/2) beats, sigma_2p in bits 31:0 and
+sigma_2p+1 in bits 63:32, with sigma_i = abs(d_i) (the sign bit cleared). For
+odd n the upper word of the last beat is zero. Then ``done`` pulses.
+
+
+3.4 Arithmetic
+--------------
+
+3.4.1 Fused multiply-add
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fp_fma`` returns (+-a x b) + (+-c) with one rounding. The exact result is
+rounded to 24 significant bits, to nearest with ties to even, as if the
+exponent range were unbounded. A rounded magnitude below 2^-126 gives zero
+with the sign of the exact result, and one of 2^128 or above gives infinity.
+Subnormal inputs are read as zero of the same sign.
+
+The sign of a zero result follows IEEE 754 for round to nearest: the sum of
+two zeros of the same sign keeps that sign, and an exact cancellation gives
++0. A NaN input, infinity times zero, and infinities of opposite sign give
+the NaN 0x7FC00000. Other infinite operands give infinity.
+
+The operand path of the engine can modify the first two operands without a
+cycle: a can be replaced by abs(a), then halved (the exponent field minus one,
+zero when the field is 0 or 1, unchanged when it is 255), and b can be
+replaced by 1.0 with the sign of b.
+
+The pipeline has four register stages, so a result can be used by an
+operation issued four cycles later (L = 4).
+
+=====  ===============================================================
+Stage  Work
+=====  ===============================================================
+1      Operand select, unpack, special operands, exponent sum
+2      Two 24 x 12 partial products, addend alignment in a 76-bit window
+3      Three-operand add, magnitude and sign, leading-zero count
+4      Normalize, round, flush and pack
+=====  ===============================================================
+
+3.4.2 Exponent unit
+~~~~~~~~~~~~~~~~~~~
+
+The exponent unit takes one cycle per operation. Scaling a value by 2^s
+adds s to a nonzero exponent field, returns zero of the same sign when the
+new field is 0 or below, and infinity when it is 255 or above. Zeros stay
+zero and fields of 255 are passed unchanged. Its operations are listed below.
+
+=========  ==================================================================
+Operation  Result
+=========  ==================================================================
+PAIR       E = max(field_x, field_y) - 127, outputs x 2^-E and y 2^-E. A pair
+           of zeros gives (1.0, 0.0) with E = 0 and the zero flag set.
+UP         x 2^E (the sum of one or two saved E), zero when a saved zero
+           flag is set
+DOWN       x 2^-E
+EMAX       Running maximum of exponent fields, restarted by the first use
+ZTEST      mu <= p x 2^-24
+=========  ==================================================================
+
+The saved E and zero flag of the right pair (ER) and of the left pair (EL)
+are kept in two copies each, selected by the parity of k, because a step's
+last use of EL comes after the next step's PAIR.
+
+3.4.3 Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reciprocal square root takes one table lookup and four FMAs. For an input
+x with exponent e = field - 127 and significand m in [1, 2), the table index
+is the parity of e and the five leading fraction bits (64 entries). Each
+entry holds an intercept A and a slope B in FP32 for the segment of
+m in [1 + j/32, 1 + (j+1)/32]. They describe the chord of
+2^(-p/2) m^(-1/2) over the segment, lowered by half its largest error, and
+are rounded from float64 to FP32. The lookup subtracts (e - p)/2 from the
+exponent fields of A and B (TA, TB) and forms TM = m. Then:
+
+#. y0 = fma(TB, TM, TA)
+#. t = fma(x, y0, 0)
+#. r = fma(-t, y0, 1)
+#. y = fma(y0 / 2, r, y0)
+
+The seed error is below 2^-14.4 and the result error below 2^-23.7 for any
+normal input. An input that is zero, infinite or NaN gives TA = TB = TM = 0,
+so y = 0.
+
+3.4.4 Pair scaling
+~~~~~~~~~~~~~~~~~~
+
+Every pair whose norm is taken is first scaled by PAIR, so that the larger
+magnitude lies in [1, 2) and the sum of squares lies in [1, 8). The angle of
+the pair is unchanged. Only scaled values are squared, so no square leaves
+the FP32 range whatever the scale of B. A problem scaled by a power of two gives
+bit-identical rotations and singular values scaled by the same power, as
+long as no intermediate result leaves the normal range. The scale_lo and
+scale_hi cases check this at 2^-60 and 2^60.
+
+3.4.5 Q1.22 quantization
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rot_quant`` converts c and s to 24-bit two's complement with 22 fraction
+bits. The magnitude is rounded to nearest with ties to even and saturated to
+0x7FFFFF, and the sign is then applied, so the code is symmetric about zero.
+1.0 is exactly 0x400000, and 1 + 2^-23 also rounds to 0x400000. Magnitudes
+of 2.0 and above and infinities saturate, and a NaN gives zero. The FP32
+values of c and s, not the quantized ones, update B.
+
+3.4.6 Shift program
+~~~~~~~~~~~~~~~~~~~
+
+The shift program reads d_lo, e_lo, the trailing entries a = d_(hi-1),
+b = e_(hi-1), c = d_hi, and z = e_(hi-2) (zero when hi - 2 < lo). It scales
+all six by 2^-S, S from their largest exponent field, and takes the
+Wilkinson shift mu of the trailing 2 x 2 block of B^T B. The operations run
+in this order. Arithmetic rows are single FMAs, and the others are exponent
+or table operations.
+
+===  ========================================  ==========
+No.  Operation                                 Condition
+===  ========================================  ==========
+1    S = largest exponent of the six inputs
+2    sd = d_lo 2^-S, se = e_lo 2^-S, sa, sb,
+     sc, sz likewise
+3    zz = sz x sz
+4    t11 = sa x sa + zz
+5    bb = sb x sb
+6    t22 = sc x sc + bb
+7    t12 = sa x sb
+8    diff = t11 - t22 (fma(t11, 1, -t22))
+9    delta = diff x 0.5
+10   tq = t12 x t12
+11   rho2 = delta x delta + tq
+12   yrho = rsqrt(rho2) (section 3.4.3)
+13   rho = rho2 x yrho
+14   den = abs(delta) + rho
+15   den2 = den x den
+16   yden = rsqrt(den2)
+17   ratio = tq x yden
+18   mu = t22 - ratio x sgn(delta)
+19   plo = sd x sd
+20   zero = (mu <= plo x 2^-24)
+21   f = sd x sd - mu                          shifted
+22   g = sd x se                               shifted
+23   dk = d_lo x 1 + 0, ek = e_lo x 1 + 0      shifted
+24   f = d_lo x 1 + 0, g = e_lo x 1 + 0        zero
+25   oc = 1 x 1 + 0                            zero
+===  ========================================  ==========
+
+The zero shift is taken when mu <= 2^-24 d_lo^2, where the shift cannot
+change the first rotation and would only cost relative accuracy. The copies
+x 1 + 0 are FMAs, so a negative zero becomes +0.
+
+3.4.7 Shifted step
+~~~~~~~~~~~~~~~~~~
+
+A shifted step on columns k and k + 1 starts from the right pair (f, g)
+(from the shift program at k = lo, else e_(k-1) and the bulge of the step
+before) and from dk, ek (row k after the step before). It reads word k + 1
+for d_(k+1) and e_(k+1). The left angle is taken from the pair (q, w), which
+is r_R (d_k', bulge) for the scaled right norm r_R, so that both square roots
+start near the beginning of the step.
+
+===  ==============================================  ==========
+No.  Operation                                       Condition
+===  ==============================================  ==========
+1    (fs, gs) = (f, g) 2^-ER  (PAIR)
+2    q1 = gs x ek
+3    q = fs x dk + q1
+4    w = gs x d_(k+1)
+5    u1 = gs x dk
+6    u = fs x ek - u1
+7    v = fs x d_(k+1)
+8    gg = gs x gs
+9    nr = fs x fs + gg
+10   yr = rsqrt(nr)
+11   (qs, ws) = (q, w) 2^-EL  (PAIR)
+12   ww = ws x ws
+13   nl = qs x qs + ww
+14   yl = rsqrt(nl)
+15   cr = fs x yr, sr = gs x yr: ROT V
+16   cl = qs x yl, sl = ws x yl: ROT U
+17   dk1p = yr x v  (d_(k+1) after right rotation)
+18   ekp = yr x u  (e_k after right rotation)
+19   t1 = ws x dk1p
+20   t = qs x ekp + t1
+21   f' = yl x t  (e_k after left rotation)
+22   pg = ws x e_(k+1)
+23   g' = yl x pg  (new bulge)
+24   pe = qs x e_(k+1)
+25   ek' = yl x pe  (e_(k+1) after left rotation)
+26   h1 = ws x ekp
+27   h = qs x dk1p - h1
+28   dk' = yl x h  (d_(k+1) after left rotation)
+29   m1 = nl x yl
+30   m2 = m1 x yr
+31   d_k = m2 2^EL  (UP), written
+32   rr = nr x yr                                    k > lo
+33   e_(k-1) = rr 2^ER  (UP), written                k > lo
+34   e_k = f', d_(k+1) = dk', written                k = hi - 1
+===  ==============================================  ==========
+
+f', g', dk' and ek' are the next step's f, g, dk and ek. The rotation
+coefficients are c_R = f / r and s_R = g / r for the right pair, and
+likewise for the left pair, so d_k and e_(k-1) come out non-negative.
+
+3.4.8 Zero-shift step
+~~~~~~~~~~~~~~~~~~~~~
+
+The zero-shift step follows the Demmel-Kahan recurrence, in which no
+subtraction can cancel. It carries f (d_k times the previous right cosine),
+g (e_k), and the previous left rotation (oc, os), with f = d_lo, g = e_lo and
+oc = 1 at k = lo. The left pair is the recurrence's pair multiplied by
+r_R 2^-ER, which needs no square root of the right pair.
+
+===  ==============================================  ==========
+No.  Operation                                       Condition
+===  ==============================================  ==========
+1    (fs, gs) = (f, g) 2^-ER  (PAIR)
+2    gg = gs x gs
+3    nr = fs x fs + gg
+4    wt = d_(k+1) x gs
+5    w = wt 2^-ER  (DOWN)
+6    yr = rsqrt(nr)
+7    q = oc x nr
+8    (qs, ws) = (q, w) 2^-EL  (PAIR)
+9    ww = ws x ws
+10   nl = qs x qs + ww
+11   yl = rsqrt(nl)
+12   cr = fs x yr, sr = gs x yr: ROT V
+13   f' = cr x d_(k+1)
+14   g' = e_(k+1) x 1 + 0
+15   rr = nr x yr                                    k > lo
+16   rt = rr 2^ER  (UP)                              k > lo
+17   e_(k-1) = os x rt, written                      k > lo
+18   oc' = qs x yl, os' = ws x yl: ROT U
+19   m1 = nl x yl
+20   m2 = m1 x yr
+21   d_k = m2 2^(EL+ER)  (UP), written
+22   d_(k+1) = f' x oc', e_k = f' x os', written     k = hi - 1
+===  ==============================================  ==========
+
+
+3.5 ROT beats
+-------------
+
+Each step sends two ROT beats, V first. The payload holds c in bits 23:0,
+s in bits 47:24, k in bits 53:48, V in bit 54, and bit 55 set on both beats
+of a sweep's first step. Bits 63:56 are zero.
+
+Beats wait in a four-entry FIFO. A step starts only when the beats in the
+FIFO and those still owed by started steps number two or fewer, so the FIFO
+never overflows. While ``rot_ready`` is low long enough, whole steps are
+delayed at a step boundary and the results are unchanged.
+
+
+3.6 Microcode and cycle budget
+------------------------------
+
+3.6.1 Schedule
+~~~~~~~~~~~~~~
+
+Each program is a table of slots. A slot can issue one FMA, one exponent
+unit operation, one table lookup and one memory read. The table is read one
+cycle ahead into registers, so the issue cycle starts from flops. Results are usable
+after these latencies:
+
+=====================  ===========================================
+Operation              Usable after
+=====================  ===========================================
+FMA                    4 cycles (the result bus feeds the operands)
+Exponent unit, table   1 cycle
+Memory read            4 cycles (2 in ``bd_ram``, 2 in the engine)
+=====================  ===========================================
+
+The step programs repeat with a fixed period and overlap: operations at
+slot t >= P belong to the previous step and run in stage 1 while the next
+step runs stage 0. Memory writes and ROT coefficients are taken from the
+result of the operation that produces them. The generator checks every
+dependence, the values carried from step to step, register lifetimes, the
+write port, the order of the ROT beats and the use of each table lookup.
+
+3.6.2 Critical chain
+~~~~~~~~~~~~~~~~~~~~
+
+The shifted step repeats every 10L + 2 = 42 cycles. The chain from one
+step's f to the next step's f is PAIR (1), gg and nr (2L), the lookup (1),
+the seed and Newton FMAs (4L), dk1p and t1 (2L), t (L) and f' (L). The left
+chain (q1, q, PAIR, ww, nl, lookup, 4 FMAs) ends at 8L + 3, before t is
+ready, so it is not critical.
+
+The zero-shift step repeats every 9L + 2 = 38 cycles. Its right chain
+(PAIR, gg, nr, lookup, 4 FMAs, cr, f') and its left chain (q, PAIR, ww, nl,
+lookup, 4 FMAs, oc') are 8L + 2 each. The period adds one L so that both
+chains fit one FMA pipeline together.
+
+The shift program takes 98 cycles, mostly its two dependent square roots.
+
+3.6.3 Measured figures
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are taken by the chase unit testbench at the ROT port
+with ``rot_ready`` high. The step interval is the time between the V beats
+of consecutive steps of one sweep. The sweep overhead is the time from the
+last step's V beat to the next sweep's first V beat.
+
+=============================  ============  =====================
+Figure                         Cycles        Limit
+=============================  ============  =====================
+Step interval, shifted         42            64
+Step interval, zero shift      38            64
+Sweep overhead                 200 + n       none
+Full-size workload (n = 64)    165,914       none
+=============================  ============  =====================
+
+The sweep overhead holds the epilogue of the last step, the convergence test
+(n + 10 cycles), the block search, the shift program and the first step's
+start. A step's last write reaches the macro 64 cycles after its first slot
+for the shifted step and 56 for the zero shift, so each step overlaps the
+next. A 64-column sweep therefore takes 63 x 42 + 264 = 2,910 cycles.
+
+
+3.7 bd_ram
+----------
+
+``bd_ram`` wraps ``sram_2p_64x64`` with ``mem_collar`` (6-bit addresses) and
+the per-macro read register. A read requested in cycle t returns its word in
+cycle t + 2. A write requested in cycle t is written at the end of cycle t
+unless it meets a read of the same word.
+
+A write that meets a read of its own word, in the same cycle, is held back,
+so that the macro never sees a same-word read and write. While held, it
+goes to the macro in the first cycle in which no read names its word, and a
+later write to the same word is merged into it. A read of a word with a held
+or colliding write returns the macro's word with the pending bits merged
+under their mask. The read therefore always returns the latest written
+value, new bits under the mask and old bits elsewhere. The merge sits in
+front of the read register, one multiplexer after the collar. In BIST mode
+the merge is off and the collar drives the macro.
+
+The engine itself never reads and writes one word in the same cycle, but
+the forward covers any request order at the port.
+
+
+3.8 Verification
+----------------
+
+The model and its checks run from the repository root:
+
+===========================================  ===============================================
+Command                                      Check
+===========================================  ===============================================
+``python3 model/fp32.py``                    FMA against an exact rational reference
+``python3 model/rsqrt_table.py``             Seed and Newton error bounds
+``python3 model/chase_ucode.py``             Schedule checks, writes the two generated ROMs
+``python3 model/gen_cases.py``               Testbench cases, U S V^T and orthogonality
+``tb/unit/chase/run_units.sh``               FMA, bd_ram and chase engine unit benches
+===========================================  ===============================================
+
+``model/check_math.py`` compares U S V^T with U0 B0 V0^T and U^T U, V^T V
+(or U U^T where m < n) with their input values in float64. Its bounds grow
+linearly with the rotations applied to a column: each adds at most half an
+LSB of rounding and at most 2 LSB from the quantization of c and s, and the
+FP32 chase and the convergence test add n tol relative to the largest entry.
+A rotation with the sign of s reversed fails the product check by 0.14 to 2.
+
+4 Rotation slice
+================
+
+The rotation slice (``svd_slice``) stores 16 rows of U and 8 rows of V and
+applies every rotation on the chain to the rows that it owns. U row r and
+V row r belong to the slice whose index is r mod 8, at local row r div 8.
+Every 24-bit entry carries a 6-bit SEC-DED code, and one 64-bit word holds
+the two entries of a column pair. The slice is hardened once and placed
+eight times, so it takes no parameters. Its sizes come from
+``rtl/ulithi_svd_cfg.vh``.
+
+The slice is built from the following units.
+
+===================  =============================================================
+Unit                 Function
+===================  =============================================================
+``chain_stage``      Chain input and output registers, beat decode, configuration,
+                     DATA insertion, STATUS and ECC fields
+``upd_ctrl``         Rotation queue, row sequencing, READ sequencing, hazard
+                     interlock, stage control
+``bank_port`` (x2)   I and W registers, same-word forward, per-macro read
+                     registers of one bank
+``dec_stage``        Entry select, ECC decode and correction, error counts
+``rotator``          Booth digits of c and s, partial products, final add
+``merge_stage``      Saturation, ECC encode, word merge and write mask
+``mem_collar`` (x6)  BIST muxes, scan bypass, comparator of one macro
+``mbist_seq``        BIST sequencer of all six macros
+``sram_2p_128x64``   Wrapper of one ``fakeregfile_128x64`` macro
+===================  =============================================================
+
+4.1 Ports
+---------
+
+All ports are on ``core_clk``, except the scan ports in shift mode.
+
+=====================  ==========  =====  ================================================
+Port                   Direction   Width  Function
+=====================  ==========  =====  ================================================
+``core_clk``           in          1      Core clock, 850 MHz
+``core_rst_n``         in          1      Synchronous reset, active low, from the top's
+                                          reset pipeline
+``test_mode``          in          1      Scan test, static
+``scan_en``            in          1      Scan shift enable, also opens every clock gate
+``bist_mode``          in          1      BIST owns the macro pins, static
+``scan_in``            in          8      Scan chain inputs
+``scan_out``           out         8      Scan chain outputs (zero in the RTL, chains
+                                          are stitched after placement)
+``chain_in_valid``     in          1      Beat valid
+``chain_in_op``        in          3      Beat opcode
+``chain_in_data``      in          64     Beat payload
+``chain_out_valid``    out         1      Beat valid
+``chain_out_op``       out         3      Beat opcode
+``chain_out_data``     out         64     Beat payload
+=====================  ==========  =====  ================================================
+
+4.2 Chain beats
+---------------
+
+A beat is taken in every cycle in which ``chain_in_valid`` is high, and the
+chain never stalls. Every beat leaves on ``chain_out`` exactly two cycles
+after it enters: it is held in the input register at the west edge in the
+first cycle and in the output register at the east edge in the second. A
+beat that enters in cycle t is therefore seen on ``chain_out`` in cycle
+t + 2. The only beats that the slice creates are the DATA beats of a READ
+(section 4.11).
+
+The beats and the slice's action on them are the following. Fields not
+named are zero when sent by the head.
+
+==========  ==  =====================================  ===========================================
+Beat        Op  Fields                                 Action and output
+==========  ==  =====================================  ===========================================
+CFG         0   [7:0] m (1 to 128), [14:8] n (1 to     Stores m, n and index [17:15] as its own.
+                64), [18:15] slice index               Forwards the beat with [18:15] + 1 (mod 16)
+LOAD        1   [23:0] entry 2p, [47:24] entry 2p+1,   The owner encodes both entries and writes
+                [52:48] pair p, [59:53] row r, [60] V  them (section 4.10). Forwarded unchanged
+                (1 V, 0 U), [62:61] inject
+ROT         2   [23:0] c, [47:24] s, [53:48] k,        Queued by every slice, applied to the rows
+                [54] V (1 right rotation on V, 0 left  that it owns (sections 4.5 to 4.7).
+                rotation on U), [55] first step of a   Forwarded unchanged
+                sweep (ignored)
+READ        3   [59:53] row r, [60] V                  The owner fills the slots behind it with
+                                                       DATA beats (section 4.11). Forwarded
+                                                       unchanged
+DATA        4   any                                    Forwarded unchanged
+BIST        5   none                                   Starts the slice's BIST in BIST mode
+                                                       (section 4.13). Forwarded unchanged
+STATUS      6   [47:0] fail bits, [63] done            Section 4.12
+ECC         7   [15:0] corrected, [31:16]              Section 4.12
+                uncorrectable
+==========  ==  =====================================  ===========================================
+
+The configuration holds until the next CFG beat. Before the first CFG
+after reset the slice has index 0 and owns no rows, so ROT beats are taken
+and dropped, LOAD beats of rows with r mod 8 = 0 are written, and a READ of
+such a row gives one DATA beat.
+
+4.3 Storage
+-----------
+
+Column pair p holds columns 2p and 2p+1 in one word with the following
+layout. Each codeword has its entry in bits 23:0 and its check bits in
+bits 29:24.
+
+=======  ======================================
+Bits     Content
+=======  ======================================
+29:0     Codeword of entry 2p (column 2p)
+59:30    Codeword of entry 2p+1 (column 2p+1)
+63:60    Zero
+=======  ======================================
+
+Even pairs are held in bank 0 and odd pairs in bank 1. Each bank has three
+two-port 128 x 64 macros with a per-bit write mask. The local macro numbers
+are used in STATUS beats and in the BIST macro map.
+
+=====  ====  ======================  ==================================
+Macro  Bank  Rows                    Instance
+=====  ====  ======================  ==================================
+0      0     U local rows 0 to 7     ``u_bank0.g_macro[0].u_ram``
+1      0     U local rows 8 to 15    ``u_bank0.g_macro[1].u_ram``
+2      0     V local rows 0 to 7     ``u_bank0.g_macro[2].u_ram``
+3      1     U local rows 0 to 7     ``u_bank1.g_macro[0].u_ram``
+4      1     U local rows 8 to 15    ``u_bank1.g_macro[1].u_ram``
+5      1     V local rows 0 to 7     ``u_bank1.g_macro[2].u_ram``
+=====  ====  ======================  ==================================
+
+Pair p of local row l is held in bank p mod 2 at address
+(l mod 8) x 16 + p div 2. A write mask bit of 1 writes its data bit.
+
+4.4 Pipeline
+------------
+
+A row update reads one word (k even) or one word in each bank (k odd),
+rotates the two entries and writes the result back six cycles after the
+read. The stages are the following.
+
+=====  ===========================================================================
+Stage  Work
+=====  ===========================================================================
+S      Issue: queue head, row select, interlock, read address (``upd_ctrl``)
+I      Address register to the macro pins through the collar mux only
+M      Macro access, scan bypass mux, forward mux, per-macro read register
+D      Macro select, entry select, ECC decode and correction, Booth digits of c, s
+X1     Partial products and carry-save compression
+X2     Final add with rounding
+E      Saturation, ECC encode, word merge, write mask
+W      Write data, mask and address register to the macro pins through the collar
+       mux
+=====  ===========================================================================
+
+The first row of a ROT beat that enters ``chain_in`` in cycle t, with the
+queue empty, passes the stages in these cycles. Row j of the beat follows j
+cycles later unless the interlock holds it.
+
+==========================  =========
+Event                       Cycle
+==========================  =========
+Input register              t + 1
+S                           t + 2
+I (read)                    t + 3
+M, D, X1, X2, E             t + 4 to t + 8
+W (write)                   t + 9
+New word readable from      t + 10
+==========================  =========
+
+The read-to-write-back latency is six cycles (I to W). The memory read
+cycle holds the macro access, the collar's bypass mux and the forward mux
+before the read register.
+
+4.5 Update sequencing
+---------------------
+
+Every slice queues every ROT beat in a four-entry queue. The beat is
+written into the queue at the end of its input-register cycle. Rows are
+issued from the oldest beat, one row update per cycle, in ascending local
+row order. A U beat updates local rows l with 8 l + index < m, and a V
+beat local rows l with 8 l + index < n. A beat without a row in this slice
+leaves the queue in one cycle without issuing.
+
+A queue entry stays allocated until the last row of its beat has passed
+the D stage, where c and s are read from it. A ROT beat that arrives while
+four entries are allocated is lost. The queue cannot overflow when the two
+ROT beats of a step enter back to back and the first beats of consecutive
+steps are at least max(R, 6) cycles apart, where R is the slice's row
+updates per step (its U rows plus its V rows, 24 at m = 128 and n = 64).
+The chase's own step of about 42 cycles meets this in every case.
+
+4.6 Interlock and forward
+-------------------------
+
+A row update may read a word that an earlier update still has to write,
+because consecutive chase steps share a column. The interlock in
+``upd_ctrl`` compares the words of the row at the queue head (same V or U,
+same local row, same column pair) with every write-back in stages I to X2
+during its S cycle. While one matches, the issue is held, so the row never
+reads in a cycle in which its word has a write in stages M to E. The row
+issues in the S cycle in which the write reaches E, so its I cycle is the
+write's W cycle.
+
+In that cycle the macro sees a read and a write of the same word, and its
+read data is undefined. ``bank_port`` compares the I-stage read and the
+W-stage write of each macro. On a match it keeps the written word, and in
+the next cycle (M) the read register takes that word instead of the macro
+data. The forwarded word is the whole word that the update wrote: the new
+codewords under the mask and, for odd k, the untouched half exactly as the
+writing update read it. A write that ECC cancelled (section 4.9) is not
+forwarded, and the read takes the macro data, which then holds the old
+word. Held issues delay later rows but change no result.
+
+4.7 Rotation arithmetic
+-----------------------
+
+For each owned row, with x in column k and y in column k+1 (k + 1 < n),
+the slice computes
+
+* x' = sat(floor((c x + s y + 2^21) / 2^22)),
+* y' = sat(floor((c y - s x + 2^21) / 2^22)),
+
+where c, s, x and y are 24-bit two's complement values in Q1.22 (1.0 is
+0x400000), the products and sums are exact, the division rounds half up
+and sat() saturates to the range -2^23 to 2^23 - 1. The Python function
+``rotate`` in ``model/slice_arith.py`` gives the same results bit for bit.
+
+For even k, x and y are the two entries of pair k/2. For odd k, x is the
+upper entry of pair (k-1)/2 and y the lower entry of pair (k+1)/2, in the
+other bank, and each of the two words is written with a half mask.
+
+4.8 SEC-DED code
+----------------
+
+Each entry is coded by a (30,24) Hsiao code. Check bit j (codeword bit
+24 + j) is the XOR of the data bits in the following table. Every data bit
+has a column of weight 3 or 5, and every column is different.
+
+=========  ========  ==========  =============================================
+Check bit  Code bit  Data mask   Data bits
+=========  ========  ==========  =============================================
+c0         24        0xE12CB7    0 1 2 4 5 7 10 11 13 16 21 22 23
+c1         25        0xD2555B    0 1 3 4 6 8 10 12 14 17 20 22 23
+c2         26        0xB49A6D    0 2 3 5 6 9 11 12 15 18 20 21 23
+c3         27        0x78E38E    1 2 3 7 8 9 13 14 15 19 20 21 22
+c4         28        0xFF03F0    4 5 6 7 8 9 16 17 18 19 20 21 22 23
+c5         29        0xFFFC00    10 to 23
+=========  ========  ==========  =============================================
+
+The syndrome is the stored check bits XOR the check bits of the stored
+data. The decoder gives one of three results.
+
+=================================================  ================  =====================
+Syndrome                                           Result            Entry given
+=================================================  ================  =====================
+Zero                                               Clean             Stored data
+Equal to the column of a data bit                  Corrected         Data with that bit
+                                                                     inverted
+Weight 1 (check bit error)                         Corrected         Stored data
+Any other                                          Uncorrectable     Stored data bits
+=================================================  ================  =====================
+
+4.9 Error counts and write cancel
+---------------------------------
+
+The slice keeps two 16-bit counts, corrected and uncorrectable. They start
+at zero after reset, saturate at 0xFFFF and are never cleared otherwise.
+Every decode of an entry that is used counts once: both entries of a row
+update, and on a READ entry 2p and, where 2p + 1 < n, entry 2p+1. The
+half that an odd-k update leaves is not decoded. A decode in the D stage in
+cycle d is included in every ECC beat that enters ``chain_in`` in cycle
+d + 1 or later.
+
+A corrected entry is used as corrected, so a row update writes it back
+corrected and re-encoded. When either entry of a row update is
+uncorrectable, both writes of that update (one word for even k, two for
+odd k) are cancelled. The bad entry then stays in memory, still
+detectable, and its neighbour keeps its old value. Other rows of the same
+ROT beat are updated as usual.
+
+4.10 LOAD
+---------
+
+A LOAD beat is taken by the slice that owns row r. In its input-register
+cycle (t + 1 for a LOAD entering in cycle t) both entries are encoded, and
+the word {4'b0, code(2p+1), code(2p)} is written in cycle t + 2 with a full
+mask, into bank p mod 2 of the macro and address of section 4.3. The word
+is readable from cycle t + 3. The inject field then alters the codeword of
+entry 2p as follows.
+
+======  ===========================================
+Inject  Effect on codeword of entry 2p
+======  ===========================================
+0       None
+1       Bit 0 inverted (a single error)
+2       Bits 0 and 1 inverted (an uncorrectable error)
+3       Bit 0 and bit 1 inverted, as for 2
+======  ===========================================
+
+4.11 READ and fill timing
+-------------------------
+
+A READ beat is taken by the slice that owns row r. It fills the ceil(n/2)
+slots that start four slots behind the READ with one DATA beat for each
+column pair p in ascending order. For a READ that enters ``chain_in`` in
+cycle t, the READ leaves in cycle t + 2 and the DATA beat of pair p leaves
+in cycle t + 6 + p. The DATA payload is the following.
+
+=======  ===================================================================
+Bits     Content
+=======  ===================================================================
+23:0     Entry 2p, corrected (the stored data bits when uncorrectable)
+47:24    Entry 2p+1, decoded alike, or zero when 2p + 1 = n
+63:48    Zero
+=======  ===================================================================
+
+The pair p word is read in cycle t + 2 + p (I), so the fill takes the word
+as it stands then. A READ does not write back corrected entries.
+
+4.12 STATUS and ECC beats
+-------------------------
+
+A STATUS beat is built by position, so it needs no CFG. The slice shifts
+the incoming fail field by its six macros and inserts its own fail bits at
+the low end.
+
+=======  ================================================================
+Bits     Output
+=======  ================================================================
+47:0     (in[47:0] << 6) | own_fail[5:0], bit j for local macro j
+62:48    Zero
+63       in[63] & own_done
+=======  ================================================================
+
+own_done is 1 when the slice's BIST has finished since the last BIST beat,
+and 0 after reset until a run finishes. own_fail is the sticky fail bit of
+each collar, cleared at the start of a run and by reset.
+
+An ECC beat adds the slice's own counts with saturation.
+
+=======  ================================================================
+Bits     Output
+=======  ================================================================
+15:0     min(in[15:0] + corrected, 0xFFFF)
+31:16    min(in[31:16] + uncorrectable, 0xFFFF)
+63:32    in[63:32]
+=======  ================================================================
+
+4.13 BIST
+---------
+
+A BIST beat starts the slice's sequencer (``mbist_seq``) when
+``bist_mode`` is 1, and is ignored otherwise. It tests all six macros at
+once at the core clock. The sequencer writes on the write port and reads
+on the read port. In a step it reads word a(i) and writes word a(i - 1),
+so the two ports never meet on one word. Each element has 129 steps, the
+last one without a read. A read result reaches the collar's comparator two
+cycles after the read.
+
+The sequence has 18 elements. Data patterns are 0, 1 (all ones), E (even
+bits set, 0x5555...) and O (odd bits set, 0xAAAA...). Elements 0 to 4 are
+March C- on solid data, elements 5 to 10 March C- on stripes, with the
+final read of each background merged into the next write, and elements
+11 to 17 the write-mask pass, in which every bit is once written through
+the mask to each value and once kept against a masked-off write of the
+opposite value.
+
+=======  =========  ========  =======  ====  =========
+Element  Direction  Read      Write    Mask  Memory
+=======  =========  ========  =======  ====  =========
+0        up                   0        all   0
+1        up         0         1        all   1
+2        up         1         0        all   0
+3        down       0         1        all   1
+4        down       1         0        all   0
+5        up         0         E        all   E
+6        up         E         O        all   O
+7        up         O         E        all   E
+8        down       E         O        all   O
+9        down       O         E        all   E
+10       up         E         0        all   0
+11       up         0         1        E     E
+12       up         E         0        O     E
+13       up         E         1        O     1
+14       up         1         0        E     O
+15       up         O         1        O     O
+16       up         O         0        O     0
+17       up         0                        0
+=======  =========  ========  =======  ====  =========
+
+A run takes 18 x 129 + 6 = 2,328 cycles. For a BIST beat that enters
+``chain_in`` in cycle t, done is reported by STATUS beats that enter in
+cycle t + 2,327 or later, with the final fail bits. The top reuses the
+sequencer with 64 words, where a run takes 18 x 65 + 6 = 1,176 cycles.
+
+Each macro has a collar (``mem_collar``). When ``bist_mode`` is 1 the
+collar gives the macro's address, enable, data and mask pins to the BIST
+bus, and otherwise to the slice. When ``test_mode`` is 1 the collar
+replaces the macro's read data with its write data, so that the read
+registers capture known values in scan test. The comparator sets the
+sticky fail bit when a checked read register differs from the expected
+word. An assertion in the collar, outside synthesis, fails when BIST
+reads and writes one word in the same cycle.
+
+4.14 Resets, clocks and test
+----------------------------
+
+``core_rst_n`` is synchronous. A cycle with ``core_rst_n`` low drops the
+beats in the input and output registers, so the beats that enter in that
+cycle and in the cycle before it are lost and ``chain_out_valid`` is low
+in the following cycle. It empties the queue and the pipeline, stops READ
+fills and a BIST run, and clears the configuration (index 0, no rows), the
+ECC counts and the BIST done and fail bits. The macros keep their contents,
+but a row whose update was in flight may hold a partial result. A beat in
+the first cycle after reset is taken normally.
+
+Only control registers are reset. Data registers (pipeline data, queue
+entries, read registers) are loaded through kit clock gates behind
+``clk_gate``, which are open during reset and while ``scan_en`` is 1. The
+chain input register is loaded every cycle, so that no clock gate enable
+comes from a port.
+
+4.15 Rules for the chain head
+-----------------------------
+
+The slice relies on the head for the following. The outcome when a rule is
+broken is given for each.
+
+* ROT spacing as in section 4.5. A beat beyond four allocated entries is
+  lost.
+* No LOAD while a ROT beat is queued or a row update is in flight. A LOAD
+  that meets an update in the E stage is lost, and an update may use the
+  word as it was before the LOAD.
+* No READ before every row update has been written. A READ that enters
+  ``chain_in`` in cycle t reads pair p in cycle t + 2 + p, and a write in
+  that cycle is forwarded, so the head may send it when the last update's
+  W cycle is no later than t + 2.
+* The four slots behind a READ and its ceil(n/2) fill slots are left
+  empty, and the fill windows of two READs do not overlap. A beat in a
+  fill slot is replaced by the DATA beat.
+* No CFG while a row update or a fill is in progress.
+* No LOAD, ROT or READ while ``bist_mode`` is 1, because the macros belong
+  to BIST then.
+
+5 Top level
+===========
+
+The top (``ulithi_svd``) holds the chase engine and the two ends of the
+chain. ``axis_rx`` unpacks the input stream at the west end, ``chain_src``
+merges every beat that enters slice 0, and ``axis_tx`` takes the result
+from slice 7 at the east end and sends it on ``m_axis``. The APB registers
+live in the ``apb_clk`` domain, and every access to a core register passes
+``cfg_cdc``. The top's own core logic and the slices leave reset in the
+same cycle.
+
+The top contains the following units besides the chase engine and the
+slices.
+
+==================  ===============================================================
+Unit                Function
+==================  ===============================================================
+``axis_rx``         Input stream, part counters, B words, LOAD payloads, start
+``chain_src``       Chain head: beat scheduler, LOAD queue, credits, STEP_MAX,
+                    CYCLES
+``axis_tx``         Chain tail: result counters, sign negation, output FIFO,
+                    ``m_axis``, STATUS and ECC beats
+``apb_regs``        APB3 slave and the APB-domain registers
+``cfg_cdc``         Every crossing between ``apb_clk`` and ``core_clk``
+``core_regs``       Commit, problem settings, STATUS, ECC_COUNT, core read data
+``mbist_ctrl``      BIST manager with the top macro's ``mbist_seq``
+``core_rst_pipe``   Core reset fan-out
+``gated_fifo``      FIFO with clock-gated storage, used at both chain ends
+``sat_negate``      Saturating negation of one Q1.22 entry
+==================  ===============================================================
+
+5.1 Clock roots and reset pipeline
+----------------------------------
+
+``core_clk`` and ``apb_clk`` each pass a ``clk_mux`` that selects
+``test_clk`` when ``test_mode`` is high. Every flop of the block sits behind
+one of these two roots.
+
+``core_rst_n`` passes ``rst_sync`` in the core domain and then
+``core_rst_pipe``. Its first stage is a single flop next to the
+synchronizer. Its second stage has one flop for each slice and one each
+for the top's west end (chase engine, ``bd_ram``, ``axis_rx``,
+``chain_src``), middle (``cfg_cdc``, ``core_regs``, ``mbist_ctrl``) and
+east end (``axis_tx``), all loaded from the first stage. Every core flop
+therefore enters and leaves reset in the same cycle, four ``core_clk``
+cycles after the pin. ``apb_rst_n`` passes ``rst_sync`` in the APB domain
+and reaches the APB logic two ``apb_clk`` cycles after the pin. In scan
+test ``rst_sync`` passes the pin straight through.
+
+``s_axis_tready`` and ``m_axis_tvalid`` are gated with the ``core_rst_n``
+pin itself, so both streams close as soon as the pin falls, before the
+core logic has entered reset.
+
+5.2 Input stream
+----------------
+
+``axis_rx`` counts beats from the committed m and n, with part, row and pair
+counters that advance on every accepted beat. ``s_axis_tready`` is a
+register. It rises when a commit is armed (section 5.7), no problem runs,
+``bist_mode`` is low and the LOAD queue has room, and it stays high while
+beats of the problem remain and the queue has room. It falls after the last
+beat of the V part.
+
+An accepted beat is registered with its part, row and pair, and one cycle
+later it is turned into one of the following words.
+
+==========  ============================  ==============================================
+Part        Destination                   Contents
+==========  ============================  ==============================================
+B           ``chase_ctrl`` bd_load port   Word i = {e_i, d_i}, with e_(n-1) set to zero
+U, V        LOAD queue of ``chain_src``   LOAD payload of section 7 of the interface
+                                          specification, the upper entry zero in the
+                                          last pair of a row for odd n
+==========  ============================  ==============================================
+
+The inject field is 1 or 2 when ``INJECT0`` (checked first) or ``INJECT1``
+is enabled and names the word's pair, row and part, as its ``DOUBLE`` bit
+says, and 0 otherwise. A ``tlast`` that differs from the count on any beat
+sets ``STATUS.FRAME_ERR``, and the count still governs.
+
+Once the last beat has been accepted, its words have left ``axis_rx`` and
+the LOAD queue is empty, ``axis_rx`` sends the start pulse to the chase
+engine. Every LOAD beat has then been sent.
+
+5.3 Chain head
+--------------
+
+``chain_src`` places at most one beat in each cycle into the head register,
+which drives slice 0's chain input. It chooses by fixed priority among the
+beats that are ready, as the following table gives.
+
+========  ==========  ===================================================================
+Priority  Beat        Ready when
+========  ==========  ===================================================================
+1         CFG         A problem has taken its first input beat (once per problem)
+2         ROT         ``chase_ctrl`` offers one and the spacing of its kind has elapsed
+3         BIST        ``mbist_ctrl`` asked for one
+3         STATUS      ``mbist_ctrl`` asked for one and no BIST beat waits
+3         ECC         ``CTRL.ECC_POLL`` asked for one and no BIST or STATUS beat waits
+4         LOAD        The LOAD queue is not empty
+5         DATA        ``chase_ctrl`` offers a singular-value word and a credit is free
+6         READ        Unload has begun, the drain has elapsed, ceil(n/2) credits are
+                      free and ceil(n/2) cycles have passed since the previous READ
+7         ECC         The last READ has been sent and no fill slot is still ahead
+========  ==========  ===================================================================
+
+No beat of any kind is placed in a slot that a READ has left for its row.
+
+*CFG.* The data holds the committed m in bits 7:0, n in bits 14:8 and slice
+index 0.
+
+*LOAD.* Payloads from ``axis_rx`` wait in an 8-entry queue. The queue
+reports room while it holds three entries or fewer, because up to five
+beats accepted before ``s_axis_tready`` falls can still arrive.
+
+*ROT.* V beats (bit 54 set) and U beats are spaced separately. A beat of
+either kind leaves no sooner than S cycles after the previous beat of the
+same kind, with S = ceil(m/8) + ceil(n/8), one step's update count in
+slice 0. S is at most 24.
+
+*Singular values.* Each DATA beat takes one credit.
+
+*Drain.* Every LOAD and ROT beat restarts a drain of S + 24 cycles, 24
+cycles being the margin for the slice pipeline. The first READ waits for
+the drain and for the chase engine's done pulse, which comes after its last
+singular-value beat.
+
+*READ.* One READ is sent for each U row 0 to m-1 and then for each V row
+0 to n-1, with the row in bits 59:53 and V in bit 60. A READ sent in slot t
+takes ceil(n/2) credits and leaves slots t+4 to t+3+ceil(n/2) empty for the
+owner's DATA beats. The next READ waits at least ceil(n/2) cycles and for
+its own slot to be free.
+
+*ECC.* After the last READ, an ECC beat with zero counts is sent once all
+fill slots have passed. A pending ``ECC_POLL`` beat sent then serves as
+this beat too.
+
+*Credits.* The counter starts at 32, the output FIFO depth, and rises by one
+for every word that leaves ``m_axis``. Since every word enters the FIFO
+against a credit taken at the head, the FIFO never overflows and the chase
+never waits for the output.
+
+``chain_src`` also measures two figures. ``STEP_MAX`` is the longest
+interval, in cycles, between two consecutive V ROT beats of one sweep
+(bit 55 starts a sweep and its interval is not counted), saturating at
+65535. It is cleared when a problem takes its first beat. ``CYCLES`` is the
+number of ``core_clk`` edges from the edge that takes a problem's first
+input beat to the edge that takes its last output beat, and it is stored
+when the problem has ended.
+
+5.4 Chain tail and output stream
+--------------------------------
+
+``axis_tx`` registers the beats that leave slice 7. A CFG beat reloads m
+and n and clears the result counters, so the tail needs no other wiring for
+the problem size. DATA beats pass two further registers, in which the
+following happens.
+
+* The part, row and pair counters mark the last beat of the singular
+  values, of U and of V, which sets ``tlast``.
+* In the V part, each entry of pair p whose column (2p or 2p+1) has its bit
+  set in the chase engine's sign vector is negated with saturation, so that
+  0x800000 becomes 0x7FFFFF. Bits 63:48 pass unchanged.
+
+The words then enter a 32-word FIFO whose storage words are clock-gated
+registers, and an output register drives ``m_axis``. Every word that
+leaves ``m_axis`` returns one credit to the head, one cycle later, and
+passes one more register at the head.
+
+STATUS beats go to ``mbist_ctrl`` and ECC beats to the ``ECC_COUNT``
+register. A problem ends when its last output word has left and an ECC beat
+has arrived after its last DATA beat. The end clears ``STATUS.BUSY``, sets
+``STATUS.DONE`` and sets ``STATUS.UNCORR`` when the uncorrectable count has
+risen since the problem took its first beat.
+
+5.5 APB register block
+----------------------
+
+``apb_regs`` decides a transfer on the first cycle in which ``apb_psel`` is
+high, which is the setup phase, and registers ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata``. A transfer to an APB-domain register or
+one that is refused completes in the first access cycle, with no wait
+state. A transfer to a core register starts a request in ``cfg_cdc`` and
+completes when its acknowledge returns, after four to six wait states.
+A transfer that is still held when an APB reset ends is decided again and
+completes normally.
+
+Writes are checked against the ranges in the following table. A refused
+write has no effect, and a refused read returns zero.
+
+================  ==========================================================
+Register          Write accepted when
+================  ==========================================================
+``M``             1 to 128
+``N``             1 to 64
+``SWEEP_LIMIT``   Bits 31:16 are zero
+``TOL``           Always
+``INJECT0/1``     Bits 31:15 are zero
+``CTRL``          Bits 31:3 are zero and at most one of bits 2:0 is set
+================  ==========================================================
+
+An address above 0x038, in bits 11:6, or not word aligned is unmapped.
+Writes to ``ID`` and to the read-only core registers are refused. A read
+of ``CTRL`` returns zero through the core path, and a ``CTRL`` write of
+zero has no effect. The refusals that depend on core state (a second
+commit, ``COMMIT`` with ``bist_mode`` high, ``BIST_START`` with
+``bist_mode`` low or while a problem or BIST runs) are decided in
+``core_regs``.
+
+5.6 Clock-domain crossings
+--------------------------
+
+Every signal that crosses between ``apb_clk`` and ``core_clk`` passes
+``cfg_cdc``, as the following table lists.
+
+=================================  ============  ==============================================
+Signal                             Direction     Method
+=================================  ============  ==============================================
+Request                            APB to core   ``sync_2ff``
+Acknowledge                        core to APB   ``sync_2ff``
+Register select, write, command    APB to core   Held by the APB side while the request is
+and the six settings                             high, sampled after the synchronized request
+Read data and error                core to APB   Held in the core while the acknowledge is
+                                                 high, sampled after the synchronized
+                                                 acknowledge
+Core reset state                   core to APB   ``sync_2ff`` of the core logic's reset
+APB reset state                    APB to core   ``sync_2ff`` of the APB logic's reset
+``bist_done``                      core to APB   ``sync_2ff``
+``bist_fail``                      core to APB   Sampled on the synchronized rising edge of
+                                                 ``bist_done``
+=================================  ============  ==============================================
+
+The handshake has four phases and one request in flight. The APB side
+raises the request only after the previous acknowledge has fallen. The core
+side executes a request on the rising edge of its synchronized copy, returns
+the response one cycle later and raises the acknowledge, and drops the
+acknowledge when the request falls. An APB reset drops the request, which
+never starts an access.
+
+While the core is in reset, its acknowledge follows the request with the
+error set, so an access that meets a core reset ends with ``apb_pslverr``
+and never waits. A request that the core saw during its reset is never
+executed after it. An access that starts while the synchronized core reset
+state shows a reset is refused at once without a request.
+
+``bist_done`` and ``bist_fail`` are registered in the APB domain. Both are
+low during an APB reset and show the BIST state again within three
+``apb_clk`` cycles after the pin rises.
+
+5.7 Core registers and commit
+-----------------------------
+
+``core_regs`` executes the core-domain accesses. ``CTRL.COMMIT`` copies
+the six settings from the APB registers into pending registers and sets
+``STATUS.COMMIT_PENDING``. The commit is armed three cycles later, and only
+an armed commit opens ``s_axis_tready``. While the APB reset state shows a
+reset, the pending commit is cancelled. Because a commit captured while an
+APB reset changes the settings is cancelled before it is armed, a problem
+never starts with settings that were not committed.
+
+The current problem's settings follow the pending ones while no problem
+runs and are frozen from the cycle after the first input beat, so software
+can commit the next problem at any time after that beat. ``ECC_COUNT``
+takes the counts of every ECC beat that reaches the tail.
+
+5.8 BIST management
+-------------------
+
+``CTRL.BIST_START`` clears the 49 results, the timeout and ``BIST_DONE``,
+sets ``BIST_BUSY``, asks ``chain_src`` for one BIST beat and starts the top
+macro's ``mbist_seq``, whose bus drives ``bd_ram``'s BIST port. Every 256
+cycles after that, ``mbist_ctrl`` asks for one STATUS beat. Each STATUS
+beat that returns to the tail stores its 48 fail bits and its done bit.
+
+The run ends when a returned done bit is set and the top sequencer has
+finished, or after 20,000 cycles. At the end the results, ``BIST_DONE``
+and ``BIST_FAIL`` are set together. The fail bits are mapped from their
+position in the STATUS field to macro numbers as the following table gives.
+
+==================  ====================  ====================================
+Source              STATUS bits           Result bits (macro numbers)
+==================  ====================  ====================================
+Slice s, macro j    6(7 - s) + j          6s + j
+Top macro           ``bd_ram`` b_fail     48
+Timeout             .                     ``BIST_TIMEOUT``, and ``BIST_FAIL``
+==================  ====================  ====================================
+
+``BIST_FAIL`` is the OR of the 49 result bits and the timeout. A timeout
+stores the fail bits of the last STATUS beat that returned.
+
+5.9 Resets
+----------
+
+Each reset can be asserted alone, with the following outcome at the top.
+
+===================  ===========================================================
+Reset                Outcome
+===================  ===========================================================
+``core_rst_n``       ``s_axis_tready`` and ``m_axis_tvalid`` fall with the pin.
+                     Four cycles later the chain ends, the LOAD queue, the
+                     output FIFO, the credits, the pending commit, the problem
+                     status, ``ECC_COUNT``, ``STEP_MAX``, ``CYCLES`` and the
+                     BIST results are cleared with every slice. Core register
+                     accesses end with ``apb_pslverr``. The APB registers keep
+                     their values.
+``apb_rst_n``        Two cycles after the pin the APB registers return to their
+                     reset values, ``apb_pready`` is held low, and the BIST pins
+                     are low. The core cancels a commit that has not met its
+                     first beat, and a running problem finishes with its own
+                     settings.
+===================  ===========================================================
+
+6 Cycle budgets
+===============
+
+The step bound of 64 cycles is read as the interval between the first ROT
+beats of two consecutive steps of one sweep. This interval sets the sweep
+time, 63 x 64 = 4,032 cycles for a full 64-column sweep. A step's span,
+from its first FMA operation to the last row write in the far slice,
+overlaps the following steps and is longer. The bench reads the longest
+interval from ``STEP_MAX`` and prints it as ``FIGURE step_cycles``.
+
+The latency bounds of the specification and the planned values are the
+following.
+
+====================================  =========  ============
+Bound                                 Limit      Plan
+====================================  =========  ============
+Step interval                         64         42 (10L + 2)
+Zero-shift step interval              64         38 (9L + 2)
+Slice read to write-back              9          6
+Slice pass-through                    3          2
+BIST, whole design                    20,000     about 3,000
+====================================  =========  ============
+
+A step at 8 slices needs 24 update cycles per slice (16 U rows and 8 V
+rows), well inside the chase's own 42 cycles, so the chase sets the step
+interval.
+
+7 Clocks, resets and modes
+==========================
+
+The block has three clocks.
+
+============  ============  ===========  =============================================
+Clock         Source        Period       Clocks
+============  ============  ===========  =============================================
+``core_clk``  pin           1.176 ns     Top core logic and every slice
+``apb_clk``   pin           10 ns        APB registers and the BIST status pins
+``test_clk``  pin           10 ns        Every flop in scan shift, through a clock mux
+============  ============  ===========  =============================================
+
+``apb_clk`` is asynchronous to ``core_clk``. The only crossings are the
+request and acknowledge handshake of ``cfg_cdc``, the two reset
+synchronizers, the synchronized core reset state on the APB side, and the
+BIST status, where ``bist_done`` is synchronized alone and ``bist_fail`` is
+captured on its synchronized rising edge.
+
+The three sign-off modes are set by static pins.
+
+=========  =============  =============  =============  =====================
+Mode       ``test_mode``  ``scan_en``    ``bist_mode``  Clocks
+=========  =============  =============  =============  =====================
+func       0              0              0              core_clk, apb_clk
+mbist      0              0              1              core_clk, apb_clk
+shift      1              timed          0              test_clk
+=========  =============  =============  =============  =====================
+
+ASAP7's scan flops have no asynchronous reset, so every flop takes a
+synchronous reset. ``core_rst_n`` and ``apb_rst_n`` each pass a two-flop
+synchronizer. The core reset is then pipelined to every slice and to the
+top's own core logic from the same stage, so the whole core leaves reset in
+one cycle and no beat reaches a slice that is still in reset. Only control
+registers are reset. Clock gates are kit ICG cells behind ``clk_gate`` and
+are open during reset. What each reset alone does is given in the interface
+specification, section 10.
+
+8 Test
+======
+
+Every slice has eight scan chains, stitched inside the slice after a first
+placement so that they are the same in all eight instances. The top adds
+sixteen chains of its own, with the APB-domain flops on chains apart from
+the core's. No chain is longer than 400 flops and none ends on a
+synchronizer's first stage. ``scan_in`` and ``scan_out`` are 80 bits wide.
+
+Each macro has a collar (``mem_collar``) that muxes the BIST bus onto its
+address, data and mask pins, bypasses the read data with the write data in
+scan test, and compares the read data with the expected word. One BIST
+beat starts every slice's sequencer and the top's own at once. Every
+sequencer runs March C- over both ports and a write-mask pass, as given in
+section 4.13. The top collects the results as given in the interface
+specification, section 11.
+
+9 Floorplan and power
+=====================
+
+The die is a rectangle of about 3:1, wide, between the west and east
+neighbours. The eight slices stand in one unflipped row along the north
+side, with 12 um channels between them. The top's logic and its macro sit
+in a 32 um strip along the south edge: the chase engine and ``bd_ram`` at
+the west end next to slice 0's chain input, APB, resets, the clock root and
+BIST in the middle, and ``axis_tx`` at the east end under slice 7's chain
+output. The top macro (8.36 x 28 um, pins on one 28 um edge on M4) stands
+upright in MY, so its pins face east towards the chase engine.
+
+In each slice the six macros (8.36 x 33.6 um each) stand in two columns of
+three in the north part, bank 0 on the west edge and bank 1 on the east
+edge, with their pins facing the datapath between them. The chain pins are
+on the west and east edges on M4 at the same heights, and the test and
+clock pins on the south edge on M5.
+
+The channels carry a soft placement blockage, so only repair buffers enter
+them. Slices route signals on M1 to M6 and the top on M7. M8 and M9 carry
+power.
+
+The IR-drop limit of 3% per rail is shared out between the levels, since
+their drops add.
+
+=======  ==============================================================  ========
+Level    Grid                                                            IR share
+=======  ==============================================================  ========
+slice    M1 and M2 rails, M5 and M6 straps, pins on M6, macro M4 straps  1.0%
+         joined by M5
+top      The slice's pattern in the strip, M7 straps onto the slices'    2.0%
+         M6 pins, M8 and M9 mesh fed from a bump pattern
+=======  ==============================================================  ========
+
+Static IR drop is computed with 1.5 mW for each slice macro and 1 mW for
+the top's.
+
+10 Verification
+===============
+
+The bit-exact reference model in ``model/`` comes first. It computes every
+FMA operation of the chase in the order that the RTL uses, the
+quantization of c and s, the slice rotator with its rounding and
+saturation, the ECC code, the unload order and the sign fix. It also checks
+its own results against the mathematics (U S V^T against the input product
+U0 B0 V0^T, and the orthogonality of U and V), so that a sign or order error
+shared by the model and the RTL cannot pass. It writes the bench vectors
+into ``tests/cases/``.
+
+The top bench (``ulithi_svd_tb``) and the slice bench (``svd_slice_tb``)
+are self-checking against those vectors. The design review findings in the
+design review record name the run that covers each.
