@@ -108,7 +108,7 @@ U                 m x ceil(n/2), row-major    entry 2p in bits 23:0, entry 2p+1 
 V                 n x ceil(n/2), row-major    as U
 ================  ==========================  ===================================================
 
-sigma_i is |d_i| of the converged diagonal as FP32, in diagonal order. The
+sigma_i is the magnitude of d_i of the converged diagonal as FP32, in diagonal order. The
 values are not sorted. Where the final d_i is negative, column i of V is
 negated on the way out, with saturation (the negation of 0x800000 is
 0x7FFFFF). Unused bits and the upper entry or word of a part's last beat for
