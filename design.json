@@ -59,8 +59,8 @@
       "+test=apb_reset",
       "+test=ecc",
       "+test=bist",
-      "+test=bist_fault +fault_macro=ulithi_svd_tb.dut.u_slice_5.u_bank0.g_macro[2].u_ram.u_macro +fault_kind=mask +fault_bit=40 +bist_expect=32",
-      "+test=bist_stuck +fault_macro=ulithi_svd_tb.dut.u_bd_ram.u_sram.u_macro +fault_kind=stuck +fault_bit=3 +fault_word=61 +bist_expect=48"
+      "+test=bist_fault +fault_macro=slice_5.u_bank0.g_macro[2].u_ram +fault_kind=mask +fault_bit=40 +bist_expect=32",
+      "+test=bist_stuck +fault_macro=bd_ram.u_sram.u_macro +fault_kind=stuck +fault_bit=3 +fault_word=61 +bist_expect=48"
     ]
   },
   "spec": "doc/spec.rst",

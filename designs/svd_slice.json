@@ -50,8 +50,8 @@
       "+test=small",
       "+test=ecc",
       "+test=bist",
-      "+test=bist_fault +fault_macro=svd_slice_tb.dut.u_bank0.g_macro[2].u_ram.u_macro +fault_kind=mask +fault_bit=40 +bist_expect=2",
-      "+test=bist_stuck +fault_macro=svd_slice_tb.dut.u_bank1.g_macro[1].u_ram.u_macro +fault_kind=stuck +fault_bit=7 +fault_word=93 +bist_expect=4"
+      "+test=bist_fault +fault_macro=bank0.g_macro[2].u_ram +fault_kind=mask +fault_bit=40 +bist_expect=2",
+      "+test=bist_stuck +fault_macro=bank1.g_macro[1].u_ram +fault_kind=stuck +fault_bit=7 +fault_word=93 +bist_expect=4"
     ]
   },
   "spec": "doc/spec.rst",
