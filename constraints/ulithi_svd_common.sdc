@@ -13,9 +13,9 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The kit's register files have a typical view only, so their delays take 10%
-# both ways
-set register_files [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+# The kit's register file has a typical view only, so its delays take 10%
+# both ways. The slices' register files are inside their own timing views.
+set register_files [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -early -cell_delay 0.90 $register_files
 set_timing_derate -late  -cell_delay 1.10 $register_files
 

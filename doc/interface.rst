@@ -42,8 +42,8 @@ Port                          Dir    Clock        Edge   Description
 ``apb_pready``                out    apb_clk      S      APB ready
 ``apb_pslverr``               out    apb_clk      S      APB slave error
 ``scan_en``                   in     test_clk     S      Scan shift enable
-``scan_in[79:0]``             in     test_clk     S      Scan chain inputs
-``scan_out[79:0]``            out    test_clk     S      Scan chain outputs
+``scan_in[87:0]``             in     test_clk     S      Scan chain inputs
+``scan_out[87:0]``            out    test_clk     S      Scan chain outputs
 ``test_mode``                 in     static       S      Scan test mode
 ``bist_mode``                 in     static       S      Memory BIST mode
 ``bist_done``                 out    apb_clk      S      BIST finished
@@ -51,7 +51,7 @@ Port                          Dir    Clock        Edge   Description
 ============================  =====  ===========  =====  ==============================================
 
 The scan width is the slice count times the slice's eight chains plus the
-top's sixteen chains. The static pins ``test_mode`` and ``bist_mode`` change
+top's 24 chains. The static pins ``test_mode`` and ``bist_mode`` change
 only while ``core_rst_n`` is asserted.
 
 2 Problem sequence

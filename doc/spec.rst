@@ -1376,9 +1376,9 @@ specification, section 10.
 
 Every slice has eight scan chains, stitched inside the slice after a first
 placement so that they are the same in all eight instances. The top adds
-sixteen chains of its own, with the APB-domain flops on chains apart from
+24 chains of its own, with the APB-domain flops on chains apart from
 the core's. No chain is longer than 400 flops and none ends on a
-synchronizer's first stage. ``scan_in`` and ``scan_out`` are 80 bits wide.
+synchronizer's first stage. ``scan_in`` and ``scan_out`` are 88 bits wide.
 
 Each macro has a collar (``mem_collar``) that muxes the BIST bus onto its
 address, data and mask pins, bypasses the read data with the write data in
