@@ -58,6 +58,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=ecc",
+      "+test=ecc_stuck +fault_macro=slice_2.u_bank0.g_macro[0].u_ram +fault_kind=stuck +fault_bit=52 +fault_word=0",
       "+test=bist",
       "+test=bist_fault +fault_macro=slice_5.u_bank0.g_macro[2].u_ram +fault_kind=mask +fault_bit=40 +bist_expect=32",
       "+test=bist_stuck +fault_macro=bd_ram.u_sram.u_macro +fault_kind=stuck +fault_bit=3 +fault_word=61 +bist_expect=48"

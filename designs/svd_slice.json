@@ -49,6 +49,7 @@
       "+test=full",
       "+test=small",
       "+test=ecc",
+      "+test=bypass",
       "+test=bist",
       "+test=bist_fault +fault_macro=bank0.g_macro[2].u_ram +fault_kind=mask +fault_bit=40 +bist_expect=2",
       "+test=bist_stuck +fault_macro=bank1.g_macro[1].u_ram +fault_kind=stuck +fault_bit=7 +fault_word=93 +bist_expect=4"

@@ -9,7 +9,8 @@
 Every line holds one chain cycle as two 18-digit hex words. The first is the
 stimulus {control[3:0], valid, op[2:0], data[63:0]}, the second the beat
 expected on the slice output two cycles later, in the same layout. Control
-bit 0 holds core_rst_n low in that cycle, bit 3 marks the end of the file.
+bit 0 holds core_rst_n low in that cycle, bit 1 drives test_mode (changed
+only while core_rst_n is low), bit 3 marks the end of the file.
 Expected values come from slice_arith, applied in beat order.
 """
 
@@ -34,6 +35,7 @@ MACROS_PER_SLICE = 6
 OP_CFG, OP_LOAD, OP_ROT, OP_READ, OP_DATA, OP_BIST, OP_STATUS, OP_ECC = range(8)
 
 CONTROL_RESET = 0x1
+CONTROL_TEST = 0x2
 CONTROL_END = 0x8
 
 LIMIT = (1 << 23) - 1
@@ -98,12 +100,21 @@ class SliceModel:
         self.corrected = 0
         self.uncorrectable = 0
 
+        # In scan test the read registers take the macros' write data,
+        # which is the last word that each bank's W register took
+        self.test_mode = 0
+        self.written = [[0, 0], [0, 0]]
+
     def reset(self):
         self.index = None
         self.m = None
         self.n = None
         self.corrected = 0
         self.uncorrectable = 0
+
+        # Clock gates are open during reset, so the W registers take the
+        # encoded zero word that the idle chain input holds
+        self.written = [[0, 0], [0, 0]]
 
     def owns(self, row):
         return row % NUM_SLICES == self.index
@@ -124,12 +135,15 @@ class SliceModel:
         elif inject == 2:
             even_code ^= 0x3
         self.words[(v_side, row, pair)] = [even_code, odd_code]
+        self.written[pair % 2] = [even_code, odd_code]
 
     def _entry(self, v_side, row, column):
         # Word and half of one column
         return self.words[(v_side, row, column // 2)], column % 2
 
     def rotate(self, row, v_side, k, c, s):
+        if self.test_mode:
+            raise ValueError("rotations in scan test are not modelled")
         x_word, x_half = self._entry(v_side, row, k)
         y_word, y_half = self._entry(v_side, row, k + 1)
         x, x_state = self._decode(x_word[x_half])
@@ -143,7 +157,10 @@ class SliceModel:
     def unload(self, row, v_side):
         beats = []
         for pair in range(pairs_of(self.n)):
-            even_code, odd_code = self.words[(v_side, row, pair)]
+            if self.test_mode:
+                even_code, odd_code = self.written[pair % 2]
+            else:
+                even_code, odd_code = self.words[(v_side, row, pair)]
             even, _ = self._decode(even_code)
             odd, _ = self._decode(odd_code)
             beats.append(field(even, 0, 24) | field(odd, 24, 24))
@@ -175,6 +192,8 @@ class Vectors:
 
     def _cycle(self, valid, op, data, control=0):
         slot = len(self.stimulus)
+        if self.model.test_mode:
+            control |= CONTROL_TEST
         self.stimulus.append((control, valid, op, data))
         if slot in self.pending_fill:
             if valid:
@@ -256,9 +275,11 @@ class Vectors:
     def data(self, value):
         self.beat(OP_DATA, value)
 
-    def reset(self, cycles=6):
+    def reset(self, cycles=6, test_mode=None):
         self.idle(4)
-        for _ in range(cycles):
+        for cycle in range(cycles):
+            if test_mode is not None and cycle == cycles // 2:
+                self.model.test_mode = test_mode
             self._cycle(0, 0, 0, CONTROL_RESET)
         self.model.reset()
         self.idle(4)
@@ -405,6 +426,10 @@ def case_full(rng):
     vec.idle(4)
     vec.sweep(0, 12, steady_spacing(29, 13))
     vec.sweep(3, 9, steady_spacing(29, 13))
+
+    # U beat six cycles behind V: the read of U local row 0 meets the
+    # write of V local row 0 on one address of the same bank
+    vec.sweep(0, 12, steady_spacing(29, 13), gap_u=6)
     vec.idle(60)
     vec.cfg(128, 64, 5)
     vec.idle(4)
@@ -534,6 +559,17 @@ def case_ecc(rng):
     vec.ecc(0xFFFE, 0xFFFF)
     vec.idle(4)
 
+    # Each of k = 9 to 12 meets one of the two uncorrectable entries, so the
+    # uncorrectable count passes 32 and 64
+    for count in range(64):
+        used = vec.step(9 + count % 4)
+        vec.idle(12 - used)
+        if count % 16 == 15:
+            vec.idle(8)
+            vec.ecc(0, 0)
+            vec.ecc(0x0100, 0x0020)
+            vec.idle(2)
+
     # Read back every row of this slice and one of another
     for row in (2, 10, 18, 26, 34, 7):
         vec.read(row, 0)
@@ -571,11 +607,52 @@ def case_short(rng):
     return vec
 
 
+def case_bypass(rng):
+    """Scan test mode: reads return each bank's last written word."""
+    vec = Vectors(rng)
+    vec.idle(3)
+    vec.reset(test_mode=1)
+    vec.cfg(40, 4, 3)
+    vec.idle(3)
+    vec.read(3, 0)
+    vec.idle(4)
+
+    # The last bank 0 word carries a single error, corrected on every read
+    vec.load_all(40, 4)
+    vec.load(11, 0, 0, vec.random_entry(), vec.random_entry(), inject=1)
+    vec.idle(8)
+    for row in (3, 11, 19, 27, 35, 5):
+        vec.read(row, 0)
+    vec.read(3, 1)
+    vec.idle(4)
+    vec.ecc(0, 0)
+
+    # A LOAD to one bank leaves the other bank's word as it was
+    vec.load(19, 1, 1, vec.random_entry(), vec.random_entry())
+    vec.idle(8)
+    vec.read(27, 0)
+    vec.ecc(0x0010, 0)
+    vec.idle(4)
+
+    # Out of scan test the macros return what the LOADs wrote
+    vec.reset(test_mode=0)
+    vec.cfg(40, 4, 3)
+    vec.idle(3)
+    for row in (3, 11, 19, 35):
+        vec.read(row, 0)
+    vec.read(3, 1)
+    vec.idle(4)
+    vec.ecc(0, 0)
+    vec.idle(8)
+    return vec
+
+
 CASES = {
     "full": case_full,
     "small": case_small,
     "ecc": case_ecc,
     "short": case_short,
+    "bypass": case_bypass,
 }
 
 
