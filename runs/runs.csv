@@ -16,3 +16,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 08_slice_route,2026-12-22,svd_slice,route,0.119,0.000,0.002,,0,3686,,e173834,extracted; hold 3.0 ps in sign-off's timing; 95399 um of wire
 08_slice_route,2026-12-22,svd_slice,eco,0.117,0.000,0.013,,0,3700,,e173834,hold ECO on extracted wires; 283 hold buffers and 182 resized cells
 09_slice_signoff,2026-12-22,svd_slice,signoff,0.128,0.000,0.013,,0,3700,13198,e173834,failed on the missing bench test and the missing [[inserted]] entry; all layout and timing checks passed
+11_slice_signoff,2026-12-22,svd_slice,signoff,0.128,0.000,0.013,,0,3700,13198,ebd7fdf,SIGNOFF PASS svd_slice (29 passed) on the run 09 layout with the final benches; IR 0.23% of 1.0%
