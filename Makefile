@@ -186,6 +186,8 @@ TOP_WORK      := build/ulithi_svd
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/ulithi_svd/base
 TOP_DEF       := $(TOP_WORK)/placed.def
 TOP_FLOW_DEPS :=
+TOP_PLACE     := $(addprefix flow/ulithi_svd/,config.mk floorplan.tcl plan.tcl macros.tcl channels.tcl \
+                 pdn.tcl pins.tcl scan.tcl) flow/svd_slice/scan_swap.tcl
 TOP_ORFS       = $(ORFS) DESIGN_CONFIG=flow/ulithi_svd/config.mk WORK_HOME=$(TOP_WORK)
 
 -include flow/ulithi_svd/flow.mk
@@ -200,7 +202,7 @@ $(TOP_NETLIST): $(RTL_FILES) $(RTL_HEADERS) $(TOP_SDC) $(SYNTH_SCRIPT)
 
 place-top: $(TOP_DEF)
 
-$(TOP_DEF): $(TOP_NETLIST) $(TOP_SDC) $(wildcard flow/ulithi_svd/*) $(TOP_FLOW_DEPS)
+$(TOP_DEF): $(TOP_NETLIST) $(TOP_SDC) $(TOP_PLACE) $(TOP_FLOW_DEPS)
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/ulithi_svd_flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc

@@ -3,10 +3,10 @@
 # Top settings for OpenROAD-flow-scripts
 # ------------------------------------------------------------------------------
 
-PROJECT_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_SCRIPTS  := $(PROJECT_DIR)/flow/ulithi_svd
-TOP_BUILD    ?= $(PROJECT_DIR)/build/ulithi_svd
-SLICE_VIEWS  ?= $(PROJECT_DIR)/build/svd_slice/views
+export PROJECT_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_SCRIPTS  := $(PROJECT_DIR)/flow/ulithi_svd
+TOP_BUILD           ?= $(PROJECT_DIR)/build/ulithi_svd
+export SLICE_VIEWS  ?= $(PROJECT_DIR)/build/svd_slice/views
 
 # ------------------------------------------------------------------------------
 # Design
@@ -74,7 +74,45 @@ export TNS_END_PERCENT      = 100
 export SKIP_REPORT_METRICS  = 1
 
 # ------------------------------------------------------------------------------
-# Final report
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+# Port budgets follow the tree, so the SDC is read again after it
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL          = $(TOP_SCRIPTS)/cts_setup.tcl
+export POST_CTS_TCL         = $(TOP_SCRIPTS)/cts.tcl
+export TOP_SDC              = $(PROJECT_DIR)/constraints/ulithi_svd_flow.sdc
+export HOLD_SLACK_MARGIN    = 10
+export SETUP_SLACK_MARGIN   = 0
+
+# Bounds that stop the stage, in ps: spread of the top's flop clock pins, and
+# offset of the slices' latest flops from the top's mean flop arrival
+export TOP_FLOP_SPREAD_PS   = 40
+export TOP_SLICE_OFFSET_PS  = 30
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export FASTROUTE_TCL        = $(TOP_SCRIPTS)/route.tcl
+
+# The kit's technology LEF has no antenna rules, so there is nothing to repair
+export SKIP_ANTENNA_REPAIR  = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ------------------------------------------------------------------------------
+# Final report and GDS
 # ------------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/layer_rc.tcl
+
+# The slices' cells come from their own signed-off GDS
+export ADDITIONAL_GDS       = $(PROJECT_DIR)/build/svd_slice/final/svd_slice.gds
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each view's session loads one corner, given as CORNERS = slow, fast or
+# typical, and the typical one takes these
+export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(SLICE_VIEWS)/svd_slice_typical.lib $(REGFILE_LIB)
