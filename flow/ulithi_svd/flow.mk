@@ -6,10 +6,9 @@
 .PHONY: report-top check-floorplan
 
 # The top places the slice from its abstract and timing views, and sign-off
-# of the placed top reads the typical view too. The hand-off is named by its
-# absolute path, which no rule matches, so a top target never remakes the
-# signed-off slice (make views-slice does that).
-SLICE_HANDOFF := $(abspath $(SLICE_VIEWS)/svd_slice.lef $(SLICE_LIBS) $(SLICE_FINAL)/svd_slice.gds)
+# of the placed top reads the typical view too. A clean checkout builds the
+# slice's hand-off first, so CI can place the top from nothing.
+SLICE_HANDOFF := $(SLICE_VIEWS)/svd_slice.lef $(SLICE_LIBS) $(SLICE_FINAL)/svd_slice.gds
 TOP_FLOW_DEPS += $(SLICE_HANDOFF)
 
 # ------------------------------------------------------------------------------
@@ -32,7 +31,7 @@ report-top: $(TOP_DEF)
 # Floorplan and scan targets
 # ------------------------------------------------------------------------------
 
-check-floorplan: $(abspath $(SLICE_DEF)) $(TOP_DEF)
+check-floorplan: $(SLICE_DEF) $(TOP_DEF)
 	openroad -python -exit scripts/check_floorplan.py svd_slice
 	openroad -python -exit scripts/check_floorplan.py ulithi_svd
 
