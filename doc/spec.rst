@@ -1178,6 +1178,9 @@ high, which is the setup phase, and registers ``apb_pready``,
 one that is refused completes in the first access cycle, with no wait
 state. A transfer to a core register starts a request in ``cfg_cdc`` and
 completes when its acknowledge returns, after four to six wait states.
+``apb_pready`` stays high until an access cycle (``apb_psel`` and
+``apb_penable`` both high) has taken the response, and only then does the
+block return to idle and decide the next transfer.
 A transfer that is still held when an APB reset ends is decided again and
 completes normally.
 
