@@ -1041,7 +1041,9 @@ east end (``axis_tx``), all loaded from the first stage. Every core flop
 therefore enters and leaves reset in the same cycle, four ``core_clk``
 cycles after the pin. ``apb_rst_n`` passes ``rst_sync`` in the APB domain
 and reaches the APB logic two ``apb_clk`` cycles after the pin. In scan
-test ``rst_sync`` passes the pin straight through.
+test ``rst_sync`` passes the pin straight through. Its select is built from
+an inverter and an AND-OR cell, like ``clk_mux``, so that outside scan
+test no gate joins the pin to the logic behind the synchronizer.
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are gated with the ``core_rst_n``
 pin itself, so both streams close as soon as the pin falls, before the
@@ -1379,8 +1381,8 @@ specification, section 10.
 
 Every slice has eight scan chains, stitched inside the slice after a first
 placement so that they are the same in all eight instances. The top adds
-24 chains of its own, with the APB-domain flops on chains apart from
-the core's. No chain is longer than 400 flops and none ends on a
+24 chains of its own, with the APB-domain flops on a chain apart from
+the core's (scan bit 64; bits 65 to 87 hold the core's). No chain is longer than 400 flops and none ends on a
 synchronizer's first stage. ``scan_in`` and ``scan_out`` are 88 bits wide.
 
 Each macro has a collar (``mem_collar``) that muxes the BIST bus onto its
