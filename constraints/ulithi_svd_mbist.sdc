@@ -25,10 +25,6 @@ set apb_outside  [at_mean_arrival apb_clk]
 source constraints/ulithi_svd_streams.sdc
 source constraints/ulithi_svd_apb.sdc
 
-# Scan ports on the stream budget, since scan data pins stay timed
-set_input_delay  {*}$core_outside -max 470 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 470 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+source constraints/ulithi_svd_scan_ports.sdc
 
 source constraints/ulithi_svd_crossings.sdc

@@ -159,8 +159,10 @@ top's reset pipeline. ``test_mode`` and ``bist_mode`` are static and may
 change only while ``core_rst_n`` is asserted.
 
 The scan ports are 88 bits wide at the top: eight chains per slice (bits
-8s to 8s+7 for slice s) and 24 of the top's own (bits 64 to 87), with the
-APB-domain flops on chains apart from the core's.
+8s to 8s+7 for slice s) and 24 of the top's own (bits 64 to 87). Bit 64
+carries the APB-domain flops and bits 65 to 87 the core's, so outside scan
+shift ``scan_in[64]`` and ``scan_out[64]`` are timed against ``apb_clk``
+and the other scan bits against ``core_clk``.
 
 6 Power
 =======
