@@ -22,10 +22,12 @@ add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offs
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
 
 # M7 straps cross every slice and land on its M6 pins. M8 and M9 carry supply
-# only and form the mesh that the bumps feed.
+# only and form the mesh that the bumps feed. Their straps repeat every
+# 5.4 um, so each 16 um bump pad covers three straps of its rail; at 10.8 um
+# the static drop was 2.67% (VDD) and 4.07% (VSS), over the top's 2.0%.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4  -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
