@@ -128,8 +128,8 @@ FLAT_INPUTS     := --top-netlist $(TOP_PLACED_V) --slice-netlist $(SLICE_PLACED_
                    --top-spef $(FLAT_WORK)/ulithi_svd.spef --slice-spef $(FLAT_WORK)/svd_slice.spef
 else
 FLAT_INPUTS     := --top-netlist $(TOP_FINAL_V) --slice-netlist $(SLICE_FINAL_V) --propagated \
-                   --top-spef build/signoff/ulithi_svd/parasitics/CORNER.spef \
-                   --slice-spef build/signoff/svd_slice/parasitics/CORNER.spef
+                   --top-spef build/signoff/ulithi_svd/parasitics/PROCESS.spef \
+                   --slice-spef build/signoff/svd_slice/parasitics/PROCESS.spef
 endif
 
 flat-timing:

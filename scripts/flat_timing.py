@@ -12,12 +12,20 @@ import sys
 
 MODES = ("func", "mbist", "shift")
 CORNERS = ("slow", "fast")
+
+# In a parasitics path, CORNER stands for the corner's name and PROCESS for
+# the kit's process corner, as sign-off names its extracted files
+PROCESS = {"slow": "SS", "fast": "FF"}
 TIMEOUT_S = 3600
 
 # Setup is judged at the slow corner, hold at both
 JUDGED = {("setup", "slow"), ("hold", "slow"), ("hold", "fast")}
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+
+
+def corner_path(path, corner):
+    return path.replace("CORNER", corner).replace("PROCESS", PROCESS[corner])
 
 
 def missing(paths):
@@ -56,8 +64,8 @@ def session(arguments, mode, corner):
     os.makedirs(out, exist_ok=True)
     environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=out,
                        FLAT_TOP_NETLIST=arguments.top_netlist, FLAT_SLICE_NETLIST=arguments.slice_netlist,
-                       FLAT_TOP_SPEF=arguments.top_spef.replace("CORNER", corner),
-                       FLAT_SLICE_SPEF=arguments.slice_spef.replace("CORNER", corner),
+                       FLAT_TOP_SPEF=corner_path(arguments.top_spef, corner),
+                       FLAT_SLICE_SPEF=corner_path(arguments.slice_spef, corner),
                        FLAT_PROPAGATED="1" if arguments.propagated else "0")
     log = os.path.join(out, "sta.log")
     try:
@@ -92,6 +100,15 @@ def judge(mode, corner, text):
         misses.append(f"{mode}/{corner}: no parasitic annotation report")
     else:
         lines.append(f"    {mode:<6} {corner:<5} parasitics: {annotation.group(1)}")
+    unannotated = re.search(r"^unannotated loaded (\d+) unloaded (\d+) ties (\d+) ?(.*)$", text, re.M)
+    if unannotated is None:
+        misses.append(f"{mode}/{corner}: no count of unannotated drivers")
+    else:
+        loaded = int(unannotated.group(1))
+        lines.append(f"    {mode:<6} {corner:<5} unannotated drivers: {loaded} with a load, "
+                     f"{unannotated.group(2)} without, {unannotated.group(3)} tie cells")
+        if loaded:
+            misses.append(f"{mode}/{corner}: {loaded} loaded drivers without parasitics ({unannotated.group(4)})")
     for check in ("setup", "hold"):
         if check not in figures:
             misses.append(f"{mode}/{corner}: no {check} figure")
@@ -130,7 +147,7 @@ def main():
     parser.add_argument("--stage", required=True, help="what is read, for the report (final, placed)")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--slice-netlist", required=True)
-    parser.add_argument("--top-spef", required=True, help="CORNER in the name stands for slow or fast")
+    parser.add_argument("--top-spef", required=True, help="CORNER in the name stands for slow or fast, PROCESS for SS or FF")
     parser.add_argument("--slice-spef", required=True)
     parser.add_argument("--top-def", help="placed top, to estimate its parasitics into --top-spef")
     parser.add_argument("--slice-def", help="placed slice, to estimate its parasitics into --slice-spef")
@@ -163,7 +180,7 @@ def main():
 
     # Every file must be there before any session starts
     needed = [arguments.top_netlist, arguments.slice_netlist] + [
-        spef.replace("CORNER", corner) for spef in (arguments.top_spef, arguments.slice_spef) for corner in CORNERS]
+        corner_path(spef, corner) for spef in (arguments.top_spef, arguments.slice_spef) for corner in CORNERS]
     absent = missing(needed)
     if absent:
         print(f"ERROR missing or empty: {', '.join(sorted(set(absent)))}")

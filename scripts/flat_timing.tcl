@@ -79,6 +79,35 @@ set handle [open $out/annotation.txt]
 puts $summary "annotation [join [split [string trim [read $handle]] \n] { }]"
 close $handle
 
+# A driver without parasitics matters only where its net has a load that is
+# not a tie: the rest are unloaded outputs (a full adder's CON) and tie cells
+report_parasitic_annotation -report_unannotated > $out/annotation_detail.txt
+set handle [open $out/annotation_detail.txt]
+set unloaded 0
+set ties 0
+set loaded {}
+foreach line [split [read $handle] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+        lappend loaded $name
+        continue
+    }
+    if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        incr ties
+        continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+        incr unloaded
+    } else {
+        lappend loaded $name
+    }
+}
+close $handle
+puts $summary "unannotated loaded [llength $loaded] unloaded $unloaded ties $ties [join [lrange $loaded 0 4] ,]"
+
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
