@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 .PHONY: checks checks-bad checks-scan checks-reset checks-latency checks-readpath \
-        checks-vt checks-bist flat-timing
+        checks-vt checks-bist flat-timing results
 
 CHECKS          := build/checks
 CHECK_JOBS      ?= 3
@@ -136,6 +136,19 @@ flat-timing:
 	@mkdir -p $(FLAT_WORK)
 	python3 scripts/flat_timing.py --stage $(FLAT_STAGE) $(FLAT_INPUTS) --work $(FLAT_WORK) \
 	    --jobs $(CHECK_JOBS) --results $(CHECKS)/flat_timing_$(FLAT_STAGE).txt
+
+# ------------------------------------------------------------------------------
+# Hand-off results
+# ------------------------------------------------------------------------------
+
+# The scan shift and BIST simulations and the flat timing of the final
+# netlists, as committed in results/ for chip integration. Each file names
+# the script that wrote it; this target only copies them.
+results: checks flat-timing
+	mkdir -p results
+	cp $(CHECKS)/scan_results.txt results/scan_shift.txt
+	cp $(CHECKS)/bist_results.txt results/bist.txt
+	cp $(CHECKS)/flat_timing_final.txt results/flat_timing.txt
 
 # ------------------------------------------------------------------------------
 # Bad inputs, each of which its check must reject
