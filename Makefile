@@ -69,10 +69,17 @@ SLICE_PLACE   := $(addprefix $(SLICE_FLOW)/,config.mk floorplan.tcl macros.tcl p
 synth-slice: $(SLICE_NETLIST)
 	$(cell_counts)
 
-$(SLICE_NETLIST): $(call content,slice_synth,$(RTL_FILES) $(RTL_HEADERS) $(SLICE_SDC) $(SYNTH_SCRIPT))
-	@mkdir -p $(@D)
-	$(SYNTH) $(SYNTH_SCRIPT) svd_slice $@ constraints/svd_slice_flow.sdc \
-	    $(@D) $(RTL_FILES) > $(@D)/synth.log 2>&1
+# A netlist that comes out the same keeps its date, so a change in the RTL of
+# the other level, or in code that synthesis leaves out, stops here
+$(SLICE_NETLIST): $(STAMPS)/slice_synth.done ;
+
+$(STAMPS)/slice_synth.done: $(call content,slice_synth,$(RTL_FILES) $(RTL_HEADERS) $(SLICE_SDC) $(SYNTH_SCRIPT))
+	@mkdir -p $(dir $(SLICE_NETLIST))
+	$(SYNTH) $(SYNTH_SCRIPT) svd_slice $(SLICE_NETLIST).new constraints/svd_slice_flow.sdc \
+	    $(dir $(SLICE_NETLIST)) $(RTL_FILES) > $(dir $(SLICE_NETLIST))synth.log 2>&1
+	if cmp -s $(SLICE_NETLIST).new $(SLICE_NETLIST); then rm -f $(SLICE_NETLIST).new; \
+	else mv -f $(SLICE_NETLIST).new $(SLICE_NETLIST); fi
+	touch $@
 
 # The flow starts from the netlist copied into its results, and every stage
 # is redone from there. The placed design leaves as DEF, which sign-off and
@@ -215,10 +222,15 @@ TOP_ORFS       = $(ORFS) DESIGN_CONFIG=flow/ulithi_svd/config.mk WORK_HOME=$(TOP
 synth-top: $(TOP_NETLIST)
 	$(cell_counts)
 
-$(TOP_NETLIST): $(call content,top_synth,$(RTL_FILES) $(RTL_HEADERS) $(TOP_SDC) $(SYNTH_SCRIPT))
-	@mkdir -p $(@D)
-	$(SYNTH) $(SYNTH_SCRIPT) ulithi_svd $@ constraints/ulithi_svd_flow.sdc \
-	    $(@D) $(RTL_FILES) > $(@D)/synth.log 2>&1
+$(TOP_NETLIST): $(STAMPS)/top_synth.done ;
+
+$(STAMPS)/top_synth.done: $(call content,top_synth,$(RTL_FILES) $(RTL_HEADERS) $(TOP_SDC) $(SYNTH_SCRIPT))
+	@mkdir -p $(dir $(TOP_NETLIST))
+	$(SYNTH) $(SYNTH_SCRIPT) ulithi_svd $(TOP_NETLIST).new constraints/ulithi_svd_flow.sdc \
+	    $(dir $(TOP_NETLIST)) $(RTL_FILES) > $(dir $(TOP_NETLIST))synth.log 2>&1
+	if cmp -s $(TOP_NETLIST).new $(TOP_NETLIST); then rm -f $(TOP_NETLIST).new; \
+	else mv -f $(TOP_NETLIST).new $(TOP_NETLIST); fi
+	touch $@
 
 place-top: $(TOP_DEF)
 
