@@ -129,20 +129,29 @@ netlists and extracted parasitics with propagated clocks.
 estimates from the placed layouts, and ideal clocks, so its figures are
 estimates.
 
+Every driver that the parasitics leave unannotated is classed: a tie cell,
+an output with no load (such as a full adder's unused ``CON``), or a driver
+with a load. The run fails on any driver of the last kind, and on any
+missing figure, hop or annotation count.
+
 3 Results
 =========
 
-The scan and BIST results are hand-off items. They are written by the
-scripts as listed below and carry the name of their generator.
+The scan and BIST simulation results and the flat timing report are
+hand-off items. They are written by the scripts as listed below and carry
+the name of their generator. ``make results`` runs the checks and the flat
+timing of the final netlists, and copies the three hand-off files into
+``results/``, where they are committed.
 
-==========================================  ==================================
-File                                        Content
-==========================================  ==================================
-``build/checks/scan_results.txt``           Every chain's length, both levels
-``build/checks/bist_results.txt``           BIST length and every fault run
-``build/checks/flat_timing_STAGE.txt``      Flat timing by mode and corner
-``build/checks/latency.txt``                Latency figures
-==========================================  ==================================
+==========================================  ==================================  ==========================
+File                                        Content                             Committed as
+==========================================  ==================================  ==========================
+``build/checks/scan_results.txt``           Every chain's length, both levels   ``results/scan_shift.txt``
+``build/checks/bist_results.txt``           BIST length and every fault run     ``results/bist.txt``
+``build/checks/flat_timing_STAGE.txt``      Flat timing by mode and corner      ``results/flat_timing.txt``
+                                                                                (``final`` stage)
+``build/checks/latency.txt``                Latency figures                     not committed
+==========================================  ==================================  ==========================
 
 4 Rejected inputs
 =================
@@ -165,6 +174,12 @@ SLVT share                ``vt_slice.v``                       ``FAIL slvt_share
 BIST                      ``bist_slow.log``                    ``FAIL bist_slow: 20480 cycles``
 Flat timing               A parasitics file that is missing    ``ERROR missing or empty``
 ========================  ===================================  ==================================================
+
+The flat timing's annotation count was also seen to fail once, by hand and
+outside ``make checks-bad``, since it needs both final netlists: with the
+slice's parasitics given as the top's, every session ended ``FAIL ... 44280
+loaded drivers without parasitics`` (of 45,777 drivers not or partly
+annotated, 1,404 had no load and 93 were tie cells).
 
 5 Not covered
 =============

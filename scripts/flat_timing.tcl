@@ -88,7 +88,9 @@ set ties 0
 set loaded {}
 foreach line [split [read $handle] \n] {
     set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} continue
+    # Drivers stand one space in; the load pins of a partly annotated driver
+    # stand deeper and are counted with their driver
+    if {$name eq "" || [string match "Found *" $name] || [string match "  *" $line]} continue
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 0} {
         lappend loaded $name
