@@ -17,3 +17,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 08_slice_route,2026-12-22,svd_slice,eco,0.117,0.000,0.013,,0,3700,,e173834,hold ECO on extracted wires; 283 hold buffers and 182 resized cells
 09_slice_signoff,2026-12-22,svd_slice,signoff,0.128,0.000,0.013,,0,3700,13198,e173834,failed on the missing bench test and the missing [[inserted]] entry; all layout and timing checks passed
 11_slice_signoff,2026-12-22,svd_slice,signoff,0.128,0.000,0.013,,0,3700,13198,ebd7fdf,SIGNOFF PASS svd_slice (29 passed) on the run 09 layout with the final benches; IR 0.23% of 1.0%
+15_top_signoff_first,2026-12-22,ulithi_svd,signoff,0.060,0.000,0.013,,0,6437,28172,809caec,SIGNOFF FAIL; gatesim structure and ir passed but kept stale pending rows; crossings open on the reset bypass and scan_out[64]; IR passed on the 5.4 um mesh; area without the slices
+16_top_signoff_second,2026-12-22,ulithi_svd,signoff,0.060,0.000,0.013,,0,6368,27541,18173e4,SIGNOFF FAIL on gatesim (slice assertion before reset from seed 3) and levels (slice GDS rebuilt); crossings 15 of 15; area without the slices
+17_signoff_both,2026-12-22,svd_slice,signoff,0.128,0.000,0.013,,0,3666,10979,00a326b,SIGNOFF PASS svd_slice (28 passed); IR 0.23% of 1.0%; area with the register files
+17_signoff_both,2026-12-22,ulithi_svd,signoff,0.060,0.000,0.013,,0,6368,27541,00a326b,SIGNOFF PASS ulithi_svd (29 passed); IR 1.21% VDD and 1.34% VSS of 2.0%; area without the slices
