@@ -13,44 +13,44 @@ status.
 
 ![Ulithi-SVD top, routed](doc/img/ulithi_svd.png)
 
-The picture shows the routed top (525.4 x 168.2 um): eight slices in one
-row and the 32 um strip along the south edge. One routed slice is in
+The picture shows the routed top of run 17 (525.4 x 168.2 um), metal 2 to
+7: eight slices in one row and the 32 um strip along the south edge. One routed slice is in
 `doc/img/svd_slice.png`.
 
 ## Status
 
-Neither level is signed off as a whole yet. The slice passes its whole
-sign-off (SIGNOFF PASS, run 11, commit ebd7fdf). The top is routed, merged
-with the eight slices and run through sign-off once (run of commit 0a98505
-layout, report under `build/signoff/ulithi_svd`): it ends SIGNOFF FAIL on
-the five items listed in `signoff/pending` (gate-level BIST runs from an
-all-ones start, an unread `apb_penable`, unlisted crossings, static IR drop
-and the missing record row). The RTL is not frozen.
+Both levels are signed off: `signoff run` ended SIGNOFF PASS on the slice
+(28 checks passed) and on the top (29 passed, with the slices taken from the
+slice's own run), run 17 at commit 00a326b, on layouts that `make` builds
+from a clean checkout. `signoff/pending` is empty. The top's outline is
+525.366 x 168.210 um and the slice's 54.000 x 125.280 um.
 
-Targets against measured results:
+Targets against measured results (run 17 unless named):
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 35 ps | slack >= 0 | slice +0.128 ns, top +0.078 ns | sign-off, runs 11 and top run |
-| Hold at SS and FF, 8 ps | slack >= 0 | slice +0.013 ns, top +0.013 ns | sign-off |
-| Chase step interval | <= 64 cycles | 42 (zero shift 38) | top bench, FIGURE step_cycles |
-| Slice pass-through | <= 3 cycles | 2 | slice bench, FIGURE pass_cycles |
-| Read to write-back | <= 9 cycles | 6 | `make checks-latency` |
-| Memory read cycle | macro + wire + 3 gates | 1 gate | `make checks-readpath`, placed netlist |
-| BIST, 49 macros | <= 20,000 cycles | 2,398 | top bench and `make checks-bist` |
-| Scan chains | <= 400 flops | slice 8 x 246, top 24 chains | floorplan check, run 13 |
-| SLVT share | <= 28% | slice 0.7%, top 6.7% | `make checks-vt`, placed |
+| Setup at SS, 5% OCV | slack >= 0 | slice +0.128 ns, top +0.060 ns | sign-off, run 17 |
+| Hold at SS and FF | slack >= 0 | slice +0.013 ns, top +0.013 ns | sign-off, run 17 |
+| Flat timing, every mode | slack >= 0 | setup +0.060 ns (SS), hold +0.033 ns (SS), +0.013 ns (FF) | `make flat-timing`, `results/flat_timing.txt`, run 18 |
+| Chase step interval | <= 64 cycles | 42 (zero shift 38) | top bench, FIGURE step_cycles, run 17 |
+| Slice pass-through | <= 3 cycles | 2 | slice bench and `make checks-latency`, runs 17 and 18 |
+| Read to write-back | <= 9 cycles | 6 | `make checks-latency`, final netlist, run 18 |
+| Memory read cycle | macro + wire + 3 gates | 1 gate (slice), 1 gate + 4 buffers (top) | `make checks-readpath`, final netlists, run 18 |
+| BIST, 49 macros at once | <= 20,000 cycles | 2,398; 49 of 49 stuck and 48 of 48 mask faults reported over APB | `make checks-bist`, `results/bist.txt`, run 18 |
+| Scan chains | <= 400 flops | slice 8 x 242 to 246, top 24 chains of 151 to 322; all shift | `make checks-scan`, `results/scan_shift.txt`, run 18 |
+| SLVT share | <= 28% | slice 0.7%, top 4.1% of cells | `make checks-vt`, final netlists, run 18 |
 | Slice start utilization | 53% | 52.2% (54.6% after scan swap) | floorplan check, run 04 |
 | Channels | <= 12 um, no registers | 11.856 um | floorplan check, run 10 |
-| Static IR drop | slice 1.0%, top 2.0% | slice 0.23%, top 2.67% VDD / 4.07% VSS (miss) | sign-off |
-| Coverage | 90% lines and branches | top 97.4% / 93.6%, slice passes | sign-off |
-| Mutants | 85% all, 70% control | top 86.7% / 85%, slice 96.7% / 95% | sign-off, run 12 |
-| Flat timing | met in every mode | placed estimate only: +0.108 ns setup, +0.001 ns hold at FF | `make flat-timing FLAT_STAGE=placed` |
-| Cells | slice 50,000, top 38,000 planned | slice 10,979, top 28,238 synthesized | sign-off size |
+| Static IR drop | slice 1.0%, top 2.0% | slice 0.23%, top 1.21% VDD / 1.34% VSS | sign-off, run 17 |
+| Coverage | 90% lines and branches | slice 100% / 98.9%, top 97.2% / 93.6% | sign-off, run 17 |
+| Mutants | 85% all, 70% control | slice 96.7% / 95%, top 86.7% / 85% | sign-off, run 17 |
+| Cells | slice 50,000, top 38,000 planned | slice 10,979, top 27,541 synthesized | sign-off size, run 17 |
 
-Power and IR figures include the register files' typical-only Liberty
-power and are estimates. Flat timing with extracted parasitics has not been
-run on the final netlists.
+Power and IR figures take the register files' typical-only Liberty power
+plus the specification's 1.5 mW (slice) or 1 mW (top) for each, so they
+are estimates above the specification's own figures. The DRC deck ran on
+the windows that sign-off draws (36 of 78 in the slice, 181 of 901 at the
+top), not on the whole die.
 
 ## Documents
 
@@ -61,6 +61,7 @@ run on the final netlists.
 | `doc/design_review.rst` | Review findings with their fixes and covering runs |
 | `doc/checks.rst` | The project's own checks of targets that sign-off does not measure |
 | `runs/` | Table of runs (`runs.csv`) and a record of each run that decided something |
+| `results/` | Hand-off results: scan shift and BIST simulations, flat timing (generated by `make results`) |
 | `tools/README.rst` | Tool versions and which tool runs each step |
 
 ## Building and testing
@@ -70,7 +71,9 @@ sign-off command. `make place-slice` and `make place-top` take each level
 from RTL to placement, `make views-slice` takes the slice to GDS and its
 hand-off views, `make checks` runs the project's own checks, and
 `make signoff` rebuilds everything and runs the whole sign-off at both
-levels. Results go to `build/`, which may be a link to a cache folder.
+levels, and `make results` writes the hand-off results into `results/`.
+Results go to `build/`, which may be a link to a cache folder; a stage is
+redone when the content of its inputs changes, not their dates.
 
 The project needs these installed tools:
 
