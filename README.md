@@ -25,6 +25,20 @@ slice's own run), run 17 at commit 00a326b, on layouts that `make` builds
 from a clean checkout. `signoff/pending` is empty. The top's outline is
 525.366 x 168.210 um and the slice's 54.000 x 125.280 um.
 
+### RTL freeze
+
+The RTL is frozen from the commit that declares it ("Declare RTL freeze"),
+at the RTL of commit 21323ae, which run 17 signed off. The design leaves
+this outline:
+
+| Level | Outline | Instances |
+| --- | --- | --- |
+| `ulithi_svd` (die) | 525.366 x 168.210 um | 1 |
+| `svd_slice` (hardened block) | 54.000 x 125.280 um | 8, all R0 |
+
+A later change to `rtl/` needs a reason from a sign-off report, a review
+finding or a failing test, named in its commit message.
+
 Targets against measured results (run 17 unless named):
 
 | Target | Limit | Measured | Source |
