@@ -122,7 +122,41 @@ Crossings                   0                     493, all listed
 DRC deck markers judged     0                     0
 ==========================  ====================  ====================
 
-4 Notes
+4 Clock trees
+-------------
+
+Sign-off's mean clock arrival at the registers (ns) at each corner, in func
+and mbist (core_clk) and shift (test_clk), and its skew figures:
+
+=============================  ======  ======  ======
+Arrival                        SS      TT      FF
+=============================  ======  ======  ======
+svd_slice core_clk             0.166   0.122   0.097
+ulithi_svd core_clk            0.336   0.249   0.201
+ulithi_svd apb_clk             0.088   0.065   0.052
+ulithi_svd test_clk (shift)    0.335   0.248   0.200
+=============================  ======  ======  ======
+
+Clock skew was 0.014 ns in the slice and 0.029 ns at the top, and port
+register skew 0.008 and 0.016 ns (limit 0.0588 ns). The flow's report of
+the routed top (``make route-top``, func) gives, in ps:
+
+======  =======  =======  =====  =========  ===========  ========  ==========  ========  ======
+Corner  lat_min  lat_max  skew   flop_mean  flop_spread  pin_mean  pin_spread  view_ins  offset
+======  =======  =======  =====  =========  ===========  ========  ==========  ========  ======
+slow    168.4    378.6    210.1  337.6      26.3         185.3     8.8         162.4     +10.2
+fast    105.3    229.9    124.6  200.6      20.7         116.4     7.1         99.3      +15.0
+======  =======  =======  =====  =========  ===========  ========  ==========  ========  ======
+
+``pin_spread`` is the spread of the eight slices' clock pins (limit 20 ps),
+``view_ins`` the slice view's insertion delay, and ``offset`` the slices'
+latest flops less the top's mean flop arrival. The skew column spans the
+slice pins to the top's flops, which the view's insertion makes up. In the
+slice the flow read 120.0 to 189.6 ps of latency (skew 69.6 ps, from the
+register files' pins to the flops) at SS and 69.2 to 112.0 ps (42.8 ps) at
+FF, with the flops within 12.6 and 13.4 ps.
+
+5 Notes
 -------
 
 * The top's macro power includes the eight slices at their own run's
