@@ -172,3 +172,11 @@ shared as 1.0% for the slice and 2.0% for the top, since their drops add.
 Static IR drop is computed with 1.5 mW for each slice macro and 1 mW for
 the top's, on top of the register files' own Liberty power, so power and
 IR figures that include the register files are estimates.
+
+The top's drop of 1.21% (VDD) and 1.34% (VSS) at 331.8 mW (sign-off, run
+17) assumes bumps on a 50 um grid for each rail, VSS half a pitch from VDD
+both ways and the pattern centred on the die, each 16 um pad landing on
+the M9 straps of its rail beneath it (1.6 um wide, every 5.4 um).
+``flow/ulithi_svd/bumps.py`` writes the feed points from the top's DEF. A
+chip bump plan with a coarser pitch or smaller pads needs the drop
+computed again; the slice's own 0.23% adds to the top's.

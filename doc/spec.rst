@@ -1440,6 +1440,14 @@ top      The slice's pattern in the strip, M7 straps onto the slices'    2.0%
 Static IR drop is computed with 1.5 mW for each slice macro and 1 mW for
 the top's.
 
+The top's M8 and M9 straps are 1.6 um wide and repeat every 5.4 um for
+each rail, so that each bump pad of 16 um covers three straps of its rail.
+The bumps are taken on a 50 um grid for each rail, the VSS grid half a
+pitch from the VDD grid both ways and the pattern centred on the die; each
+feeds the straps of its rail under its pad at the pad's middle and both
+edges. At a strap pitch of 10.8 um the top's drop was 2.67% (VDD) and 4.07%
+(VSS), over its 2.0% share; at 5.4 um it is 1.21% and 1.34%.
+
 10 Verification
 ===============
 
