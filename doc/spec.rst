@@ -1382,7 +1382,9 @@ specification, section 10.
 Every slice has eight scan chains, stitched inside the slice after a first
 placement so that they are the same in all eight instances. The top adds
 24 chains of its own, with the APB-domain flops on a chain apart from
-the core's (scan bit 64; bits 65 to 87 hold the core's). No chain is longer than 400 flops and none ends on a
+the core's (scan bit 64; bits 65 to 87 hold the core's). Each chain holds
+the flops of one clock root, so no two clocks meet in a chain and no lockup
+latch is needed. No chain is longer than 400 flops and none ends on a
 synchronizer's first stage. ``scan_in`` and ``scan_out`` are 88 bits wide.
 
 Each macro has a collar (``mem_collar``) that muxes the BIST bus onto its
