@@ -21,3 +21,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 16_top_signoff_second,2026-12-22,ulithi_svd,signoff,0.060,0.000,0.013,,0,6368,27541,18173e4,SIGNOFF FAIL on gatesim (slice assertion before reset from seed 3) and levels (slice GDS rebuilt); crossings 15 of 15; area without the slices
 17_signoff_both,2026-12-22,svd_slice,signoff,0.128,0.000,0.013,,0,3666,10979,00a326b,SIGNOFF PASS svd_slice (28 passed); IR 0.23% of 1.0%; area with the register files
 17_signoff_both,2026-12-22,ulithi_svd,signoff,0.060,0.000,0.013,,0,6368,27541,00a326b,SIGNOFF PASS ulithi_svd (29 passed); IR 1.21% VDD and 1.34% VSS of 2.0%; area without the slices
+19_drc_draws,2026-12-22,svd_slice,drc,,,,,0,,,052b94e,DRC deck seeds 2 and 3: PASS on 36 of 78 windows each
+19_drc_draws,2026-12-22,ulithi_svd,drc,,,,,0,,,052b94e,DRC deck seeds 2 and 3: PASS on 181 of 901 windows each

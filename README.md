@@ -64,7 +64,8 @@ Power and IR figures take the register files' typical-only Liberty power
 plus the specification's 1.5 mW (slice) or 1 mW (top) for each, so they
 are estimates above the specification's own figures. The DRC deck ran on
 the windows that sign-off draws (36 of 78 in the slice, 181 of 901 at the
-top), not on the whole die.
+top), not on the whole die; two further draws at each level also passed
+(run 19).
 
 ## Documents
 
