@@ -17,6 +17,6 @@ Seed  Level  Windows                Result  Markers of stock-block classes
 
 With run 17's default draw, that is three draws at each level. The draws
 may overlap, and sign-off does not report which windows it took, so the
-share of each die that was checked is not known; it is at most 108 of 78
-slice windows' worth and 543 of the top's 901. No draw covers the whole
-die, and no judged marker was found in any.
+share of each die that was checked is not known: the three draws ran 108
+windows of the slice's 78 and 543 of the top's 901, some of them perhaps
+twice. No draw covers the whole die, and no judged marker was found in any.
