@@ -39,7 +39,12 @@ this outline:
 A later change to `rtl/` needs a reason from a sign-off report, a review
 finding or a failing test, named in its commit message.
 
-Targets against measured results (run 17 unless named):
+Targets against measured results. Runs are recorded in `runs/` with their
+commits: run 04 at 4212dc0, run 17 (sign-off of both levels) at 00a326b on
+the RTL of 21323ae, run 18 (own checks and flat timing) at 6e4653d and run
+19 (further DRC draws) at 052b94e. CI rows come from a run in a clean
+clone.
+
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -53,8 +58,8 @@ Targets against measured results (run 17 unless named):
 | BIST, 49 macros at once | <= 20,000 cycles | 2,398; 49 of 49 stuck and 48 of 48 mask faults reported over APB | `make checks-bist`, `results/bist.txt`, run 18 |
 | Scan chains | <= 400 flops | slice 8 x 242 to 246, top 24 chains of 151 to 322; all shift | `make checks-scan`, `results/scan_shift.txt`, run 18 |
 | SLVT share | <= 28% | slice 0.7%, top 4.1% of cells | `make checks-vt`, final netlists, run 18 |
-| Slice start utilization | 53% | 52.2% (54.6% after scan swap) | floorplan check, run 04 |
-| Channels | <= 12 um, no registers | 11.856 um | floorplan check, run 10 |
+| Slice start utilization | 53% (51 to 55% accepted) | 54.6% of the core with scan flops (52.2% before the scan swap, run 04) | `scripts/check_floorplan.py`, CI at commit b5feb3a |
+| Channels | <= 12 um, no registers | 7 channels of 11.856 um, no registers | `scripts/check_floorplan.py`, CI at commit b5feb3a |
 | Static IR drop | slice 1.0%, top 2.0% | slice 0.23%, top 1.21% VDD / 1.34% VSS | sign-off, run 17 |
 | Coverage | 90% lines and branches | slice 100% / 98.9%, top 97.2% / 93.6% | sign-off, run 17 |
 | Mutants | 85% all, 70% control | slice 96.7% / 95%, top 86.7% / 85% | sign-off, run 17 |
@@ -66,6 +71,34 @@ are estimates above the specification's own figures. The DRC deck ran on
 the windows that sign-off draws (36 of 78 in the slice, 181 of 901 at the
 top), not on the whole die; two further draws at each level also passed
 (run 19).
+
+### Closed and open
+
+Closed: sign-off of both levels in every mode at SS and FF, GDS and hand-off
+views built by `make` from a clean checkout, flat timing, the scan shift and
+BIST simulations, the project's own checks of the targets above, and RTL
+freeze. `signoff/pending` is empty and no bench run is failing.
+
+Open, each with its reason:
+
+* The DRC deck checks windows that sign-off samples, not the whole die.
+  Three draws at each level passed (runs 17 and 19); which windows they
+  took is not reported.
+* Power (331.8 mW) and IR drop are estimates: the register files have a
+  typical-only Liberty view, and the macro power is that view's plus the
+  specification's figure. The top's drop rests on an assumed bump plan
+  (`doc/integration.rst`, section 6), which the chip's plan must confirm.
+* Seven mutants at the top and two in the slice survive; runs 12 and 17
+  give the reason each cannot change an output, one of them resting on a
+  measured beat spacing rather than a proof. Only sign-off's default draw
+  of mutants was run.
+* The scan simulation checks shifting, not capture; no test patterns were
+  generated.
+* The flat timing's annotation check was seen to fail on a bad input by
+  hand only, since it needs the final netlists (`doc/checks.rst`).
+* A changed slice writes a GDS with a new write time, so its own sign-off
+  must run again before the top's.
+* Top hold slack is 13 ps at FF, the least margin of any check.
 
 ## Documents
 
