@@ -63,7 +63,7 @@ slice bench (``svd_slice_tb``).
      - high
      - 32 um strip, macro upright in MY with pins facing the chase engine,
        outline re-derived.
-     - Top floorplan and placement run
+     - Top floorplan and placement run; top sign-off, run 17
    * - 7
      - Chain ports with a 0.0 minimum on both sides and 20 ps between slice
        clock pins give about -11 ps of hold on 68 bits x 7 hops, with no
@@ -72,7 +72,8 @@ slice bench (``svd_slice_tb``).
      - Slice output budget minimum of -0.035 ns, and soft blockages in the
        channels.
      - Slice budgets in the slice's sign-off configuration; flat hold at
-       FF on the hop paths (flat timing script)
+       FF on the hop paths (flat timing script, run 18: worst hop +0.104 ns
+       at FF, +0.202 ns at SS)
    * - 8
      - A double error in U row 5, column 10: the rotator builds both new
        entries from the bad value and E writes them with valid check bits,
