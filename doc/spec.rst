@@ -1413,15 +1413,19 @@ edge, with their pins facing the datapath between them. The chain pins are
 on the west and east edges on M4 at the same heights, and the test and
 clock pins on the south edge on M5.
 
-The outlines follow from the trial netlists (runs 04 and 10). The slice's
-netlist, cells and six register files, covers 3,334 um2, so a starting
-utilization of 53% asks for a core of 6,290 um2. Kept at the plan's 64:150
-shape and rounded to the 0.432 um site grid and the 2.16 um row pair, the
-core is 51.840 x 123.120 um (52.2% before the scan swap, 54.6% after it),
-and one row of margin all round makes the slice 54.000 x 125.280 um. The
-top's width is eight slices and seven channels of 11.856 um (12 um rounded
-down to the track grid) plus 5.4 um margins, 525.366 um. Its height is a
-slice, the 32 um strip and the margins, 168.210 um, which gives 3.12:1.
+The outlines follow from the netlist as it enters placement, at the RTL
+freeze. The slice's cells and six register files cover 3,333.7 um2 after
+synthesis and 3,476.8 um2 once every flop is a scan flop, so the starting
+utilization of 53% asks for a core of 6,560 um2. Both core sides are kept on
+the 2.16 um grid, which is the row pair and M4 step in y and the M5 strap
+pitch in x, so that the east macro column meets the M5 straps as the west
+one does. Of the grid points next to the plan's 64:150 shape, 54.000 x
+120.960 um comes nearest 53% (53.23% at the floorplan, 53.32% as placed,
+run 20), and four rows of margin all round make the slice 56.160 x
+123.120 um (6,914 um2). The top's width is eight slices and seven channels
+of 12.000 um (the slice pitch of 68.160 um is on the 0.192 um track grid)
+plus 5.4 um margins, 543.672 um. Its height is a slice, the 32 um strip and
+the margins, 166.050 um (90,277 um2), which gives 3.27:1.
 
 The channels carry a soft placement blockage, so only repair buffers enter
 them. Slices route signals on M1 to M6 and the top on M7. M8 and M9 carry

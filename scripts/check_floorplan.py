@@ -19,9 +19,11 @@ from openroad import Design, Tech
 
 # Starting utilization, from the netlist as placed (scan flops included) and
 # without the cells that placement adds (taps, port and repair buffers). The
-# tolerance covers the outline's grid steps and the resizing of placement.
+# core's width is rounded to the nearest column of the site and M5 grid (0.22
+# points at the slice's size), and placement's resizing adds a little more, so
+# the placed figure must lie within half a point of the target.
 UTILIZATION_PCT = 53.0
-UTILIZATION_TOLERANCE_PCT = 2.0
+UTILIZATION_TOLERANCE_PCT = 0.5
 
 CHANNEL_MAX_UM = 12.0
 CHAIN_MAX_FLOPS = 400
@@ -183,21 +185,32 @@ def layer_number(tech, name):
     return layer.getRoutingLevel()
 
 
-def check_utilization(report, block):
+def check_utilization(report, block, core_um=None):
     core = core_box(block)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    width = microns(block, core[2] - core[0])
+    height = microns(block, core[3] - core[1])
+    if core_um is not None:
+        width, height = core_um
     used = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if SPARE_MASTERS.match(master.getName()) or inst.getSourceType() == "TIMING":
             continue
-        used += master.getWidth() * master.getHeight()
-    percent = 100.0 * used / core_area
-    low = UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT
-    high = UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
-    report.result("utilization", low <= percent <= high,
-                  f"{percent:.1f}% of the core in the netlist's cells and macros at the start "
-                  f"(plan {UTILIZATION_PCT:.0f}%, {low:.0f} to {high:.0f}% accepted)")
+        used += microns(block, master.getWidth()) * microns(block, master.getHeight())
+    percent = 100.0 * used / (width * height)
+    report.result("utilization", abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+                  f"{percent:.2f}% of the {width:.3f} x {height:.3f} um core in the netlist's cells and "
+                  f"macros as placed (plan {UTILIZATION_PCT:.0f}% within {UTILIZATION_TOLERANCE_PCT} points)")
+
+
+def read_core(path):
+    try:
+        with open(path) as handle:
+            fields = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+        width, height = (float(value) for value in fields[0][:2])
+    except (OSError, IndexError, ValueError) as error:
+        raise Unreadable(f"core outline {path}: {error!r}")
+    return width, height
 
 
 def pin_side(block, bterm):
@@ -488,6 +501,8 @@ def main():
     parser.add_argument("--limits", help="locked limits (signoff/LEVEL.limits.toml)")
     parser.add_argument("--slice-lef", default="build/svd_slice/views/svd_slice.lef",
                         help="the slice's abstract, for the top")
+    parser.add_argument("--core", help="file with a core width and height in um, which the "
+                        "utilization check takes in place of the layout's own")
     parser.add_argument("--pending", default="signoff/pending",
                         help="open items; a listed miss (floorplan/LEVEL/CHECK) stays open")
     arguments = parser.parse_args()
@@ -511,6 +526,7 @@ def main():
         top_layer, _ = read_limits(arguments.limits or f"signoff/{level}.limits.toml")
         if plan["slice_row"]:
             slice_layers = read_limits("signoff/svd_slice.limits.toml")
+        core_um = read_core(arguments.core) if arguments.core else None
         tech, design, block = read_layout(arguments.def_path or f"build/{level}/placed.def", lefs)
     except Unreadable as error:
         print(f"ERROR {error}")
@@ -521,7 +537,7 @@ def main():
     report = Report(level, pending)
     try:
         if plan["utilization"]:
-            check_utilization(report, block)
+            check_utilization(report, block, core_um)
         check_pin_sides(report, block, plan)
         if level == "svd_slice":
             check_chain_heights(report, block)
