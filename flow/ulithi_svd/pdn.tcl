@@ -43,7 +43,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Slices
 # ------------------------------------------------------------------------------
 
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells svd_slice
+# The channels' M6 straps stop 0.5 um short of each slice. Cut at the edge,
+# some ended 48 nm from the slice's own M6 straps, below the layer's spacing.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells svd_slice -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # ------------------------------------------------------------------------------
