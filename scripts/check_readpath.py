@@ -30,12 +30,17 @@ def synthesized_names(path, top):
     return {inst.name for inst in modules[top].instances}
 
 
+def cells_key(counts):
+    gates, added = counts
+    return (gates + added, gates)
+
+
 class Depth:
     """Deepest path from a net to the first endpoint, in gates and in inserted cells.
 
     Gates are the cells of the synthesized netlist. Buffers and inverters that
     the layout added are counted apart, and the path keeps whichever has more
-    gates, then more inserted cells.
+    cells in all, then more gates.
     """
 
     def __init__(self, graph, registers, synthesized):
@@ -80,7 +85,7 @@ class Depth:
                 (gates, added), path = self.memo[output]
                 weight = self.weight(inst)
                 candidate = ((gates + weight[0], added + weight[1]), [self.graph.cells[inst]] + path)
-                if candidate[0] > best[0]:
+                if cells_key(candidate[0]) > cells_key(best[0]):
                     best = candidate
             self.memo[net] = best
         return self.memo[start]
@@ -138,19 +143,19 @@ def main():
             if unregistered:
                 problems.append(f"{pin} reaches {unregistered[0]} without a register")
             most_added = max(most_added, inserted)
-            if worst is None or (gates, inserted) > worst[0]:
+            if worst is None or cells_key((gates, inserted)) > cells_key(worst[0]):
                 worst = ((gates, inserted), pin, path)
         if bits == 0:
             report.result("read_path", False, f"{macro}: no rdata_out bit is read")
             continue
         (gates, inserted), pin, path = worst
         cells = " ".join(cell.split("_ASAP7")[0] for cell in path)
-        detail = (f"{macro}: {gates} gates at most on {bits} read bits (limit {GATES_MAX}), "
-                  f"{most_added} buffers or inverters added by the layout at most; "
-                  f"worst {pin}: {cells or 'direct'}")
+        detail = (f"{macro}: {gates + inserted} cells at most on {bits} read bits (limit {GATES_MAX}), "
+                  f"worst {pin} with {gates} gates and {inserted} buffers or inverters added by the "
+                  f"layout: {cells or 'direct'}; {most_added} added at most on any bit")
         if problems:
             detail += "; " + "; ".join(problems[:3])
-        report.result("read_path", gates <= GATES_MAX and not problems, detail)
+        report.result("read_path", gates + inserted <= GATES_MAX and not problems, detail)
     if depth.unknown_added:
         print(f"  cells added after synthesis that are no buffer, counted as gates: "
               + ", ".join(sorted(depth.unknown_added)[:6]))
