@@ -156,13 +156,16 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb \
 # Final database, DEF and GDS, which sign-off reads from final/
 gds-slice: $(SLICE_FINAL)/svd_slice.gds
 
-$(SLICE_FINAL)/svd_slice.gds: $(SLICE_RESULTS)/5_route.odb
+# The GDS leaves without its write times, so that the same layout always
+# gives the same bytes and the top's sign-off finds the GDS that the slice's
+# own sign-off judged.
+$(SLICE_FINAL)/svd_slice.gds: $(SLICE_RESULTS)/5_route.odb $(call content,gds_stable,scripts/gds_stable.py)
 	$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	    > $(SLICE_WORK)/finish.log 2>&1
 	mkdir -p $(@D)
 	cp $(SLICE_RESULTS)/6_final.def $(@D)/svd_slice.def
 	cp $(SLICE_RESULTS)/6_final.v $(@D)/svd_slice.v
-	cp $(SLICE_RESULTS)/6_final.gds $@
+	python3 scripts/gds_stable.py $(SLICE_RESULTS)/6_final.gds $@
 
 # Hand-off views for the top: abstract, netlist, and Liberty and SPEF for each
 # corner. The top applies its own drivers, derates and uncertainty to the
@@ -263,9 +266,48 @@ test:
 	    --out build/signoff/ulithi_svd_bench || status=1; \
 	exit $$status
 
-signoff: gds-slice views-slice equiv-slice early-slice early-top
-	signoff run -j $(NUM_CORES) signoff/svd_slice.toml --out build/signoff/svd_slice
-	signoff run -j $(NUM_CORES) signoff/ulithi_svd.toml --out build/signoff/ulithi_svd
+# Both levels from RTL to GDS and views, the slice's sign-off, then the top's,
+# then every check of the project's own. Each step runs to the end with its
+# own log, so one failure never hides a later one, and the target fails if
+# any step does.
+SIGNOFF_LOGS  := build/signoff/logs
+
+define signoff_step
+start=$$SECONDS; \
+if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 < /dev/null; then \
+    printf 'PASS  %-16s %5d s\n' $(1) $$((SECONDS - start)) | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+else \
+    printf 'FAIL  %-16s %5d s  (%s)\n' $(1) $$((SECONDS - start)) $(SIGNOFF_LOGS)/$(1).log \
+        | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+    status=1; \
+fi;
+endef
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	echo "Sign-off of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo +modified)," \
+	    "$(NUM_CORES) threads" | tee $(SIGNOFF_LOGS)/summary.txt; \
+	$(call signoff_step,layout,$(MAKE) --no-print-directory gds-slice views-slice gds-top views-top) \
+	$(call signoff_step,equiv_slice,$(MAKE) --no-print-directory equiv-slice) \
+	$(call signoff_step,floorplan,$(MAKE) --no-print-directory check-floorplan) \
+	$(call signoff_step,svd_slice,signoff run -j $(NUM_CORES) signoff/svd_slice.toml --out build/signoff/svd_slice) \
+	$(call signoff_step,ulithi_svd,signoff run -j $(NUM_CORES) signoff/ulithi_svd.toml --out build/signoff/ulithi_svd) \
+	$(call signoff_step,checks,$(MAKE) --no-print-directory checks) \
+	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final) \
+	for level in svd_slice ulithi_svd; do \
+	    grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$level.log || echo "SIGNOFF $$level: no verdict"; \
+	done | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	grep -h -E '^(PASS|FAIL) ' $(SIGNOFF_LOGS)/checks.log | sed 's/^/  checks: /' | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	grep -h -E '^    \S+ +\S+ +(setup|hold) .*judged|^Result:' $(CHECKS)/flat_timing_final.txt 2>/dev/null \
+	    | sed -E 's/^ +//; s/^/  flat timing: /' \
+	    | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; \
+	else echo "make signoff: FAILED, see $(SIGNOFF_LOGS)/summary.txt"; fi | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	exit $$status
 
 clean:
 	rm -rf build/svd_slice build/ulithi_svd build/flow
+
+include flow/handoff.mk

@@ -11,25 +11,83 @@ the BIST macro map, and the limits of the delivered results.
 1 Hand-off views
 ================
 
-Every view is built by ``make`` from the repository, so none is committed.
-The targets and files are the following.
+Chip integration receives the views of both levels from ``make handoff``.
+The target builds the layout and views of the slice and the top
+(``gds-slice``, ``views-slice``, ``gds-top`` and ``views-top``), copies them
+into ``build/handoff/`` with one folder for each level and writes a
+manifest. Nothing in the folder is committed.
 
-=================  =======================  ==================================================
-View               Target                   File under ``build/``
-=================  =======================  ==================================================
-Slice GDS          ``make gds-slice``       ``svd_slice/final/svd_slice.gds``
-Slice LEF          ``make views-slice``     ``svd_slice/views/svd_slice.lef``
-Slice Liberty      ``make views-slice``     ``svd_slice/views/svd_slice_{slow,typical,fast}.lib``
-Slice netlist      ``make views-slice``     ``svd_slice/views/svd_slice.v``
-Slice SPEF         ``make views-slice``     ``svd_slice/views/svd_slice_{slow,typical,fast}.spef``
-Slice SDC          ``make views-slice``     ``svd_slice/views/svd_slice.sdc``
-Top GDS            ``make gds-top``         ``ulithi_svd/final/ulithi_svd.gds``
-Top views          ``make views-top``       ``ulithi_svd/views/``
-=================  =======================  ==================================================
+The folder holds the following files.
 
-Each corner's Liberty view is written in a session of its own, from an SDC
-without driving cells, so that the fast view keeps the fast clock-to-output
-delays. The register files are the kit's ``fakeregfile_128x64`` and
+==============  =================  =================  =====================================================
+Level           View               Corner or mode     File under ``build/handoff/``
+==============  =================  =================  =====================================================
+``svd_slice``   GDS                .                  ``svd_slice/svd_slice.gds``
+``svd_slice``   LEF abstract       .                  ``svd_slice/svd_slice.lef``
+``svd_slice``   Netlist with scan  .                  ``svd_slice/svd_slice.v``
+``svd_slice``   Liberty            SS (slow)          ``svd_slice/svd_slice_slow.lib``
+``svd_slice``   Liberty            TT (typical)       ``svd_slice/svd_slice_typical.lib``
+``svd_slice``   Liberty            FF (fast)          ``svd_slice/svd_slice_fast.lib``
+``svd_slice``   SPEF               SS (slow)          ``svd_slice/svd_slice_slow.spef``
+``svd_slice``   SPEF               TT (typical)       ``svd_slice/svd_slice_typical.spef``
+``svd_slice``   SPEF               FF (fast)          ``svd_slice/svd_slice_fast.spef``
+``svd_slice``   SDC                func               ``svd_slice/constraints/svd_slice_func.sdc``
+``svd_slice``   SDC                mbist              ``svd_slice/constraints/svd_slice_mbist.sdc``
+``svd_slice``   SDC                shift              ``svd_slice/constraints/svd_slice_shift.sdc``
+``svd_slice``   Sourced SDC        all modes          ``svd_slice/constraints/svd_slice_common.sdc``
+``svd_slice``   Sourced SDC        all modes, view    ``svd_slice/constraints/svd_slice_chain.sdc``
+``svd_slice``   Budget procedures  all modes, view    ``svd_slice/constraints/sdc.tcl``
+``svd_slice``   View SDC           all corners        ``svd_slice/view_constraints/svd_slice.sdc``
+``svd_slice``   Sourced view SDC   all corners        ``svd_slice/view_constraints/svd_slice_common.sdc``
+``ulithi_svd``  GDS (merged)       .                  ``ulithi_svd/ulithi_svd.gds``
+``ulithi_svd``  LEF abstract       .                  ``ulithi_svd/ulithi_svd.lef``
+``ulithi_svd``  Netlist with scan  .                  ``ulithi_svd/ulithi_svd.v``
+``ulithi_svd``  Liberty            SS (slow)          ``ulithi_svd/ulithi_svd_slow.lib``
+``ulithi_svd``  Liberty            TT (typical)       ``ulithi_svd/ulithi_svd_typical.lib``
+``ulithi_svd``  Liberty            FF (fast)          ``ulithi_svd/ulithi_svd_fast.lib``
+``ulithi_svd``  SPEF               SS (slow)          ``ulithi_svd/ulithi_svd_slow.spef``
+``ulithi_svd``  SPEF               TT (typical)       ``ulithi_svd/ulithi_svd_typical.spef``
+``ulithi_svd``  SPEF               FF (fast)          ``ulithi_svd/ulithi_svd_fast.spef``
+``ulithi_svd``  SDC                func               ``ulithi_svd/constraints/ulithi_svd_func.sdc``
+``ulithi_svd``  SDC                mbist              ``ulithi_svd/constraints/ulithi_svd_mbist.sdc``
+``ulithi_svd``  SDC                shift              ``ulithi_svd/constraints/ulithi_svd_shift.sdc``
+``ulithi_svd``  Sourced SDC        all modes          ``ulithi_svd/constraints/ulithi_svd_common.sdc``
+``ulithi_svd``  Sourced SDC        all modes, view    ``ulithi_svd/constraints/ulithi_svd_streams.sdc``
+``ulithi_svd``  Sourced SDC        all modes, view    ``ulithi_svd/constraints/ulithi_svd_apb.sdc``
+``ulithi_svd``  Sourced SDC        func, mbist        ``ulithi_svd/constraints/ulithi_svd_scan_ports.sdc``
+``ulithi_svd``  Sourced SDC        func, mbist, view  ``ulithi_svd/constraints/ulithi_svd_crossings.sdc``
+``ulithi_svd``  Budget procedures  all modes, view    ``ulithi_svd/constraints/sdc.tcl``
+``ulithi_svd``  View SDC           all corners        ``ulithi_svd/view_constraints/ulithi_svd.sdc``
+``ulithi_svd``  Sourced view SDC   all corners        ``ulithi_svd/view_constraints/ulithi_svd_common.sdc``
+.               Manifest           .                  ``MANIFEST.txt``
+==============  =================  =================  =====================================================
+
+The slow, typical and fast views are the kit's SS corner at 0.63 V and
+100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C. The kit has one set
+of extraction rules, so the three SPEF files of a level differ only in
+rounding. Each corner's Liberty view is written in a session of its own,
+so that the fast view keeps the fast clock-to-output delays. The view SDC,
+which every Liberty view was written with, is the flow's SDC without port
+drivers, derates and clock uncertainty, because the level above applies its
+own to every arc of the view.
+
+The constraints are read with ``build/handoff/`` as the working directory,
+as the project reads its own from the repository's root. Every ``source``
+path in them is rewritten to a file inside the folder. The port budgets
+need ``sdc.tcl``, the sign-off command's procedures that set a delay
+against the mean clock arrival, so each level's folder holds a copy.
+
+``MANIFEST.txt`` names the commit that the views were built from, followed
+by ``+modified`` where the work tree differed from it. It then gives one
+line for each other file in the folder: its SHA-256, its size in bytes and
+its path. The target fails and writes no manifest if an expected view is
+missing, empty or made for the other level, or if a ``source`` path leads
+outside the folder. A copy of the folder can be checked against the
+manifest from inside it::
+
+   awk '!/^#/ {print $1 "  " $3}' MANIFEST.txt | sha256sum -c
+
+The register files are the kit's ``fakeregfile_128x64`` and
 ``fakeregfile_64x64``, which have an abstract and a typical timing view
 only. Their GDS holds no layout, so the merged GDS leaves them as empty
 cells to be filled by the memory's own layout.

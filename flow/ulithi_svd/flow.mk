@@ -93,16 +93,16 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb \
 	$(call top_reports,5_route)
 
 # Final database, DEF and GDS with the slices' cells merged in, which sign-off
-# reads from final/
+# reads from final/. The GDS leaves without its write times, as the slice's.
 gds-top: $(TOP_FINAL)/ulithi_svd.gds
 
-$(TOP_FINAL)/ulithi_svd.gds: $(TOP_RESULTS)/5_route.odb $(SLICE_HANDOFF)
+$(TOP_FINAL)/ulithi_svd.gds: $(TOP_RESULTS)/5_route.odb $(SLICE_HANDOFF) $(STAMPS)/gds_stable.sha256
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	    > $(TOP_WORK)/finish.log 2>&1
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.def $(@D)/ulithi_svd.def
 	cp $(TOP_RESULTS)/6_final.v $(@D)/ulithi_svd.v
-	cp $(TOP_RESULTS)/6_final.gds $@
+	python3 scripts/gds_stable.py $(TOP_RESULTS)/6_final.gds $@
 
 # Hand-off views: abstract, netlist, and Liberty and SPEF for each corner. The
 # views' constraints leave out port drivers, derates and uncertainty, which
