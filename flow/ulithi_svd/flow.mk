@@ -138,7 +138,7 @@ doc/img/ulithi_svd.png: $(TOP_FINAL)/ulithi_svd.gds $(call content,top_image,$(T
 	mkdir -p $(@D)
 	rm -f $@
 	klayout -zz -rd gds=$(TOP_FINAL)/ulithi_svd.gds -rd image=$@ \
-	    -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	    -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef" \
 	    -r $(TOP_FLOW)/image.py > $(TOP_WORK)/image.log 2>&1
 	test -s $@
 	test $$(stat -c %s $@) -lt 307200

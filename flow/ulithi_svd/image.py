@@ -1,44 +1,124 @@
 # ------------------------------------------------------------------------------
 # image.py
-# Picture of the merged top layout
+# Floorplan picture of the merged top layout
 # ------------------------------------------------------------------------------
 
-# Run as klayout -zz -rd gds=GDS -rd image=PNG -rd layers=LYP -r image.py
+# Run as klayout -zz -rd gds=GDS -rd image=PNG -rd lefs="LEF ..." -r image.py
+
+import re
+import sys
 
 import pya
 
-WIDTH_PX = 1000
+WIDTH_PX = 1200
+MARGIN_PX = 6
+OVERSAMPLING = 2
+OUTLINE = pya.LayerInfo(235, 0)
+PHYSICAL_CELL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
+
+def fail(message):
+    print(f"ERROR {message}")
+    sys.exit(1)
+
+
+layout = pya.Layout()
+layout.read(gds)
+top = layout.top_cell()
+
+# Macro sizes from their abstracts
+sizes = {}
+for path in lefs.split():
+    with open(path) as stream:
+        text = stream.read()
+    for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+        origin = re.search(r"^\s*ORIGIN\s+([-\d.]+)\s+([-\d.]+)\s*;", body, re.M)
+        # The box is drawn from the cell's origin, which is the macro's corner
+        # only while ORIGIN is zero
+        if origin and (float(origin.group(1)) or float(origin.group(2))):
+            fail(f"{path}: {name} has an ORIGIN off zero")
+        if size:
+            sizes[name] = (float(size.group(1)), float(size.group(2)))
+
+# Drawing layers
+die_layer = layout.layer(pya.LayerInfo("die"))
+block_layer = layout.layer(pya.LayerInfo("block"))
+macro_layer = layout.layer(pya.LayerInfo("macro"))
+logic_layer = layout.layer(pya.LayerInfo("logic"))
+outline_layer = layout.find_layer(OUTLINE)
+if outline_layer is None:
+    fail(f"{gds} has no die outline on {OUTLINE}")
+
+# Die and block outlines, cell extents, and the register files, which are
+# empty in the GDS and are drawn at their abstract's size
+macros = 0
+logic_cells = 0
+for cell in layout.each_cell():
+    outline = cell.shapes(outline_layer)
+    if cell.cell_index() == top.cell_index():
+        if outline.is_empty():
+            fail(f"{cell.name} has no die outline")
+        cell.shapes(die_layer).insert(outline)
+    elif not outline.is_empty():
+        cell.shapes(block_layer).insert(outline)
+    elif cell.is_empty():
+        if cell.name not in sizes:
+            fail(f"no abstract gives the size of the empty cell {cell.name}")
+        width, height = sizes[cell.name]
+        cell.shapes(macro_layer).insert(pya.DBox(0, 0, width, height))
+        macros += 1
+    elif cell.child_cells() == 0 and not cell.name.startswith("VIA") and not PHYSICAL_CELL.match(cell.name):
+        cell.shapes(logic_layer).insert(cell.bbox())
+        logic_cells += 1
+
+if macros == 0:
+    fail(f"{gds} has no empty macro cells to draw")
+if logic_cells == 0:
+    fail(f"{gds} has no standard cells")
+
+# Only the drawing layers are shown. Supply straps, fill and decap cells
+# would cover the floorplan at this scale.
 view = pya.LayoutView()
-view.load_layout(gds, 0)
-view.load_layer_props(layers)
+view.show_layout(layout, False)
 view.max_hier()
+view.clear_layers()
 
-# Drawn metal from M2 to M7, each in a colour of its own, on black. The M8
-# and M9 mesh would cover the rest, and cell layers merge into grey at this
-# scale.
-colours = {"M2": 0x4060ff, "M3": 0x30b030, "M4": 0xd03030, "M5": 0xd0b020, "M6": 0xb040d0, "M7": 0x20c0c0}
-iterator = view.begin_layers()
-while not iterator.at_end():
-    props = iterator.current()
-    words = props.name.split()
-    metal = words[-2] if len(words) >= 2 and words[-1] == "drawing" else ""
-    props.visible = metal in colours
-    if props.visible:
-        props.fill_color = colours[metal]
-        props.frame_color = colours[metal]
-        props.dither_pattern = 0
-    view.set_layer_properties(iterator, props)
-    iterator.next()
+styles = [
+    (die_layer,     0x000000, 0x8a949e),
+    (block_layer,   0x1c232b, 0xd8dee4),
+    (logic_layer,   0x3a9ad9, 0x3a9ad9),
+    (macro_layer,   0xe8912d, 0x5c3208),
+]
+for index, fill, frame in styles:
+    props = pya.LayerPropertiesNode()
+    props.source_layer_index = index
+    props.source_cellview = 0
+    props.fill_color = fill
+    props.frame_color = frame
+    props.dither_pattern = 0
+    props.width = 1
+    view.insert_layer(view.end_layers(), props)
 
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 
-box = view.cellview(0).layout().top_cell().dbbox()
-height = int(round(WIDTH_PX * box.height() / box.width()))
+box = top.dbbox_per_layer(die_layer)
+scale = (WIDTH_PX - 2 * MARGIN_PX) / box.width()
+height = int(round(box.height() * scale)) + 2 * MARGIN_PX
+frame = box.enlarged(MARGIN_PX / scale, MARGIN_PX / scale)
 view.resize(WIDTH_PX, height)
-view.zoom_box(box)
-view.save_image(image, WIDTH_PX, height)
-print(f"image: {image}, {WIDTH_PX} x {height} px")
+view.zoom_box(frame)
+view.save_image_with_options(image, WIDTH_PX, height, 1, OVERSAMPLING, 0, frame, False)
+
+# Placed register files and blocks, for the log
+placed = {"macro": 0, "block": 0}
+for name, index in (("macro", macro_layer), ("block", block_layer)):
+    shapes = top.begin_shapes_rec(index)
+    while not shapes.at_end():
+        placed[name] += 1
+        shapes.next()
+print(f"image: {image}, {WIDTH_PX} x {height} px, die {box.width():.3f} x {box.height():.3f} um, "
+      f"{placed['block']} blocks, {placed['macro']} register files, {logic_cells} logic cell types")
