@@ -164,3 +164,113 @@ a bench run.
      - A commit transfers all settings for exactly one problem, and
        either reset cancels a pending commit.
      - Top ``apb_reset``
+
+3 Reset coverage
+================
+
+The block specification asks that each reset be applied alone and in
+mid-traffic, that an access be made in the first cycle after it ends, and
+that no port take a transfer while the logic behind it is in reset. The
+following table names the top bench runs that show each point for the two
+reset pins and the check in the bench that fails when it is not met. Two
+port checks run in every top bench run. The core check requires
+``s_axis_tready`` and ``m_axis_tvalid`` low from the fall of ``core_rst_n``
+until five ``core_clk`` cycles after its rise, which is the four cycles of
+the reset pipeline and one cycle for where the pin moved. The APB check
+requires ``apb_pready`` low from the second ``apb_clk`` edge after
+``apb_rst_n`` is seen low until the second edge after it is seen high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 56
+
+   * - Reset
+     - Point
+     - Run
+     - Stimulus and check
+   * - ``core_rst_n``
+     - Alone
+     - ``core_reset``, ``ecc``, ``bist``
+     - Only ``core_rst_n`` moves. The APB registers are compared with the
+       last settings ("APB registers after a core reset") and every core
+       register with zero ("after a core reset", "ECC_COUNT after a core
+       reset", "after a core reset in mid-BIST").
+   * - ``core_rst_n``
+     - Mid-traffic, no transfer taken in reset
+     - ``core_reset``, ``bist``
+     - Resets at input beat 50 of a problem, at output beat 40 with
+       ``m_axis_tready`` stalling, in the access phase of a ``SWEEPS``
+       read, and in mid-BIST. The core port check. Core register accesses
+       during the reset must end with ``apb_pslverr``, and the read that
+       meets the reset must end so while the pin is still low ("waited for
+       the core reset to end").
+   * - ``core_rst_n``
+     - First cycle after release
+     - ``core_reset``
+     - A ``CTRL.COMMIT`` write starts in the first ``apb_clk`` cycle after
+       release, and the next problem's first beat is on offer at
+       ``s_axis`` from that cycle. A refused commit must leave ``STATUS``
+       at zero and the beat untaken. A taken commit must not let the beat
+       in ahead of it ("input taken ... ahead of the commit"), and the
+       problem is then compared with the model. ``m_axis_tvalid`` is
+       watched low with ``m_axis_tready`` high.
+   * - ``apb_rst_n``
+     - Alone
+     - ``apb_reset``, ``bist``
+     - Only ``apb_rst_n`` moves. A problem in progress finishes with its
+       own settings and is compared with the model, and the APB registers
+       read their reset values ("after an APB reset in mid-problem").
+       ``bist_done`` and ``bist_fail`` are low in the reset and return
+       after it.
+   * - ``apb_rst_n``
+     - Mid-traffic, no transfer taken in reset
+     - ``apb_reset``
+     - Resets at input beat 8 of a problem, in the access phase of a
+       ``SWEEPS`` read, and with a commit pending while an access is held.
+       The APB port check. The read must not complete before the pin rises
+       ("completed during an APB reset"), the commit must be cancelled
+       ("a commit survived an APB reset") and ``s_axis_tready`` is watched
+       low.
+   * - ``apb_rst_n``
+     - First cycle after release
+     - ``apb_reset``
+     - The ``SWEEPS`` read held through the reset is decided again in the
+       first cycle after it and compared ("SWEEPS read through an APB
+       reset"). A write of ``M`` starts in the first ``apb_clk`` cycle
+       after the second reset and is read back ("M written in the first
+       cycle after an APB reset").
+
+The two port checks and the checks on the accesses that meet a reset were
+seen to fail on bad inputs (run 20).
+
+4 Mutant survivors
+==================
+
+Mutant survivors of the top that no input can reveal are argued in run 12.
+One argument rests on a measured spacing rather than on a proof, and the
+rule that it needs is stated here.
+
+*bank_port.v:60, s_macro[2] stuck at 1 in the bank 1 read enable* (24 in
+run 12). A U row read then also enables the V macro, and a V write to the
+same bank address in that cycle sets the forward and replaces the U word.
+This needs the U read of local row j in the same cycle as the W stage of V
+local row j, which happens only when the U beat reaches the slice exactly 6
+cycles after the V beat of its step and the V beat issues at once. The
+survivor therefore rests on the following rule at every slice input:
+
+* the U ROT beat of a step arrives at least 7 cycles after the V ROT beat
+  of the same step, and
+* a V ROT beat arrives at least 24 cycles after the U ROT beat before it,
+  so that the rows of the earlier step have issued and the V beat's rows
+  issue in the cycle after its input-register cycle.
+
+The chase engine gives 9 cycles for the shifted step and 12 for the
+zero-shift step, and 26 or more before the next V beat. The spacing is the
+same at every slice, because each slice passes every beat on exactly two
+cycles later, never stalls, and neither drops nor adds a ROT beat outside a
+core reset. The sign-off bench may not reach inside the design, so the
+rule is asserted in the RTL's own assertion set, at the chain head in
+``chain_src`` (``MIN_V_TO_U`` and ``MIN_U_TO_V``), and every top bench run
+checks it. A monitor at all eight slice inputs gave the same spacing over
+all twelve top bench runs (run 20). The assertion was seen to fail with
+either bound raised past the measured spacing (10 and 27 cycles).
