@@ -237,6 +237,15 @@ $(STAMPS)/top_synth.done: $(call content,top_synth,$(RTL_FILES) $(RTL_HEADERS) $
 
 place-top: $(TOP_DEF)
 
+# Sign-off feeds the top's grid from the bump table in signoff/ulithi_svd.toml,
+# which flow/ulithi_svd/bumps.py writes from the placed DEF. A new outline
+# moves the bumps, so the placed top is refused while the table differs.
+define top_power_table
+python3 flow/ulithi_svd/bumps.py $(TOP_DEF) > $(TOP_WORK)/bumps.toml
+awk '/^\[power\]/ {table = 1} table' signoff/ulithi_svd.toml | diff -q - $(TOP_WORK)/bumps.toml > /dev/null || \
+    { echo "signoff/ulithi_svd.toml: the [power] table differs from $(TOP_WORK)/bumps.toml of this layout"; exit 1; }
+endef
+
 $(TOP_DEF): $(TOP_NETLIST) $(call content,top_place,$(TOP_SDC) $(TOP_PLACE)) $(TOP_FLOW_DEPS)
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -246,6 +255,7 @@ $(TOP_DEF): $(TOP_NETLIST) $(call content,top_place,$(TOP_SDC) $(TOP_PLACE)) $(T
 	$(TOP_ORFS) 3_place.odb.def 3_place.odb.v >> $(TOP_WORK)/flow.log 2>&1
 	cp $(TOP_RESULTS)/3_place.odb.v $(TOP_WORK)/placed.v
 	cp $(TOP_RESULTS)/3_place.odb.def $@
+	$(top_power_table)
 
 # Until the top has its own flow, the early check reads its netlist
 TOP_EARLY     := $(if $(wildcard flow/ulithi_svd/config.mk),$(TOP_DEF),$(TOP_NETLIST))
@@ -271,6 +281,7 @@ test:
 # own log, so one failure never hides a later one, and the target fails if
 # any step does.
 SIGNOFF_LOGS  := build/signoff/logs
+SIGNOFF_JOBS  := 8
 
 define signoff_step
 start=$$SECONDS; \
@@ -288,12 +299,12 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	echo "Sign-off of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo +modified)," \
-	    "$(NUM_CORES) threads" | tee $(SIGNOFF_LOGS)/summary.txt; \
+	    "$(NUM_CORES) layout threads, $(SIGNOFF_JOBS) sign-off jobs" | tee $(SIGNOFF_LOGS)/summary.txt; \
 	$(call signoff_step,layout,$(MAKE) --no-print-directory gds-slice views-slice gds-top views-top) \
 	$(call signoff_step,equiv_slice,$(MAKE) --no-print-directory equiv-slice) \
 	$(call signoff_step,floorplan,$(MAKE) --no-print-directory check-floorplan) \
-	$(call signoff_step,svd_slice,signoff run -j $(NUM_CORES) signoff/svd_slice.toml --out build/signoff/svd_slice) \
-	$(call signoff_step,ulithi_svd,signoff run -j $(NUM_CORES) signoff/ulithi_svd.toml --out build/signoff/ulithi_svd) \
+	$(call signoff_step,svd_slice,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice.toml --out build/signoff/svd_slice) \
+	$(call signoff_step,ulithi_svd,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd.toml --out build/signoff/ulithi_svd) \
 	$(call signoff_step,checks,$(MAKE) --no-print-directory checks) \
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final) \
 	for level in svd_slice ulithi_svd; do \

@@ -144,11 +144,15 @@ flat-timing:
 # The scan shift and BIST simulations and the flat timing of the final
 # netlists, as committed in results/ for chip integration. Each file names
 # the script that wrote it; this target only copies them.
+# Each file then starts with the run and commit that made it, so the target
+# needs the run's number, as in make results RESULTS_RUN=21.
 results: checks flat-timing
+	test -n "$(RESULTS_RUN)"
 	mkdir -p results
-	cp $(CHECKS)/scan_results.txt results/scan_shift.txt
-	cp $(CHECKS)/bist_results.txt results/bist.txt
-	cp $(CHECKS)/flat_timing_final.txt results/flat_timing.txt
+	commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!results' || echo +modified); \
+	for pair in scan_results.txt:scan_shift.txt bist_results.txt:bist.txt flat_timing_final.txt:flat_timing.txt; do \
+	    ( echo "Run $(RESULTS_RUN) at commit $$commit"; echo; cat $(CHECKS)/$${pair%%:*} ) > results/$${pair##*:} || exit 1; \
+	done
 
 # ------------------------------------------------------------------------------
 # Bad inputs, each of which its check must reject
