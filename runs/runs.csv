@@ -23,3 +23,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 17_signoff_both,2026-12-22,ulithi_svd,signoff,0.060,0.000,0.013,,0,6368,27541,00a326b,SIGNOFF PASS ulithi_svd (29 passed); IR 1.21% VDD and 1.34% VSS of 2.0%; area without the slices
 19_drc_draws,2026-12-22,svd_slice,drc,,,,,0,,,052b94e,DRC deck seeds 2 and 3: PASS on 36 of 78 windows each
 19_drc_draws,2026-12-22,ulithi_svd,drc,,,,,0,,,052b94e,DRC deck seeds 2 and 3: PASS on 181 of 901 windows each
+20_bench_spacing_and_resets,2026-12-22,ulithi_svd,bench,,,,,0,,,4ed051b,bench 12 of 12; reset port checks in every run; coverage 97.7% lines 94.1% branches; mutants 26 of 30 and 17 of 20
+21_outline_at_53_percent,2026-12-22,svd_slice,signoff,0.139,0.000,0.013,,0,3664,10979,4320dd4,SIGNOFF PASS svd_slice (28 passed); 56.160 x 123.120 um at 53.32% placed; IR 0.23%
+21_outline_at_53_percent,2026-12-22,ulithi_svd,signoff,0.076,0.000,0.014,,0,6382,27541,4320dd4,SIGNOFF FAIL on ir (stale bump table); --only ir PASS at f6bf9d1 with 1.15% VDD and 1.28% VSS; read cycle 2 cells

@@ -1,32 +1,32 @@
 name,figure,value
 svd_slice,bench_bist_cycles,2564
 svd_slice,bench_pass_cycles,2
-svd_slice,cell_area_um2,1980.53
-svd_slice,core_area_um2,6382.54
-svd_slice,die_area_um2,6765.12
+svd_slice,cell_area_um2,1978.81
+svd_slice,core_area_um2,6531.84
+svd_slice,die_area_um2,6914.42
 svd_slice,excepted_endpoints,0
 svd_slice,exceptions,5
-svd_slice,hold_slack_ns,0.01333
+svd_slice,hold_slack_ns,0.013342
 svd_slice,period_ns,1.176
-svd_slice,power_mw,39.6373
-svd_slice,setup_slack_ns,0.128435
+svd_slice,power_mw,39.6381
+svd_slice,setup_slack_ns,0.139148
 svd_slice,synth_cells,10979
 svd_slice,timed_endpoints,16438
-svd_slice,wire_length_um,95563.9
+svd_slice,wire_length_um,95285
 ulithi_svd,bench_bist_cycles,2398
 ulithi_svd,bench_cycles,183597
 ulithi_svd,bench_step_cycles,42
 ulithi_svd,bench_sweeps,102
-ulithi_svd,cell_area_um2,6367.93
-ulithi_svd,core_area_um2,79586.8
-ulithi_svd,die_area_um2,88371.8
+ulithi_svd,cell_area_um2,6381.64
+ulithi_svd,core_area_um2,81336.7
+ulithi_svd,die_area_um2,90276.7
 ulithi_svd,excepted_endpoints,510
 ulithi_svd,exceptions,14
-ulithi_svd,hold_slack_ns,0.013492
+ulithi_svd,hold_slack_ns,0.013743
 ulithi_svd,max_delays_ns,1.176
 ulithi_svd,period_ns,1.176
-ulithi_svd,power_mw,331.769
-ulithi_svd,setup_slack_ns,0.060113
+ulithi_svd,power_mw,331.87
+ulithi_svd,setup_slack_ns,0.076282
 ulithi_svd,synth_cells,27541
 ulithi_svd,timed_endpoints,55812
-ulithi_svd,wire_length_um,291957
+ulithi_svd,wire_length_um,300914
