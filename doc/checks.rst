@@ -24,7 +24,7 @@ Target                Reads                                     Limit
 ``checks-scan``       Netlists of both levels                   400 flops a chain, equal slices
 ``checks-reset``      Top RTL                                   No X or Z on a control output
 ``checks-latency``    Slice netlist, latest top bench log       9 and 3 cycles
-``checks-readpath``   Netlists of both levels                   3 gates
+``checks-readpath``   Netlists of both levels                   3 cells
 ``checks-vt``         Netlists of both levels                   28% of cells in SLVT
 ``checks-bist``       Top testbench runs on the RTL             20,000 core cycles
 ``flat-timing``       Netlists and parasitics of both levels    Setup at SS, hold at SS and FF
@@ -91,10 +91,14 @@ the bound of 64 cycles, if one exists.
 -----------------------------------------
 
 From each ``rdata_out`` bit the deepest combinational path to the first
-register is counted in gates. A cell whose instance name is missing from the
-netlist that the layout started from was added by the layout. Such buffers and
-inverters are counted apart and reported, and any other added cell counts as a
-gate.
+register is counted in cells, and the path must hold at most three. A cell
+whose instance name is missing from the netlist that the layout started from
+was added by the layout. Such buffers and inverters are reported apart from
+the gates but count towards the three, and any other added cell counts as a
+gate. At the top the 64 read data registers of ``u_bd_ram`` stand in a
+region along the register file's pin edge, so that the long wire to the
+chase engine lies after them (run 21). The run 17 layout, with four
+repeaters on ``rdata_out[47]``, fails the check with five cells.
 
 2.5 SLVT share (check_vt.py)
 ----------------------------
@@ -169,7 +173,7 @@ Four-state reset          ``reset_top.v``, valid not reset     ``RESET FAIL`` wi
                                                                edge
 Latency                   ``latency_slice.v``                  ``FAIL read_to_write`` at 10 cycles and
                                                                ``FAIL pass_through`` at 4 stages
-Memory read cycle         ``readpath_slice.v``                 ``FAIL read_path``, 4 gates
+Memory read cycle         ``readpath_slice.v``                 ``FAIL read_path``, 4 cells
 SLVT share                ``vt_slice.v``                       ``FAIL slvt_share``, 60.0%
 BIST                      ``bist_slow.log``                    ``FAIL bist_slow: 20480 cycles``
 Flat timing               A parasitics file that is missing    ``ERROR missing or empty``
