@@ -26,3 +26,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 20_bench_spacing_and_resets,2026-12-22,ulithi_svd,bench,,,,,0,,,4ed051b,bench 12 of 12; reset port checks in every run; coverage 97.7% lines 94.1% branches; mutants 26 of 30 and 17 of 20
 21_outline_at_53_percent,2026-12-22,svd_slice,signoff,0.139,0.000,0.013,,0,3664,10979,4320dd4,SIGNOFF PASS svd_slice (28 passed); 56.160 x 123.120 um at 53.32% placed; IR 0.23%
 21_outline_at_53_percent,2026-12-22,ulithi_svd,signoff,0.076,0.000,0.014,,0,6382,27541,4320dd4,SIGNOFF FAIL on ir (stale bump table); --only ir PASS at f6bf9d1 with 1.15% VDD and 1.28% VSS; read cycle 2 cells
+22_release_signoff,2026-12-22,svd_slice,signoff,0.139,0.000,0.013,,0,3664,10979,d7125e5,clean make signoff from a fresh clone: SIGNOFF PASS svd_slice (29 passed); IR 0.23%
+22_release_signoff,2026-12-22,ulithi_svd,signoff,0.076,0.000,0.014,,0,6382,27541,d7125e5,clean make signoff from a fresh clone: SIGNOFF PASS ulithi_svd (30 passed); IR 1.15% VDD and 1.28% VSS; own checks and flat timing PASS; 2790 s
