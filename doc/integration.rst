@@ -6,7 +6,8 @@ Ulithi-SVD is delivered as one top-level block, ``ulithi_svd``, that
 contains eight instances of one hardened rotation slice, ``svd_slice``.
 This document gives chip integration what it needs beyond the interface
 specification: the hand-off views, the slice's port budgets and pin order,
-the BIST macro map, and the limits of the delivered results.
+the BIST macro map, clocks and resets, the scan and BIST sequences, the
+power plan and the limits of the delivered results.
 
 1 Hand-off views
 ================
@@ -96,145 +97,458 @@ cells to be filled by the memory's own layout.
 ====================
 
 One set of budgets holds in all eight slice instances. The budgets count
-from the mean clock arrival at the slice's registers, and every port is
-driven by ``BUFx4_ASAP7_75t_L`` and loaded with 4 fF at both levels.
+from the mean clock arrival at the slice's port registers (section 5), and
+every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 4 fF at both
+levels. In shift mode the clock on the slice's ``core_clk`` pin is
+``test_clk``, which the top's clock mux passes through.
 
-==========================  ============  ==============  ==============
-Ports                       Modes         Input (ns)      Output (ns)
-==========================  ============  ==============  ==============
-``chain_in_*``              func, mbist   0.0 to 0.70     .
-``core_rst_n``              func, mbist   0.0 to 0.70     .
-``chain_out_*``             func, mbist   .               -0.035 to 0.70
-``scan_*``                  shift         0.0 to 7.0      0.0 to 7.0
-==========================  ============  ==============  ==============
+The timed ports have the following budgets.
+
+==========================  ==================  ==============  ==============
+Ports                       Modes               Input (ns)      Output (ns)
+==========================  ==================  ==============  ==============
+``chain_in_*``              func, mbist, shift  0.0 to 0.70     .
+``core_rst_n``              func, mbist, shift  0.0 to 0.70     .
+``chain_out_*``             func, mbist, shift  .               -0.035 to 0.70
+``scan_in[*]``              func, mbist         0.0 to 0.70     .
+``scan_out[*]``             func, mbist         .               0.0 to 0.70
+``scan_in[*]``              shift               0.0 to 7.0      .
+``scan_en``                 shift               0.0 to 7.0      .
+``scan_out[*]``             shift               .               0.0 to 7.0
+==========================  ==================  ==============  ==============
+
+``test_mode`` and ``bist_mode`` are static in every mode, and ``scan_en``
+is held low in func and mbist. Each mode sets them by case analysis, as
+sections 7 and 8 give.
 
 The output minimum of -0.035 ns makes every slice hold its chain outputs at
 least 35 ps past the mean clock arrival. That covers the 20 ps allowed
 between slice clock pins, the 8 ps hold uncertainty and the variation of
 the unshared clock branches, so the hop between two slices needs no repair
-at the top. An inter-slice hop is then at most 2 x 0.44 ns plus 12 um of
-wire inside one 1.176 ns period.
+at the top. An inter-slice hop is at most 2 x 0.44 ns plus the 12 um of wire
+across a channel, inside one 1.176 ns period. In the flat timing of run 22
+the worst hop has 0.749 ns of setup slack at SS.
 
 3 Slice pin order
 =================
 
-The slice is 54.000 x 125.280 um. The chain pins stand on M4 at a pitch of
-0.288 um, at equal heights on both edges, so that the top joins each hop
-with straight wires. Power pins are M6 straps across the slice.
+The slice is 56.160 x 123.120 um, and its core of 54.000 x 120.960 um is
+inset by 1.080 um on every side (run 22). Every signal pin is a shape of
+0.024 x 0.084 um on the die edge. The positions below are pin centres in
+slice coordinates, read from the slice's abstract and equal in its final
+DEF.
 
-=====  =====  ==================================================================
-Edge   Layer  Order
-=====  =====  ==================================================================
-West   M4     ``chain_in_valid`` at y = 2.592 um, then ``chain_in_op[0:2]``, then
-              ``chain_in_data[0:63]`` up to y = 21.888 um
-East   M4     ``chain_out_valid``, ``chain_out_op[0:2]``, ``chain_out_data[0:63]``
-              at the same heights as the matching west pins
-South  M5     From west to east: ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[3]``,
-              ``scan_out[3]``, ``test_mode``, ``scan_en``, ``core_clk``,
-              ``core_rst_n``, ``bist_mode``, ``scan_in[4]``, ``scan_out[4]`` to
-              ``scan_in[7]``, ``scan_out[7]``
-=====  =====  ==================================================================
+The chain pins stand on M4 at equal heights on both edges, so that the top
+joins each hop with straight wires. They are placed as the following table
+gives.
+
+=====  =====  ==========  ========================================================
+Edge   Layer  x (um)      Order from south to north
+=====  =====  ==========  ========================================================
+West   M4     0.042       ``chain_in_valid``, ``chain_in_op[0:2]``,
+                          ``chain_in_data[0:63]``
+East   M4     56.118      ``chain_out_valid``, ``chain_out_op[0:2]``,
+                          ``chain_out_data[0:63]``
+=====  =====  ==========  ========================================================
+
+The 68 pins of each edge stand at a pitch of 0.288 um, from y = 1.500 um
+(``valid``) to y = 20.796 um (``data[63]``).
+
+The test, clock and reset pins are on M5 on the south edge, at y = 0.042
+um. From west to east they are the following.
+
+=================  ====  ==========
+Pin                Dir   x (um)
+=================  ====  ==========
+``scan_in[0]``     in    1.740
+``scan_out[0]``    out   5.244
+``scan_in[1]``     in    8.796
+``scan_out[1]``    out   12.300
+``scan_in[2]``     in    15.804
+``scan_out[2]``    out   19.308
+``scan_in[3]``     in    22.812
+``scan_out[3]``    out   26.316
+``test_mode``      in    27.132
+``scan_en``        in    27.612
+``core_clk``       in    28.092
+``core_rst_n``     in    28.572
+``bist_mode``      in    29.052
+``scan_in[4]``     in    29.820
+``scan_out[4]``    out   33.324
+``scan_in[5]``     in    36.876
+``scan_out[5]``    out   40.380
+``scan_in[6]``     in    43.884
+``scan_out[6]``    out   47.388
+``scan_in[7]``     in    50.892
+``scan_out[7]``    out   54.396
+=================  ====  ==========
+
+The power pins are M6 straps across the core, from x = 1.080 um to
+x = 55.080 um. Each rail has 28 straps, 0.288 um wide, repeating every
+4.320 um. The lowest VSS strap is centred at y = 1.593 um and the lowest
+VDD strap 0.384 um above it, at y = 1.977 um. The highest are VSS at
+y = 118.233 um and VDD at y = 118.617 um. The top's M7 straps land on
+these pins.
 
 4 BIST macro map
 ================
 
 ``BIST_RESULT0`` and ``BIST_RESULT1`` report one fail bit per macro. Macro
 6s + j is local macro j of slice s, and macro 48 is the top's own register
-file. The table gives each macro's instance and the lower left corner of
-its placement in the top (slices at the pitch of the placed top, run 10).
+file. The slices stand in R0 with their lower left corners at
+x = 5.184 + 68.160 s um and y = 37.440 um. The table gives each macro's
+instance and the lower left corner of its placement in the top, computed
+from the top's final DEF and the slice's (run 22). The 49 corners agree
+with the register files' placements in the merged GDS.
 
 =====  ================================================  ========================  =========  =========
 Macro  Instance                                          Contents                  x (um)     y (um)
 =====  ================================================  ========================  =========  =========
-0      ``u_slice_0.u_bank0.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 0     6.264      128.016
-1      ``u_slice_0.u_bank0.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 0    6.264      94.416
-2      ``u_slice_0.u_bank0.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 0     6.264      60.816
-3      ``u_slice_0.u_bank1.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 1     49.734     128.016
-4      ``u_slice_0.u_bank1.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 1    49.734     94.416
-5      ``u_slice_0.u_bank1.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 1     49.734     60.816
-6      ``u_slice_1.u_bank0.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 0     72.120     128.016
-7      ``u_slice_1.u_bank0.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 0    72.120     94.416
-8      ``u_slice_1.u_bank0.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 0     72.120     60.816
-9      ``u_slice_1.u_bank1.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 1     115.590    128.016
-10     ``u_slice_1.u_bank1.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 1    115.590    94.416
-11     ``u_slice_1.u_bank1.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 1     115.590    60.816
-12     ``u_slice_2.u_bank0.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 0     137.976    128.016
-13     ``u_slice_2.u_bank0.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 0    137.976    94.416
-14     ``u_slice_2.u_bank0.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 0     137.976    60.816
-15     ``u_slice_2.u_bank1.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 1     181.446    128.016
-16     ``u_slice_2.u_bank1.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 1    181.446    94.416
-17     ``u_slice_2.u_bank1.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 1     181.446    60.816
-18     ``u_slice_3.u_bank0.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 0     203.832    128.016
-19     ``u_slice_3.u_bank0.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 0    203.832    94.416
-20     ``u_slice_3.u_bank0.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 0     203.832    60.816
-21     ``u_slice_3.u_bank1.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 1     247.302    128.016
-22     ``u_slice_3.u_bank1.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 1    247.302    94.416
-23     ``u_slice_3.u_bank1.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 1     247.302    60.816
-24     ``u_slice_4.u_bank0.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 0     269.688    128.016
-25     ``u_slice_4.u_bank0.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 0    269.688    94.416
-26     ``u_slice_4.u_bank0.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 0     269.688    60.816
-27     ``u_slice_4.u_bank1.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 1     313.158    128.016
-28     ``u_slice_4.u_bank1.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 1    313.158    94.416
-29     ``u_slice_4.u_bank1.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 1     313.158    60.816
-30     ``u_slice_5.u_bank0.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 0     335.544    128.016
-31     ``u_slice_5.u_bank0.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 0    335.544    94.416
-32     ``u_slice_5.u_bank0.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 0     335.544    60.816
-33     ``u_slice_5.u_bank1.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 1     379.014    128.016
-34     ``u_slice_5.u_bank1.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 1    379.014    94.416
-35     ``u_slice_5.u_bank1.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 1     379.014    60.816
-36     ``u_slice_6.u_bank0.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 0     401.400    128.016
-37     ``u_slice_6.u_bank0.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 0    401.400    94.416
-38     ``u_slice_6.u_bank0.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 0     401.400    60.816
-39     ``u_slice_6.u_bank1.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 1     444.870    128.016
-40     ``u_slice_6.u_bank1.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 1    444.870    94.416
-41     ``u_slice_6.u_bank1.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 1     444.870    60.816
-42     ``u_slice_7.u_bank0.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 0     467.256    128.016
-43     ``u_slice_7.u_bank0.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 0    467.256    94.416
-44     ``u_slice_7.u_bank0.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 0     467.256    60.816
-45     ``u_slice_7.u_bank1.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 1     510.726    128.016
-46     ``u_slice_7.u_bank1.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 1    510.726    94.416
-47     ``u_slice_7.u_bank1.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 1     510.726    60.816
+0      ``u_slice_0.u_bank0.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 0     6.264      125.856
+1      ``u_slice_0.u_bank0.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 0    6.264      92.256
+2      ``u_slice_0.u_bank0.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 0     6.264      58.656
+3      ``u_slice_0.u_bank1.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 1     51.894     125.856
+4      ``u_slice_0.u_bank1.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 1    51.894     92.256
+5      ``u_slice_0.u_bank1.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 1     51.894     58.656
+6      ``u_slice_1.u_bank0.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 0     74.424     125.856
+7      ``u_slice_1.u_bank0.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 0    74.424     92.256
+8      ``u_slice_1.u_bank0.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 0     74.424     58.656
+9      ``u_slice_1.u_bank1.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 1     120.054    125.856
+10     ``u_slice_1.u_bank1.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 1    120.054    92.256
+11     ``u_slice_1.u_bank1.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 1     120.054    58.656
+12     ``u_slice_2.u_bank0.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 0     142.584    125.856
+13     ``u_slice_2.u_bank0.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 0    142.584    92.256
+14     ``u_slice_2.u_bank0.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 0     142.584    58.656
+15     ``u_slice_2.u_bank1.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 1     188.214    125.856
+16     ``u_slice_2.u_bank1.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 1    188.214    92.256
+17     ``u_slice_2.u_bank1.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 1     188.214    58.656
+18     ``u_slice_3.u_bank0.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 0     210.744    125.856
+19     ``u_slice_3.u_bank0.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 0    210.744    92.256
+20     ``u_slice_3.u_bank0.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 0     210.744    58.656
+21     ``u_slice_3.u_bank1.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 1     256.374    125.856
+22     ``u_slice_3.u_bank1.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 1    256.374    92.256
+23     ``u_slice_3.u_bank1.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 1     256.374    58.656
+24     ``u_slice_4.u_bank0.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 0     278.904    125.856
+25     ``u_slice_4.u_bank0.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 0    278.904    92.256
+26     ``u_slice_4.u_bank0.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 0     278.904    58.656
+27     ``u_slice_4.u_bank1.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 1     324.534    125.856
+28     ``u_slice_4.u_bank1.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 1    324.534    92.256
+29     ``u_slice_4.u_bank1.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 1     324.534    58.656
+30     ``u_slice_5.u_bank0.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 0     347.064    125.856
+31     ``u_slice_5.u_bank0.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 0    347.064    92.256
+32     ``u_slice_5.u_bank0.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 0     347.064    58.656
+33     ``u_slice_5.u_bank1.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 1     392.694    125.856
+34     ``u_slice_5.u_bank1.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 1    392.694    92.256
+35     ``u_slice_5.u_bank1.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 1     392.694    58.656
+36     ``u_slice_6.u_bank0.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 0     415.224    125.856
+37     ``u_slice_6.u_bank0.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 0    415.224    92.256
+38     ``u_slice_6.u_bank0.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 0     415.224    58.656
+39     ``u_slice_6.u_bank1.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 1     460.854    125.856
+40     ``u_slice_6.u_bank1.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 1    460.854    92.256
+41     ``u_slice_6.u_bank1.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 1     460.854    58.656
+42     ``u_slice_7.u_bank0.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 0     483.384    125.856
+43     ``u_slice_7.u_bank0.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 0    483.384    92.256
+44     ``u_slice_7.u_bank0.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 0     483.384    58.656
+45     ``u_slice_7.u_bank1.g_macro[0].u_ram.u_macro``    U rows 0 to 7, bank 1     529.014    125.856
+46     ``u_slice_7.u_bank1.g_macro[1].u_ram.u_macro``    U rows 8 to 15, bank 1    529.014    92.256
+47     ``u_slice_7.u_bank1.g_macro[2].u_ram.u_macro``    V rows 0 to 7, bank 1     529.014    58.656
 48     ``u_bd_ram.u_sram.u_macro``                       B (64 x 64)               5.184      7.296
 =====  ================================================  ========================  =========  =========
 
-In each slice, bank 0 stands on the west edge mirrored (MY) and bank 1 on
-the east edge unmirrored, so both face the datapath between them. The top's
-register file stands in MY at the strip's west end.
+Each slice register file is 8.360 x 33.600 um. In each slice, bank 0
+stands against the west edge of the core mirrored (MY) and bank 1 against
+the east edge unmirrored, so both face the datapath between them. The
+top's register file (8.360 x 28.000 um) stands in MY at the strip's west
+end.
 
-5 Clocks, resets and test
-=========================
+5 Clocks
+========
 
-``core_clk`` and ``apb_clk`` each pass a clock mux at the top's clock root
-that selects ``test_clk`` when ``test_mode`` is high. The slices receive the
-muxed core clock on ``core_clk``. The top's clock tree is balanced against
-the slice's insertion delay given by its Liberty views
-(``max_clock_tree_path``, about 162 ps slow and 99 ps fast), with at most
-20 ps between slice clock pins.
+The block has three clock pins. ``core_clk`` and ``apb_clk`` each pass a
+clock mux at the top's clock root, ``u_core_clk_mux`` and
+``u_apb_clk_mux``, which selects ``test_clk`` while ``test_mode`` is high.
+The slices receive the muxed core clock on their ``core_clk`` pins. The
+clocks are the following.
 
-``core_rst_n`` and ``apb_rst_n`` are asynchronous at the top and pass
-two-flop synchronizers. The slice's ``core_rst_n`` is synchronous, from the
-top's reset pipeline. ``test_mode`` and ``bist_mode`` are static and may
-change only while ``core_rst_n`` is asserted.
+=============  ===========  ============================================================
+Clock          Period       Clocks
+=============  ===========  ============================================================
+``core_clk``   1.176 ns     Top core logic and every slice, through ``u_core_clk_mux``
+``apb_clk``    10 ns        APB registers and the BIST status pins, through
+                            ``u_apb_clk_mux``
+``test_clk``   10 ns        Every flop in scan test, through both muxes
+=============  ===========  ============================================================
 
-The scan ports are 88 bits wide at the top: eight chains per slice (bits
-8s to 8s+7 for slice s) and 24 of the top's own (bits 64 to 87). Bit 64
-carries the APB-domain flops and bits 65 to 87 the core's, so outside scan
-shift ``scan_in[64]`` and ``scan_out[64]`` are timed against ``apb_clk``
-and the other scan bits against ``core_clk``.
+``apb_clk`` is asynchronous to ``core_clk``. Each mux is an inverter and an
+AND-OR cell with no glitch guard, because ``test_mode`` is static, so
+``test_mode`` must change only while ``core_rst_n`` is asserted. The
+sign-off modes hold the clocks that the muxes do not select at 0:
+``test_clk`` in func and mbist, ``core_clk`` and ``apb_clk`` in scan shift.
 
-6 Power
+The slice's Liberty views give its insertion delay from the ``core_clk``
+pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, against the
+input slew. The earliest sink is a register file's read clock and the latest
+a flop. The port budgets of section 2 count from the mean arrival at the
+slice's port registers, which the slice's sign-off measures with derates
+and the port driver. The slice's figures are the following (run 22).
+
+======  ===========  ===========  ============  ===================
+Corner  Min (ps),    Max (ps),    Max (ps),     Mean at port
+        0 ps slew    0 ps slew    40 ps slew    registers (ps)
+======  ===========  ===========  ============  ===================
+SS      108.7        159.2        166.9         163.5
+TT      82.9         118.2        123.7         119.2
+FF      68.3         95.0         98.9          94.4
+======  ===========  ===========  ============  ===================
+
+The top's clock tree balances its own flops against the slices' flops, with
+the slices' insertion delay taken from the first entry of
+``max_clock_tree_path``. The figures below come from the top flow's routed
+timing in func mode (run 22), with derates. The flow stops if the slice
+clock pins spread over 20 ps.
+
+=============================================  ===============  ===============
+Figure (ps)                                    SS               FF
+=============================================  ===============  ===============
+Latency range, register and slice clock pins   169.4 to 387.1   106.9 to 233.1
+Slice clock pins, mean                         185.6            117.6
+Slice clock pins, spread                       7.4              6.1
+Top flops, mean                                339.4            202.1
+Top flops, spread                              29.7             22.9
+Slices' flops against the top's flops          +5.4             +10.6
+=============================================  ===============  ===============
+
+6 Resets
+========
+
+``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the
+top's pins. Each passes a two-flop synchronizer (``rst_sync``) on its own
+clock root. Every flop takes a synchronous reset, because ASAP7's scan
+flops have no asynchronous reset, so each clock must run while its reset
+is asserted. The reset paths are the following (Ulithi-SVD block
+specification, section 5.1, Clock roots and reset pipeline).
+
+==============  ============  ==============================================  ===============================
+Reset           Clock         Path                                            In and out of reset
+==============  ============  ==============================================  ===============================
+``core_rst_n``  ``core_clk``  ``u_core_rst_sync``, then ``u_core_rst_pipe``   4 ``core_clk`` cycles after the
+                              (one fan-out flop, then one flop for each       pin, everywhere in the same
+                              slice and for the top's west end, middle and    cycle
+                              east end)
+``apb_rst_n``   ``apb_clk``   ``u_apb_rst_sync``                              2 ``apb_clk`` cycles after the
+                                                                              pin
+==============  ============  ==============================================  ===============================
+
+The slice's ``core_rst_n`` is synchronous and comes from its own flop of
+the reset pipeline. ``s_axis_tready`` and ``m_axis_tvalid`` are also gated
+with the ``core_rst_n`` pin itself, so both streams close as soon as the pin
+falls. Each domain sees the other's reset state through a two-flop
+synchronizer in ``cfg_cdc``. In scan test the reset synchronizers pass the
+pins straight through (section 7).
+
+Each reset can be asserted alone. The following table gives what the ports
+show (Ulithi-SVD interface specification, section 9, Meeting requests, and
+section 10, Resets, and Ulithi-SVD block specification, sections 5.6 to
+5.9).
+
+==============================  ==================================================  ==================================================
+Seen at                         ``core_rst_n`` alone                                ``apb_rst_n`` alone
+==============================  ==================================================  ==================================================
+``s_axis_tready``,              Fall with the pin and stay low until the next       ``s_axis_tready`` closes if a commit has not met
+``m_axis_tvalid``               ``CTRL.COMMIT``, because a new problem must start   its first input beat, because that commit is
+                                at its B part                                       cancelled. ``m_axis_tvalid`` is unaffected
+Problem in progress             Abandoned. The chain, LOAD queue, output FIFO,      Finishes with its own settings
+                                credits and pending commit are cleared in every
+                                slice
+APB-domain registers (``ID``,   Keep their values and are read and written          Return to their reset values
+``M`` to ``INJECT1``)           normally
+Core registers (``CTRL``,       Every access ends at once with ``apb_pslverr``      Keep their values, but for
+``STATUS`` to ``CYCLES``)       and has no effect. ``STATUS``, ``SWEEPS``,          ``STATUS.COMMIT_PENDING``, which the cancelled
+                                ``STEP_MAX``, ``ECC_COUNT``, ``CYCLES`` and the     commit clears
+                                BIST results return to zero
+APB transfer during the reset   A core register access ends with                    ``apb_pready`` stays low until the reset is
+                                ``apb_pslverr``. An APB-domain access completes     released
+                                normally
+First access after the reset    Either ``apb_pslverr`` with no effect or a normal   Completes normally, after wait states
+                                completion, never a partial effect
+``bist_done``, ``bist_fail``    BIST is abandoned and its results cleared, so       Low during the reset, and show the BIST state
+                                both pins fall                                      again within four ``apb_clk`` cycles after it
+==============================  ==================================================  ==================================================
+
+After a core reset alone, the west neighbour must abandon its partial
+problem and the east neighbour must drop a partial result before software
+writes the next commit. ``test_mode`` and ``bist_mode`` change only while
+``core_rst_n`` is asserted.
+
+7 Scan test
+===========
+
+Every flop of both levels is an ASAP7 scan flop (``SDFH``). The slice's
+chains are stitched inside the slice after a first placement, so they are
+the same in all eight instances. The scan test uses the following ports.
+
+===================  =====  ============================================================
+Port                 Dir    Use
+===================  =====  ============================================================
+``test_clk``         in     Shift and capture clock, through both clock muxes
+``test_mode``        in     High for the whole test: selects ``test_clk``, bypasses the
+                            reset synchronizers, feeds the macros' write data to their
+                            read registers
+``scan_en``          in     High to shift. It also opens every clock gate
+``scan_in[87:0]``    in     Chain inputs
+``scan_out[87:0]``   out    Chain outputs
+===================  =====  ============================================================
+
+The chains and their lengths in run 22 are the following, counted from
+the final netlists of both levels. They agree with the flow's chain
+reports.
+
+==========  ========================================  ==========  =================  =========
+Scan bits   Chain                                     Clock root  Flops              Polarity
+==========  ========================================  ==========  =================  =========
+8s to 8s+6  Slice s, chains 0 to 6                    core        246 each           same
+8s+7        Slice s, chain 7                          core        242                same
+64          Top, the APB-domain flops                 APB         151                inverted
+65 to 86    Top, core flops                           core        322 each           same
+87          Top, core flops                           core        303                inverted
+==========  ========================================  ==========  =================  =========
+
+A slice holds 1,964 scan flops and the top 7,538 of its own, 23,250 in
+all. ASAP7's scan flop has an inverted output (QN) only, and each flop's QN
+reaches the next flop's scan input through buffers or pairs of inverters,
+so every flop inverts the data that it shifts. A chain of odd length
+therefore returns its input inverted.
+
+A scan test runs as follows.
+
+1. While ``core_rst_n`` is asserted, set ``test_mode`` high and
+   ``bist_mode`` low, and hold ``core_clk`` and ``apb_clk`` low.
+   ``test_mode`` stays high until the test ends and changes again only
+   while ``core_rst_n`` is asserted.
+2. Clock ``test_clk`` at a period of 10 ns or more, the period that the
+   shift mode constrains at both levels. In scan test the reset pins drive
+   the logic directly. The project's scan check holds both high while it
+   shifts.
+3. Shift with ``scan_en`` high. ``scan_out[k]`` repeats ``scan_in[k]``
+   after the chain's length in ``test_clk`` cycles.
+4. ``scan_en`` may change in any cycle, since the shift mode times it like
+   the scan inputs.
+
+At the top, ``scan_en``, ``scan_in``, ``core_rst_n`` and ``apb_rst_n`` are
+timed in shift mode as inputs at 0.0 to 5.0 ns after the mean arrival of
+``test_clk`` at the registers, and ``scan_out`` as outputs at 0.0 to 5.0
+ns. Outside scan test ``scan_in[64]`` and ``scan_out[64]`` are timed
+against ``apb_clk`` and the other scan bits against ``core_clk``, at 0.0
+to 0.47 ns.
+
+No ATPG patterns were generated. The project's scan check simulates shift
+only (a flush and 1,000 random bits through every chain), so capture and
+fault coverage are not measured.
+
+8 Memory BIST
+=============
+
+BIST tests all 49 register files at once at the core clock. Every macro
+runs March C- over both ports and a write-mask pass, as the Ulithi-SVD
+block specification, section 4.13, BIST, gives. ``bist_mode`` high hands
+every macro's address, data and mask pins to its collar's BIST bus, refuses
+``CTRL.COMMIT`` and keeps ``s_axis_tready`` low. A BIST run overwrites the
+register files.
+
+BIST is controlled over APB with the following registers and pins
+(Ulithi-SVD interface specification, section 5, APB registers).
+
+=========================  =======  ===========  ============================================
+Register or pin            Offset   Bits         Use
+=========================  =======  ===========  ============================================
+``CTRL``                   0x004    1            ``BIST_START``: write 0x2 to start
+``STATUS``                 0x020    6            ``BIST_BUSY``
+``STATUS``                 0x020    7            ``BIST_DONE``, set when the run has ended
+``STATUS``                 0x020    8            ``BIST_FAIL``, a macro failed or the run
+                                                 timed out
+``STATUS``                 0x020    9            ``BIST_TIMEOUT``, no end within 20,000 cycles
+``BIST_RESULT0``           0x030    31:0         Fail bits of macros 0 to 31 (section 4)
+``BIST_RESULT1``           0x034    16:0         Fail bits of macros 32 to 48
+``bist_done``              pin      .            Copy of ``BIST_DONE`` on ``apb_clk``
+``bist_fail``              pin      .            Copy of ``BIST_FAIL``, valid while
+                                                 ``bist_done`` is high
+=========================  =======  ===========  ============================================
+
+A run goes as follows.
+
+1. Set ``bist_mode`` high (``test_mode`` low) while ``core_rst_n`` is
+   asserted, then release the reset.
+2. Write 0x2 to ``CTRL``. The write ends with ``apb_pslverr`` and has no
+   effect if ``bist_mode`` is low or a problem or BIST is running. The start
+   clears the results, ``BIST_DONE`` and the timeout and sets
+   ``BIST_BUSY``.
+3. Wait for ``bist_done``, or poll ``STATUS`` until ``BIST_DONE`` is set.
+4. Read ``BIST_RESULT0`` and ``BIST_RESULT1``. ``BIST_FAIL`` and
+   ``bist_fail`` are the OR of the 49 fail bits and the timeout, so an
+   unfinished run never reads as a pass.
+
+A slice's sequence takes 18 x 129 + 6 = 2,328 cycles and the top's 1,176
+(Ulithi-SVD block specification, section 4.13), and the top asks for the
+slices' state every 256 cycles. The whole-design run took 2,398 core cycles
+in the top bench (run 22), against the timeout of 20,000 cycles.
+
+To return to function, assert ``core_rst_n``, lower ``bist_mode`` and
+release the reset.
+
+9 Power
 =======
 
 The block is fed on M9 at the top. The IR-drop limit of 3% per rail is
 shared as 1.0% for the slice and 2.0% for the top, since their drops add.
-Static IR drop is computed with 1.5 mW for each slice macro and 1 mW for
-the top's, on top of the register files' own Liberty power, so power and
-IR figures that include the register files are estimates.
+The top's M8 and M9 straps are 1.6 um wide and repeat every 5.4 um for each
+rail. The drop is computed for bumps on a 50 um grid for each rail, the VSS
+grid half a pitch from the VDD grid both ways and the pattern centred on
+the die, each 16 um pad feeding the M9 straps of its rail beneath it at the
+pad's middle and both edges (Ulithi-SVD block specification, section 9,
+Floorplan and power). ``flow/ulithi_svd/bumps.py`` writes the feed points
+from the top's DEF. A chip bump plan with a coarser pitch or smaller pads
+needs the drop computed again.
 
-The top's drop of 1.21% (VDD) and 1.34% (VSS) at 331.8 mW (sign-off, run
-17) assumes bumps on a 50 um grid for each rail, VSS half a pitch from VDD
-both ways and the pattern centred on the die, each 16 um pad landing on
-the M9 straps of its rail beneath it (1.6 um wide, every 5.4 um).
-``flow/ulithi_svd/bumps.py`` writes the feed points from the top's DEF. A
-chip bump plan with a coarser pitch or smaller pads needs the drop
-computed again; the slice's own 0.23% adds to the top's.
+The slice is fed at its own M6 pins. Static IR drop is computed with 1.5 mW
+for each slice macro and 1 mW for the top's, on top of the register files'
+own Liberty power. Power is taken at TT in func mode, with the activity of
+a workload run of each level's bench, and the top's power includes its
+eight slices. Sign-off measured the following on the run 22 layout.
+
+=====  =====  =========  ========  =========  ==========  ===
+Level  Rail   Drop (mV)  Drop (%)  Share (%)  Power (mW)  Run
+=====  =====  =========  ========  =========  ==========  ===
+slice  VDD    1.64       0.23      1.0        39.64       22
+slice  VSS    1.61       0.23      1.0        .           22
+top    VDD    8.03       1.15      2.0        331.9       22
+top    VSS    8.99       1.28      2.0        .           22
+=====  =====  =========  ========  =========  ==========  ===
+
+The slice's worst drop on both rails lies in its north-west register file
+(``u_bank0.g_macro[0]``). A slice's drop adds to the top's at the same
+place.
+
+10 Known limits
+===============
+
+The delivered results have the following limits.
+
+* The register files are the kit's ``fakeregfile_128x64`` and
+  ``fakeregfile_64x64``, with an abstract and a typical timing view only.
+  Their delays are taken from the typical view at every corner with 10%
+  derates both ways, and their power is the Liberty view's plus the fixed
+  figure of section 9. Every timing path that touches a register file, and
+  every power and IR-drop figure, is therefore an estimate.
+* The sign-off DRC deck runs on a sample of windows at both levels, 36 of
+  the slice's 78 and 187 of the top's 935 in run 22. No draw covers the
+  whole die. Markers in the rules that the kit's own blocks break are not
+  judged.
+* ASAP7 has no LVS deck. Sign-off traces the GDS's metal and vias to the
+  cells' pins and extracts no device, and it takes the register files as
+  their LEF pins.
+* The equivalence checks compare the netlists with ``scan_en`` low and
+  leave the scan outputs out, so the scan paths are proven only by the
+  shift simulation.
+* Power activity comes from a simulation without cell delays, so glitch
+  power is left out.
+* The kit has no antenna rules, so no antenna check was made.

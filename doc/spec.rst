@@ -1421,7 +1421,7 @@ the 2.16 um grid, which is the row pair and M4 step in y and the M5 strap
 pitch in x, so that the east macro column meets the M5 straps as the west
 one does. Of the grid points next to the plan's 64:150 shape, 54.000 x
 120.960 um comes nearest 53% (53.23% at the floorplan, 53.32% as placed,
-run 20), and four rows of margin all round make the slice 56.160 x
+run 21), and four rows of margin all round make the slice 56.160 x
 123.120 um (6,914 um2). The top's width is eight slices and seven channels
 of 12.000 um (the slice pitch of 68.160 um is on the 0.192 um track grid)
 plus 5.4 um margins, 543.672 um. Its height is a slice, the 32 um strip and
@@ -1452,7 +1452,8 @@ The bumps are taken on a 50 um grid for each rail, the VSS grid half a
 pitch from the VDD grid both ways and the pattern centred on the die; each
 feeds the straps of its rail under its pad at the pad's middle and both
 edges. At a strap pitch of 10.8 um the top's drop was 2.67% (VDD) and 4.07%
-(VSS), over its 2.0% share; at 5.4 um it is 1.21% and 1.34%.
+(VSS), over its 2.0% share; at 5.4 um it was 1.21% and 1.34%, and on the
+resized die it is 1.15% and 1.28% (run 22).
 
 10 Verification
 ===============
