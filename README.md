@@ -62,7 +62,8 @@ and on the top (30 passed, with the slices taken from the slice's own run),
 then every project check and the flat timing of both levels. The targets
 table above comes from that run. `signoff/pending` is empty, no bench run fails,
 and the GDS of both levels is the same byte for byte from one build to the
-next (runs 21 and 22).
+next (runs 21 and 22). Run 23 repeated `make signoff` from a fresh clone
+at the tag `v1.0` and gave the same verdicts and figures.
 
 ## Release 1.0
 
