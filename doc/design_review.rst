@@ -274,3 +274,52 @@ rule is asserted in the RTL's own assertion set, at the chain head in
 checks it. A monitor at all eight slice inputs gave the same spacing over
 all twelve top bench runs (run 20). The assertion was seen to fail with
 either bound raised past the measured spacing (10 and 27 cycles).
+
+5 Handshake and reset timing
+============================
+
+Two points of the block specification (sections 5.6 and 5.9) were shown by
+no top bench run before run 24. The APB side of the request and
+acknowledge crossing can wait in ``HS_CLEAR`` for the acknowledge of the
+access before to fall, and the APB reset synchronizer has a fixed delay.
+The following table gives the stimulus and check for each and the runs
+that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Case
+     - Bench check
+     - Run
+   * - A core register access starts while the acknowledge of the access
+       before it is still high
+     - Seven core register accesses follow each other with ``apb_psel``
+       high and no idle cycle, while ``core_clk`` runs at 16 ns. At that
+       period the core drops an acknowledge more than three ``apb_clk``
+       cycles after the request falls, so each of the last six accesses
+       waits in ``HS_CLEAR``. Each read must return the register's value
+       (``SWEEPS``, ``STEP_MAX``, ``CYCLES``, ``CTRL`` as zero, ``STATUS``
+       and ``ECC_COUNT``) without ``apb_pslverr``, and the ``BIST_START``
+       write outside ``bist_mode`` must end with it. At 1.176 ns the
+       acknowledge has always fallen before the next access can start, so
+       the state is not reached at the nominal clocks.
+     - ``apb_reset``
+   * - Delay of the APB reset synchronizer
+     - The APB logic takes a change of ``apb_rst_n`` at the third
+       ``apb_clk`` rising edge after it, for either edge of the pin. Reads
+       of ``M`` set up to be decided at the first and second edge after the
+       fall must return the value written before, and one set up for the
+       third edge must be held. A read held when the pin rises must be
+       decided at the third edge after it and return the reset value.
+       ``bist_done`` must fall at the third edge after the fall, and return
+       with ``bist_fail`` at the third edge after the rise. A write set up
+       half a cycle after a release just ahead of a rising edge must take
+       exactly one wait state. Each count fails one edge early or late.
+     - ``apb_reset`` (both edges of the pin); ``bist``, ``bist_fault`` and
+       ``bist_stuck`` (BIST pins); every run (an ``ID`` read held through
+       the power-on reset)
+
+The checks of the first row fail on a scratch copy of the RTL with
+``HS_CLEAR`` taken out of the crossing, and those of the second on copies
+with a one-flop and a three-flop APB reset synchronizer (run 24).

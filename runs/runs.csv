@@ -30,3 +30,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 22_release_signoff,2026-12-22,ulithi_svd,signoff,0.076,0.000,0.014,,0,6382,27541,d7125e5,clean make signoff from a fresh clone: SIGNOFF PASS ulithi_svd (30 passed); IR 1.15% VDD and 1.28% VSS; own checks and flat timing PASS; 2790 s
 23_release_check,2026-12-22,svd_slice,signoff,0.139,0.000,0.013,,0,3664,10979,315283b,make signoff at tag v1.0 from a fresh clone: SIGNOFF PASS svd_slice (29 passed); figures equal to run 22
 23_release_check,2026-12-22,ulithi_svd,signoff,0.076,0.000,0.014,,0,6382,27541,315283b,make signoff at tag v1.0 from a fresh clone: SIGNOFF PASS ulithi_svd (30 passed); own checks and flat timing PASS; 2949 s
+24_bench_handshake_and_reset_delay,2026-12-23,ulithi_svd,bench,,,,,,,,48a3683,top bench reaches HS_CLEAR (core_clk at 16 ns for seven accesses) and times the APB reset synchronizer at 3 edges each way; coverage 98.02% lines 94.58% branches
