@@ -372,7 +372,7 @@ APB transfer during the reset   A core register access ends with                
 First access after the reset    Either ``apb_pslverr`` with no effect or a normal   Completes normally, after wait states
                                 completion, never a partial effect
 ``bist_done``, ``bist_fail``    BIST is abandoned and its results cleared, so       Low during the reset, and show the BIST state
-                                both pins fall                                      again within four ``apb_clk`` cycles after it
+                                both pins fall                                      again within three ``apb_clk`` cycles after it
 ==============================  ==================================================  ==================================================
 
 After a core reset alone, the west neighbour must abandon its partial

@@ -48,6 +48,7 @@ Port                          Dir    Clock        Edge   Description
 ``bist_mode``                 in     static       S      Memory BIST mode
 ``bist_done``                 out    apb_clk      S      BIST finished
 ``bist_fail``                 out    apb_clk      S      BIST found a fault, valid while bist_done is high
+``apb_irq``                   out    apb_clk      S      Interrupt request, from release 1.1 (section 12)
 ============================  =====  ===========  =====  ==============================================
 
 The scan width is the slice count times the slice's eight chains plus the
@@ -144,6 +145,8 @@ Offset  Name                Access  Domain  Reset         Contents
 0x030   ``BIST_RESULT0``    RO      core    0             Fail bits of macros 0 to 31
 0x034   ``BIST_RESULT1``    RO      core    0             Fail bits of macros 32 to 48 in bits 16:0
 0x038   ``CYCLES``          RO      core    0             Core cycles of the last problem
+0x040   ``IRQ_ENABLE``      RW      apb     0             Interrupt enables, from release 1.1 (section 12)
+0x044   ``IRQ_PENDING``     RW1C    apb     0             Pending interrupts, from release 1.1 (section 12)
 ======  ==================  ======  ======  ============  ================================================
 
 The ``CTRL`` bits are commands. A write with more than one bit set ends with
@@ -353,8 +356,8 @@ results return to zero.
 commit that has not yet met its first input beat is cancelled, so a problem
 never starts with settings that software can no longer read back. A problem
 that has already started finishes with its own settings. ``bist_done`` and
-``bist_fail`` are low during the reset and show the BIST state again within
-four apb_clk cycles after it.
+``bist_fail`` are low during the reset and show the BIST state again at the
+third apb_clk rising edge after it, within three cycles.
 
 11 BIST
 =======
@@ -368,3 +371,100 @@ fail bits, sets ``STATUS.BIST_DONE`` and raises ``bist_done``. ``bist_fail``
 is the OR of the 49 fail bits and the timeout, and it is valid whenever
 ``bist_done`` is high. An unfinished test therefore never reads as a pass.
 BIST never reads and writes one word in the same cycle.
+
+12 Interrupt
+============
+
+Release 1.1 adds a level interrupt, so that software need not poll
+``STATUS`` through the core handshake. Release 1.0 has neither the pin nor
+the two registers, and an access to 0x040 or 0x044 there ends with
+``apb_pslverr``.
+
+Five ``STATUS`` bits are interrupt sources. Each source has a bit in
+``IRQ_ENABLE`` and in ``IRQ_PENDING``, at the same position as in
+``STATUS``, as the following table lists.
+
+===  ===============  ===================================================
+Bit  Source           Event
+===  ===============  ===================================================
+2    ``DONE``         A problem has been returned completely
+3    ``LIMIT``        The sweep limit ended a problem before convergence
+4    ``UNCORR``       An uncorrectable ECC error was counted in a problem
+5    ``FRAME_ERR``    A problem's input had a misplaced or missing tlast
+7    ``BIST_DONE``    BIST has finished
+===  ===============  ===================================================
+
+An event is the rising edge of the source's ``STATUS`` bit in the core. It
+reaches the APB side through a synchronizer, and the ``apb_clk`` edge at
+which it sets its ``IRQ_PENDING`` bit, whatever the enable, is its arrival.
+The arrival comes two to five ``apb_clk`` cycles after the event. For
+``BIST_DONE`` the arrival is at the edge at which ``bist_done`` rises or up
+to two cycles after it, never before. ``apb_irq`` is high while any pending bit is set
+whose enable is set. It is a register that takes the OR of the pending bits
+ANDed with the enables one ``apb_clk`` cycle later, so it rises in the
+cycle after the arrival, at most six ``apb_clk`` cycles after the event.
+
+Both registers take a write at the end of the transfer's setup cycle (the
+first cycle with ``apb_psel`` high and ``apb_penable`` low). A write of
+``IRQ_ENABLE`` replaces the enables. A write of ``IRQ_PENDING`` clears each
+bit that is written as 1 and leaves the others. A write with a bit set
+outside bits 2, 3, 4, 5 and 7 ends with ``apb_pslverr`` and has no effect.
+Reads return the registers as they stood in the setup cycle, with zeros in
+the other bits. Reading ``STATUS`` or ``IRQ_PENDING`` clears nothing.
+Accesses to both registers complete without wait states, whatever the
+core's state.
+
+A source bit that stays set raises no further event, so software that
+clears a pending bit while ``STATUS`` still shows the condition gets no
+second interrupt for it. The first input beat of the next problem clears
+``DONE``, ``LIMIT``, ``UNCORR`` and ``FRAME_ERR``, and the next
+``CTRL.BIST_START`` clears ``BIST_DONE``, so each can rise again.
+
+After power-up, and after scan test, ``core_rst_n`` must be asserted with
+``core_clk`` running for at least four ``core_clk`` cycles before
+``apb_rst_n`` is released, because until the core reset has acted its
+``STATUS`` bits hold unknown values that can arrive as events. Software
+writes 0xBC to ``IRQ_PENDING`` before it first sets ``IRQ_ENABLE``.
+
+Where requests meet on the interrupt registers, the outcome is the
+following.
+
+============================================  ====================================================================
+Case                                          Outcome
+============================================  ====================================================================
+An arrival and a write of 1 to the same       The bit is set after that edge, so no event is lost
+pending bit at one edge
+An arrival at the edge of an ``IRQ_ENABLE``   The pending bit is set, and ``apb_irq`` follows the new enable at
+write                                         the next edge
+A write that clears the last enabled pending  ``apb_irq`` falls at the ``apb_clk`` edge that completes the
+bit, or disables it                           transfer
+Events of several sources in one core cycle   Each sets its own bit. Their arrivals can be one cycle apart
+A read whose setup cycle ends at the arrival  The read returns the bit clear. A read whose setup cycle ends after
+                                              the arrival returns it set
+An event during an APB reset, or less than    Not recorded. The ``STATUS`` bit still shows the condition
+one ``apb_clk`` cycle after ``apb_rst_n``
+rises
+An event one to three ``apb_clk`` cycles      Recorded or not, as the synchronizers resolve
+after ``apb_rst_n`` rises
+An event three or more ``apb_clk`` cycles     Recorded
+after ``apb_rst_n`` rises
+An event that occurred before a core reset    Recorded as usual, because the core reset does not clear the
+                                              crossing
+Core reset alone                              No event, because the ``STATUS`` bits fall and only rising edges
+                                              count
+Access in the first cycle after an APB reset  Completes normally after the reset has been released (section 9),
+ends                                          reads zero and takes a write
+Access in the first cycle after a core reset  Completes normally without wait states, as during the reset
+ends
+============================================  ====================================================================
+
+Each reset has the following effect on the interrupt.
+
+*APB reset.* Two cycles after the pin falls, ``IRQ_ENABLE``,
+``IRQ_PENDING`` and the ``apb_irq`` register are cleared together with
+the other APB registers, and they stay clear while the reset lasts.
+Events are discarded from then until one to three ``apb_clk`` cycles
+after the pin rises, as the table above gives.
+
+*Core reset.* ``IRQ_ENABLE``, ``IRQ_PENDING`` and ``apb_irq`` keep their
+values. The ``STATUS`` bits return to zero without raising events.

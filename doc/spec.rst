@@ -1200,7 +1200,8 @@ Register          Write accepted when
 ``CTRL``          Bits 31:3 are zero and at most one of bits 2:0 is set
 ================  ==========================================================
 
-An address above 0x038, in bits 11:6, or not word aligned is unmapped.
+In release 1.0 an address above 0x038, in bits 11:6, or not word aligned
+is unmapped. Release 1.1 also maps 0x040 and 0x044 (section 11).
 Writes to ``ID`` and to the read-only core registers are refused. A read
 of ``CTRL`` returns zero through the core path, and a ``CTRL`` write of
 zero has no effect. The refusals that depend on core state (a second
@@ -1355,7 +1356,8 @@ Clock         Source        Period       Clocks
 request and acknowledge handshake of ``cfg_cdc``, the two reset
 synchronizers, the synchronized core reset state on the APB side, and the
 BIST status, where ``bist_done`` is synchronized alone and ``bist_fail`` is
-captured on its synchronized rising edge.
+captured on its synchronized rising edge. Release 1.1 adds the interrupt's
+event toggles (section 11.2).
 
 The three sign-off modes are set by static pins.
 
@@ -1470,3 +1472,123 @@ into ``tests/cases/``.
 The top bench (``ulithi_svd_tb``) and the slice bench (``svd_slice_tb``)
 are self-checking against those vectors. The design review findings in the
 design review record name the run that covers each.
+
+11 Release 1.1: interrupt
+=========================
+
+Release 1.1 adds the level interrupt ``apb_irq`` with the registers
+``IRQ_ENABLE`` (0x040) and ``IRQ_PENDING`` (0x044), as the interface
+specification gives in its section 12. Release 1.0 stays the signed-off
+design. Its RTL and scripts are kept unchanged, so that the build still
+makes the 1.0 database, and 1.1 is made from that database by a
+functional ECO. The RTL, bench and constraint changes of 1.1 are one patch,
+which the build applies to a copy of the sources. The slices do not
+change.
+
+11.1 Logic
+----------
+
+The interrupt adds logic in three units, as the following table lists.
+
+===============  =========  ======  ===============================================================
+Unit             Domain     Flops   Function
+===============  =========  ======  ===============================================================
+``core_regs``    core_clk   10      Rising edge of each source bit, and one event toggle per source
+``cfg_cdc``      apb_clk    10      One ``sync_2ff`` for each toggle
+``apb_regs``     apb_clk    18      Last toggle values, settle count, ``IRQ_ENABLE``, ``IRQ_PENDING``
+                                    and the ``apb_irq`` register, with the decode and read data
+===============  =========  ======  ===============================================================
+
+``core_regs`` keeps the five source bits of the last cycle. A source bit
+that is set while its copy is clear is an event, and flips that source's
+toggle. The copies are cleared by the core reset together with the
+``STATUS`` bits, so a core reset raises no event. The toggles are cleared
+only while the core sees the APB reset (``apb_live`` low), never by the
+core reset, so a core reset never changes a toggle and cannot be mistaken
+for an event.
+
+In ``apb_regs`` each synchronized toggle is compared with its value of the
+last cycle, and a difference is an arrival, which sets the pending bit.
+The last-cycle copies follow the toggles in every cycle, in reset too. An
+APB reset clears the toggles in the core a few cycles after it clears the
+APB logic, and that change can reach the APB side after a short reset has
+ended. A two-bit settle count is therefore set to 3 by the APB reset and
+counts down to 0 after it, and arrivals are discarded while it is not 0.
+The worst case is a reset of one ``apb_clk`` cycle. The toggles are
+cleared at most 7.1 ns after the APB logic enters reset (the core's
+two-flop synchronizer and the toggle's own cycle, 4.7 ns, and up to
+1.176 ns of wire on each crossing that the constraints allow). The change
+passes the APB synchronizer within two more ``apb_clk`` cycles, so the
+last-cycle copies have taken it at least one cycle before the settle count
+reaches 0.
+
+The pending bits take, in each cycle, their old value without the bits
+that an accepted ``IRQ_PENDING`` write clears, ORed with the arrivals, so
+an arrival in the cycle of a clear wins. The enables and the pending bits
+are reset by the APB reset only. ``apb_irq`` is the registered OR of the
+pending bits ANDed with the enables.
+
+The address decode keeps every 1.0 register where it was. The two new
+registers are decoded on the whole address (bits 11:6 equal to 1, bits 5:3
+and 1:0 zero), because in bits 5:2 alone 0x040 and 0x044 alias ``ID`` and
+``CTRL``. That decode selects the new range check and read data, and it
+takes a transfer off the core path, so a write to ``IRQ_PENDING`` never
+starts a ``CTRL`` command. 0x03C stays unmapped. The register select that a
+core access holds (``sel_q``, ``write_q`` and ``cmd_q``) is loaded on the
+same condition as in 1.0, which a transfer to 0x044 also meets, as it did
+in 1.0. That load is harmless, because the select is read only during a
+core access, and it keeps those registers' logic unchanged for the ECO.
+
+Until the core reset has acted, the ``STATUS`` bits and their copies hold
+unknown values, and an APB reset that ends first lets them flip toggles.
+The interface specification therefore asks for the core reset to act
+before the APB reset ends at power-up and after scan test, and for
+software to clear ``IRQ_PENDING`` before it first enables an interrupt.
+
+11.2 Crossings
+--------------
+
+The crossing table of section 5.6 gains one row, and the sign-off
+configuration of 1.1 lists the toggles as synchronized crossings.
+
+=================================  ============  ==============================================
+Signal                             Direction     Method
+=================================  ============  ==============================================
+Five event toggles                 core to APB   One ``sync_2ff`` each, then an edge detect.
+                                                 A toggle changes at most once per problem or
+                                                 BIST run, far slower than the synchronizer,
+                                                 and once more when an APB reset clears it
+=================================  ============  ==============================================
+
+The toggles' clear comes from ``apb_live``, which is already the output of
+``cfg_cdc``'s APB reset synchronizer in the core domain, so no new reset
+crossing is made. The five toggles are independent, so no bus needs to
+cross coherently.
+
+11.3 Test and timing
+--------------------
+
+The new flops are scan flops. Those in the APB domain join the APB
+chain (scan bit 64, 151 flops in 1.0), and those in the core domain join
+the core chain whose flops lie nearest (322 flops or fewer in 1.0), so no chain passes 400 flops. No
+synchronizer's first stage ends a chain. ``apb_irq`` is an APB output
+with the same 5.5 ns budget as the other APB outputs in func and mbist,
+and in shift mode, as they have. The APB output list of the constraints
+gains the pin, and the sign-off configuration of 1.1 gives it the shift
+budget by name, since the pattern ``apb_p*`` of 1.0 does not match it.
+
+11.4 Layout
+-----------
+
+The ECO starts from the routed 1.0 top. The outline, the eight slices, the
+49 macros and every 1.0 cell keep their places. Synthesis of the patched
+RTL gives the registers whose logic changed and their fan-in cones. Those
+cones are copied into the database, placed beside the APB registers and the
+``core_regs`` flops, and legalized with every 1.0 cell held. Gates of the
+1.0 logic that no longer drive a load are removed. The new flops hang on
+the nearest leaf of their clock's tree, and take ``scan_en`` from the
+nearest leaf of its buffer tree. ``apb_irq`` is placed on the south edge
+on the free M5 track between ``apb_pslverr`` and ``apb_pready``, next to
+the APB response pins that it joins. Hold is repaired in each mode's own
+constraints with every 1.0 cell held, and only the changed nets are routed
+again.
