@@ -24,20 +24,39 @@ for vt in LVT SLVT; do
 done
 liberty+=("$libraries/fakeregfile_128x64.lib" "$libraries/fakeregfile_64x64.lib")
 
-# Reference from the RTL. The scan outputs exist only once the chains are
-# stitched, so they leave both designs.
+# The top keeps the slices as black boxes and has three clocks, whose
+# crossings the checker leaves to sign-off's crossing check
 boxes=()
+clocks="'core_clk'"
+rules=()
+constants="scan_en: 0"
 if [ "$top" != svd_slice ]; then
     boxes=(--blackbox svd_slice)
+    clocks="'core_clk', 'apb_clk', 'test_clk'"
+    rules=("control_rule: off")
+    constants="scan_en: 0, test_mode: 0"
 fi
+
+# Reference from the RTL. The scan outputs exist only once the chains are
+# stitched, so they leave both designs.
+include=$(dirname "$1")
 library_flags=()
 for library in "${liberty[@]}"; do
     library_flags+=(--lib "$library")
 done
-gatesyn ref --top "$top" "${library_flags[@]}" -I rtl "${boxes[@]}" \
+gatesyn ref --top "$top" "${library_flags[@]}" -I "$include" "${boxes[@]}" \
     --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@"
 perl -0pe 's/,\n\s*scan_out\);/);/; s/output (\[\d+:0\]) scan_out;/wire $1 scan_out;/' \
     "$netlist" > "$work/in/net.v"
+
+# Synthesis's inner stages of the same RTL, where EQUIV_HINTS names them,
+# guide the search; the top needs them to finish
+hints=()
+if [ -n "${EQUIV_HINTS:-}" ]; then
+    rm -rf "$work/in/stages"
+    cp -r "$EQUIV_HINTS" "$work/in/stages"
+    hints=("hints: ['in/stages']")
+fi
 
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real folder with the inputs one below
@@ -51,8 +70,14 @@ perl -0pe 's/,\n\s*scan_out\);/);/; s/output (\[\d+:0\]) scan_out;/wire $1 scan_
     echo "mode: replace"
     echo "golden_x: free"
     echo "coarse_cells: true"
-    echo "clock: ['core_clk']"
-    echo "constants: {scan_en: 0}"
+    echo "clock: [$clocks]"
+    for rule in "${rules[@]}"; do
+        echo "$rule"
+    done
+    echo "constants: {$constants}"
+    for hint in "${hints[@]}"; do
+        echo "$hint"
+    done
     echo "ignored_cells: [TAPCELL_ASAP7_75t_L]"
     echo "threads: ${NUM_CORES:-4}"
     echo "budget_wall_s: 1800"

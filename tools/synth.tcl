@@ -70,7 +70,8 @@ read_sdc -read_dir /opt/signoff $sdc
 # Synthesis and reports
 # ------------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide the equivalence checker and leave the netlist as it is
+synthesize -stages $reports/stages
 write_netlist $netlist
 
 report_results     > $reports/results.txt
