@@ -267,19 +267,24 @@ early-top: $(TOP_EARLY)
 # Benches and sign-off
 # ------------------------------------------------------------------------------
 
-# Both benches run, and the target fails if either does
+# The benches of both levels and of the 1.1 top, which first needs its
+# patched sources, all run, and the target fails if any does
 test:
 	status=0; \
 	signoff run -j $(NUM_CORES) signoff/svd_slice.toml --only lock,design,bench \
 	    --out build/signoff/svd_slice_bench || status=1; \
 	signoff run -j $(NUM_CORES) signoff/ulithi_svd.toml --only lock,design,bench \
 	    --out build/signoff/ulithi_svd_bench || status=1; \
+	$(MAKE) --no-print-directory irq-sources || status=1; \
+	signoff run -j $(NUM_CORES) signoff/ulithi_svd_irq.toml --only lock,design,bench \
+	    --out build/signoff/ulithi_svd_irq_bench || status=1; \
 	exit $$status
 
-# Both levels from RTL to GDS and views, the slice's sign-off, then the top's,
-# then every check of the project's own. Each step runs to the end with its
-# own log, so one failure never hides a later one, and the target fails if
-# any step does.
+# Both levels from RTL to GDS and views, then the 1.1 top by its ECO, the
+# slice's sign-off, then the 1.0 top's and the 1.1 top's, then every check of
+# the project's own on both tops. Each step runs to the end with its own log,
+# so one failure never hides a later one, and the target fails if any step
+# does.
 SIGNOFF_LOGS  := build/signoff/logs
 SIGNOFF_JOBS  := 8
 
@@ -301,24 +306,33 @@ signoff:
 	echo "Sign-off of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo +modified)," \
 	    "$(NUM_CORES) layout threads, $(SIGNOFF_JOBS) sign-off jobs" | tee $(SIGNOFF_LOGS)/summary.txt; \
 	$(call signoff_step,layout,$(MAKE) --no-print-directory gds-slice views-slice gds-top views-top) \
+	$(call signoff_step,layout_irq,$(MAKE) --no-print-directory gds-irq views-irq) \
 	$(call signoff_step,equiv_slice,$(MAKE) --no-print-directory equiv-slice) \
+	$(call signoff_step,equiv_irq,$(MAKE) --no-print-directory equiv-irq) \
 	$(call signoff_step,floorplan,$(MAKE) --no-print-directory check-floorplan) \
 	$(call signoff_step,svd_slice,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice.toml --out build/signoff/svd_slice) \
 	$(call signoff_step,ulithi_svd,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd.toml --out build/signoff/ulithi_svd) \
+	$(call signoff_step,ulithi_svd_irq,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_irq.toml --out $(IRQ_SIGNOFF)) \
 	$(call signoff_step,checks,$(MAKE) --no-print-directory checks) \
+	$(call signoff_step,checks_irq,$(MAKE) --no-print-directory checks-irq) \
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final) \
-	for level in svd_slice ulithi_svd; do \
+	$(call signoff_step,flat_timing_irq,$(MAKE) --no-print-directory flat-timing-irq) \
+	for level in svd_slice ulithi_svd ulithi_svd_irq; do \
 	    grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$level.log || echo "SIGNOFF $$level: no verdict"; \
 	done | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	grep -h -E '^(PASS|FAIL) ' $(SIGNOFF_LOGS)/checks.log | sed 's/^/  checks: /' | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	grep -h -E '^    \S+ +\S+ +(setup|hold) .*judged|^Result:' $(CHECKS)/flat_timing_final.txt 2>/dev/null \
-	    | sed -E 's/^ +//; s/^/  flat timing: /' \
-	    | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	for level in checks checks_irq; do \
+	    grep -h -E '^(PASS|FAIL) ' $(SIGNOFF_LOGS)/$$level.log | sed "s/^/  $$level: /"; \
+	done | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	for results in $(CHECKS)/flat_timing_final.txt $(IRQ_CHECKS)/flat_timing_final.txt; do \
+	    grep -h -E '^    \S+ +\S+ +(setup|hold) .*judged|^Result:' $$results 2>/dev/null \
+	        | sed -E "s|^ +||; s|^|  flat timing ($${results%/*}): |"; \
+	done | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; \
 	else echo "make signoff: FAILED, see $(SIGNOFF_LOGS)/summary.txt"; fi | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	exit $$status
 
 clean:
-	rm -rf build/svd_slice build/ulithi_svd build/flow
+	rm -rf build/svd_slice build/ulithi_svd build/ulithi_svd_irq build/flow
 
+include flow/ulithi_svd_irq/flow.mk
 include flow/handoff.mk

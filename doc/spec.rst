@@ -1592,3 +1592,19 @@ on the free M5 track between ``apb_pslverr`` and ``apb_pready``, next to
 the APB response pins that it joins. Hold is repaired in each mode's own
 constraints with every 1.0 cell held, and only the changed nets are routed
 again.
+
+The ECO has targets of its own, which its sign-off configuration holds as
+goals, as the following table lists.
+
+==========================================  ============
+Target                                      Bound
+==========================================  ============
+1.0 cells moved                             0
+Cells added                                 at most 400
+Nets routed again                           at most 1,000
+Setup and hold slack, every mode, SS, FF    at least 0
+==========================================  ============
+
+Cells added counts the new registers and gates, the pin's buffer and the
+hold buffers. The 1.0 gates that the ECO removes, the old logic of the
+changed registers, are listed by name in the configuration.

@@ -11,26 +11,27 @@ HANDOFF_MODES     = func mbist shift
 SIGNOFF_SDC_PROCS = /opt/signoff/sdc.tcl
 
 # Source paths of the copied constraints, from the project's root to the
-# folder's: $(1) level, $(2) its views folder
-handoff_paths     = -e 's|^(\s*source\s+)constraints/|\1$(1)/constraints/|' \
+# folder's: $(1) level, $(2) its views folder, $(3) its constraints folder
+handoff_paths     = -e 's|^(\s*source\s+)$(3)/|\1$(1)/constraints/|' \
                     -e 's|^(\s*source\s+)$(dir $(SIGNOFF_SDC_PROCS))|\1$(1)/constraints/|' \
                     -e 's|^(\s*source\s+)$(2)/|\1$(1)/view_constraints/|'
 
-# One level: $(1) level, $(2) final folder, $(3) views folder. The port
+# One level: $(1) level, $(2) final folder, $(3) views folder, $(4) its
+# constraints folder, $(5) the hand-off folder of its release. The port
 # budgets of every mode need the sign-off procedures that find the mean clock
 # arrival, so a copy of their file stands beside the constraints.
 define handoff_level
-mkdir -p $(HANDOFF)/$(1)/constraints $(HANDOFF)/$(1)/view_constraints
-cp $(2)/$(1).gds $(3)/$(1).lef $(3)/$(1).v $(HANDOFF)/$(1)/
-cp $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(1)_$(corner).lib $(3)/$(1)_$(corner).spef) $(HANDOFF)/$(1)/
-cp $(SIGNOFF_SDC_PROCS) $(HANDOFF)/$(1)/constraints/
-modes="$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc)"; \
-project=$$(sed -n -E 's|^\s*source\s+(constraints/\S+).*|\1|p' $$modes $(3)/$(1).sdc | sort -u); \
+mkdir -p $(5)/$(1)/constraints $(5)/$(1)/view_constraints
+cp $(2)/$(1).gds $(3)/$(1).lef $(3)/$(1).v $(5)/$(1)/
+cp $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(1)_$(corner).lib $(3)/$(1)_$(corner).spef) $(5)/$(1)/
+cp $(SIGNOFF_SDC_PROCS) $(5)/$(1)/constraints/
+modes="$(foreach mode,$(HANDOFF_MODES),$(4)/$(1)_$(mode).sdc)"; \
+project=$$(sed -n -E 's|^\s*source\s+($(4)/\S+).*|\1|p' $$modes $(3)/$(1).sdc | sort -u); \
 view=$$(sed -n -E 's|^\s*source\s+($(3)/\S+).*|\1|p' $(3)/$(1).sdc); \
 for file in $$modes $$project $(3)/$(1).sdc $$view; do \
-    case $$file in constraints/*) folder=constraints ;; *) folder=view_constraints ;; esac; \
+    case $$file in $(4)/*) folder=constraints ;; *) folder=view_constraints ;; esac; \
     ( echo "# Copied by make from $$file, with source paths from the folder that holds $(1)/"; \
-      sed -E $(call handoff_paths,$(1),$(3)) $$file ) > $(HANDOFF)/$(1)/$$folder/$${file##*/} || exit 1; \
+      sed -E $(call handoff_paths,$(1),$(3),$(4)) $$file ) > $(5)/$(1)/$$folder/$${file##*/} || exit 1; \
 done
 endef
 
@@ -38,10 +39,15 @@ endef
 # Hand-off folder
 # ------------------------------------------------------------------------------
 
-# The folder is emptied first, so the manifest lists only what this run copied
-handoff: gds-slice views-slice gds-top views-top
+# The folder is emptied first, so the manifests list only what this run
+# copied. Release 1.1 changes only the top, whose views stand in a folder of
+# their own beside those of 1.0.
+handoff: gds-slice views-slice gds-top views-top gds-irq views-irq
 	rm -rf $(HANDOFF)
-	$(call handoff_level,svd_slice,$(SLICE_FINAL),$(SLICE_VIEWS))
-	$(call handoff_level,ulithi_svd,$(TOP_FINAL),$(TOP_VIEWS))
+	$(call handoff_level,svd_slice,$(SLICE_FINAL),$(SLICE_VIEWS),constraints,$(HANDOFF))
+	$(call handoff_level,ulithi_svd,$(TOP_FINAL),$(TOP_VIEWS),constraints,$(HANDOFF))
 	python3 scripts/handoff_manifest.py $(HANDOFF) --levels svd_slice ulithi_svd \
+	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+	$(call handoff_level,ulithi_svd,$(IRQ_FINAL),$(IRQ_VIEWS),$(IRQ_SRC)/constraints,$(HANDOFF)/release_1.1)
+	python3 scripts/handoff_manifest.py $(HANDOFF)/release_1.1 --levels ulithi_svd \
 	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)

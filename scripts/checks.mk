@@ -6,12 +6,16 @@
 .PHONY: checks checks-bad checks-scan checks-reset checks-latency checks-readpath \
         checks-vt checks-bist flat-timing results
 
-CHECKS          := build/checks
+CHECKS          ?= build/checks
 CHECK_JOBS      ?= 3
 CHECK_SIM_JOBS  ?= 1
 CHECK_SEED      ?= 1
 SIM_RUN         ?= tools/sim_run.sh
-CHECK_RTL       := $(sort $(wildcard rtl/*.v))
+CHECK_RTL       ?= $(sort $(wildcard rtl/*.v))
+CHECK_INCLUDES  ?= -I rtl
+CHECK_TB        ?= tb/ulithi_svd_tb.sv
+CHECK_RESET_TB  ?= scripts/reset_tb.sv
+FLAT_SDC_DIR    ?= constraints
 MACRO_MODELS    := tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v
 CELL_MODELS     := $(CHECKS)/cells/asap7_cells.v
 
@@ -72,7 +76,7 @@ checks-scan: $(CELL_MODELS)
 
 checks-reset: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/reset
-	$(SIM_RUN) reset_tb $(CHECK_SEED) -I rtl scripts/reset_tb.sv $(CHECK_RTL) $(MACRO_MODELS) \
+	$(SIM_RUN) reset_tb $(CHECK_SEED) $(CHECK_INCLUDES) $(CHECK_RESET_TB) $(CHECK_RTL) $(MACRO_MODELS) \
 	    $(CELL_MODELS) > $(CHECKS)/reset/sim.log 2>&1 || { tail -n 20 $(CHECKS)/reset/sim.log; exit 1; }
 	grep '^RESET' $(CHECKS)/reset/sim.log
 	grep -q '^RESET PASS$$' $(CHECKS)/reset/sim.log
@@ -107,7 +111,7 @@ checks-vt:
 checks-bist: $(CELL_MODELS)
 	python3 scripts/check_bist.py --work $(CHECKS)/bist --sim $(SIM_RUN) --seed $(CHECK_SEED) \
 	    --jobs $(CHECK_SIM_JOBS) --results $(CHECKS)/bist_results.txt -- \
-	    -I rtl tb/ulithi_svd_tb.sv $(CHECK_RTL) $(MACRO_MODELS) $(CELL_MODELS)
+	    $(CHECK_INCLUDES) $(CHECK_TB) $(CHECK_RTL) $(MACRO_MODELS) $(CELL_MODELS)
 
 # ------------------------------------------------------------------------------
 # Flat timing
@@ -119,6 +123,7 @@ checks-bist: $(CELL_MODELS)
 FLAT_STAGE      ?= final
 FLAT_WORK       := $(CHECKS)/flat/$(FLAT_STAGE)
 SLICE_LEF       ?= build/svd_slice/views/svd_slice.lef
+TOP_FINAL_SPEF  ?= build/signoff/ulithi_svd/parasitics/PROCESS.spef
 TOP_PLACED_DEF  ?= build/ulithi_svd/placed.def
 SLICE_PLACED_DEF ?= build/svd_slice/placed.def
 
@@ -128,13 +133,13 @@ FLAT_INPUTS     := --top-netlist $(TOP_PLACED_V) --slice-netlist $(SLICE_PLACED_
                    --top-spef $(FLAT_WORK)/ulithi_svd.spef --slice-spef $(FLAT_WORK)/svd_slice.spef
 else
 FLAT_INPUTS     := --top-netlist $(TOP_FINAL_V) --slice-netlist $(SLICE_FINAL_V) --propagated \
-                   --top-spef build/signoff/ulithi_svd/parasitics/PROCESS.spef \
+                   --top-spef $(TOP_FINAL_SPEF) \
                    --slice-spef build/signoff/svd_slice/parasitics/PROCESS.spef
 endif
 
 flat-timing:
 	@mkdir -p $(FLAT_WORK)
-	python3 scripts/flat_timing.py --stage $(FLAT_STAGE) $(FLAT_INPUTS) --work $(FLAT_WORK) \
+	python3 scripts/flat_timing.py --stage $(FLAT_STAGE) $(FLAT_INPUTS) --sdc-dir $(FLAT_SDC_DIR) --work $(FLAT_WORK) \
 	    --jobs $(CHECK_JOBS) --results $(CHECKS)/flat_timing_$(FLAT_STAGE).txt
 
 # ------------------------------------------------------------------------------

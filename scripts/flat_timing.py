@@ -66,7 +66,8 @@ def session(arguments, mode, corner):
                        FLAT_TOP_NETLIST=arguments.top_netlist, FLAT_SLICE_NETLIST=arguments.slice_netlist,
                        FLAT_TOP_SPEF=corner_path(arguments.top_spef, corner),
                        FLAT_SLICE_SPEF=corner_path(arguments.slice_spef, corner),
-                       FLAT_PROPAGATED="1" if arguments.propagated else "0")
+                       FLAT_PROPAGATED="1" if arguments.propagated else "0",
+                       FLAT_SDC_DIR=arguments.sdc_dir)
     log = os.path.join(out, "sta.log")
     try:
         with open(log, "w") as handle:
@@ -153,6 +154,7 @@ def main():
     parser.add_argument("--slice-def", help="placed slice, to estimate its parasitics into --slice-spef")
     parser.add_argument("--slice-lef", help="the slice's abstract, for the top's estimate")
     parser.add_argument("--propagated", action="store_true", help="clocks propagated through a built tree")
+    parser.add_argument("--sdc-dir", default="constraints", help="folder of the top's mode constraints")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--results", required=True)
@@ -160,7 +162,8 @@ def main():
 
     os.makedirs(arguments.work, exist_ok=True)
     read = [f"Stage: {arguments.stage}, clocks {'propagated' if arguments.propagated else 'ideal'}",
-            f"Top netlist: {arguments.top_netlist}", f"Slice netlist: {arguments.slice_netlist}"]
+            f"Top netlist: {arguments.top_netlist}", f"Slice netlist: {arguments.slice_netlist}",
+            f"Constraints: {arguments.sdc_dir}"]
     try:
         for level, def_path, spef, lefs in (("ulithi_svd", arguments.top_def, arguments.top_spef,
                                              [arguments.slice_lef] if arguments.slice_lef else []),

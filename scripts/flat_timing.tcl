@@ -13,7 +13,7 @@ proc fail {message} {
 }
 
 foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF
-              FLAT_PROPAGATED FLAT_OUT} {
+              FLAT_PROPAGATED FLAT_OUT FLAT_SDC_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
@@ -21,7 +21,7 @@ foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP
 set mode      $::env(FLAT_MODE)
 set corner    $::env(FLAT_CORNER)
 set out       $::env(FLAT_OUT)
-set sdc       constraints/ulithi_svd_$mode.sdc
+set sdc       $::env(FLAT_SDC_DIR)/ulithi_svd_$mode.sdc
 foreach path [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_TOP_SPEF) \
                   $::env(FLAT_SLICE_SPEF) $sdc] {
     if {![file isfile $path] || [file size $path] == 0} {
