@@ -552,3 +552,67 @@ The delivered results have the following limits.
 * Power activity comes from a simulation without cell delays, so glitch
   power is left out.
 * The kit has no antenna rules, so no antenna check was made.
+
+11 Release 1.1
+==============
+
+Release 1.1 adds the level interrupt ``apb_irq`` with the registers
+``IRQ_ENABLE`` and ``IRQ_PENDING`` (Ulithi-SVD interface specification,
+section 12). It is made by a functional ECO on the routed 1.0 top, so the
+slices, the outline, the 49 macros, every 1.0 cell's place and every other
+pin are those of 1.0. ``make handoff`` writes its views into
+``build/handoff/release_1.1/ulithi_svd/`` with a manifest of their own, in
+the same form as the 1.0 views of section 1. The slice's views are those
+of 1.0.
+
+11.1 Pin and budget
+-------------------
+
+``apb_irq`` is an output in the ``apb_clk`` domain, driven by a register
+through an output buffer (``BUFx2_ASAP7_75t_L``). The pin is placed on the
+south edge between the two APB response pins, as the following table gives
+(pin centres in top coordinates, from the 1.1 abstract).
+
+=================  ====  =====  ==========  ==========
+Pin                Dir   Layer  x (um)      y (um)
+=================  ====  =====  ==========  ==========
+``apb_pslverr``    out   M5     295.308     0.042
+``apb_irq``        out   M5     295.404     0.042
+``apb_pready``     out   M5     295.500     0.042
+=================  ====  =====  ==========  ==========
+
+Its shape is that of the other pins, 0.024 x 0.084 um. Its budget is that
+of the other APB outputs, 0.0 to 5.5 ns after the mean arrival of
+``apb_clk`` at the APB registers in func and mbist, and of ``test_clk`` in
+shift.
+
+11.2 Registers and resets
+-------------------------
+
+Both registers are in the APB domain, at offsets that 1.0 refuses. Their
+bits stand where the sources' bits stand in ``STATUS``.
+
+=========  ===============  ======  ======  ===============================================
+Offset     Name             Access  Reset   Bits 2, 3, 4, 5 and 7
+=========  ===============  ======  ======  ===============================================
+0x040      ``IRQ_ENABLE``   RW      0       Enables of DONE, LIMIT, UNCORR, FRAME_ERR and
+                                            BIST_DONE
+0x044      ``IRQ_PENDING``  RW1C    0       Pending events of the same sources, cleared by
+                                            writing 1
+=========  ===============  ======  ======  ===============================================
+
+The APB reset clears both registers and ``apb_irq``, and the core reset
+leaves them. At power-up and after scan test, ``core_rst_n`` must be
+asserted with ``core_clk`` running for at least four cycles before
+``apb_rst_n`` is released, and software clears ``IRQ_PENDING`` before it
+first enables an interrupt, because until the core reset has acted its
+status bits can arrive as events.
+
+11.3 Scan and clocks
+--------------------
+
+The 38 new flops are scan flops. The 28 in the APB domain join scan bit 64,
+which grows from 151 to 179 flops and still inverts, and the 10 in the core
+domain join scan bit 78, which grows from 322 to 332 and keeps its
+polarity. The new flops hang on existing leaves of the clock trees. The
+other chains, and the clock tree, are those of 1.0.
