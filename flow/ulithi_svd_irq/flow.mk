@@ -162,3 +162,23 @@ checks-irq: $(IRQ_SRC)/applied
 
 flat-timing-irq: $(IRQ_SRC)/applied
 	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final $(IRQ_CHECK_ARGS)
+
+# ------------------------------------------------------------------------------
+# Picture of the ECO
+# ------------------------------------------------------------------------------
+
+.PHONY: image-irq
+
+# The new and the 1.0 cells around the interrupt logic, drawn by KLayout in
+# batch mode from both final DEF files
+image-irq: doc/img/ulithi_svd_irq_eco.png
+
+doc/img/ulithi_svd_irq_eco.png: $(IRQ_FINAL)/ulithi_svd.gds $(call content,irq_image,$(IRQ_FLOW)/image.py)
+	mkdir -p $(@D)
+	rm -f $@
+	klayout -zz -rd before=$(TOP_FINAL)/ulithi_svd.def -rd after=$(IRQ_FINAL)/ulithi_svd.def -rd image=$@ \
+	    -rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	    asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef) $(SLICE_VIEWS)/svd_slice.lef" \
+	    -r $(IRQ_FLOW)/image.py > $(IRQ_WORK)/image.log 2>&1
+	test -s $@
+	test $$(stat -c %s $@) -lt 307200
