@@ -323,3 +323,98 @@ that cover it.
 The checks of the first row fail on a scratch copy of the RTL with
 ``HS_CLEAR`` taken out of the crossing, and those of the second on copies
 with a one-flop and a three-flop APB reset synchronizer (run 24).
+
+6 Release 1.1 interrupt review
+==============================
+
+The plan and specification of the release 1.1 interrupt (Ulithi-SVD block
+specification, section 11, and interface specification, section 12) were
+given to a reviewer who had no part in them, before the RTL was written.
+Each finding below came with its failing case and is fixed in the
+specification; the last column names the run or check that covers it.
+Runs are those of the patched top bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - At power-up ``apb_rst_n`` is released while ``core_clk`` has not
+       yet run four cycles with ``core_rst_n`` low. The ``STATUS`` bits
+       and their copies hold unknown values, a set bit with a clear copy
+       flips a toggle after the settle count has run out, and
+       ``IRQ_PENDING`` is set with no event behind it. The same follows
+       scan test if only ``core_rst_n`` is pulsed.
+     - high
+     - The core reset must act before the APB reset ends, at power-up and
+       after scan test, and software clears ``IRQ_PENDING`` before it
+       first sets an enable (interface specification, section 12; block
+       specification, section 11.1; integration notes, section 11.2).
+     - Four-state reset check of the 1.1 RTL, with both resets in the
+       stated order: ``apb_irq`` known from the release on. A release in
+       the wrong order is a rule on integration and is not simulated
+   * - 19
+     - The window after an APB reset in which events are lost was given
+       as six cycles after the pin rises. Counted from the event, an event
+       three cycles after the pin is always recorded.
+     - medium
+     - Two bounds: an event less than one ``apb_clk`` cycle after the pin
+       rises is never recorded, one three or more cycles after it always
+       is, and in between either outcome is allowed.
+     - Top ``apb_reset``: the release swept over ten offsets before a
+       DONE arrival, lost below the first bound and recorded past the
+       second
+   * - 20
+     - The same-cycle cases named the core-side event, which the ports
+       never show. A read decided in the cycle of an event returns the bit
+       clear, and the next two back-to-back reads can too, so "a later
+       read returns it set" was false.
+     - medium
+     - The arrival, the edge at which the pending bit is set, is defined
+       and bounded (two to five cycles after the event, zero to two after
+       ``bist_done`` rises), and the same-cycle cases are stated at it.
+     - Top ``small``: reads, clears and enable writes swept over the
+       arrival edge; ``bist``, ``bist_fault`` and ``bist_stuck``:
+       ``apb_irq`` one to three edges after ``bist_done``
+   * - 21
+     - In ``paddr[5:2]`` alone, 0x040 and 0x044 alias ``ID`` and ``CTRL``.
+       Decoded so, a write of 0x4 to ``IRQ_PENDING`` runs
+       ``CTRL.ECC_POLL`` through the core, and a read of 0x040 returns the
+       block identifier.
+     - medium
+     - The two registers are decoded on the whole address, and that
+       decode takes a transfer off the core path (block specification,
+       section 11.1).
+     - Top ``small``: writes to 0x040 and 0x044 complete with no wait
+       state and start no command, and 0x0C0 and 0x440 end with
+       ``apb_pslverr``
+   * - 22
+     - ``apb_irq`` is missing from the APB output list of the constraints,
+       the shift budget of 1.0 names ``apb_p*`` only, the toggles are no
+       listed crossing, and the 1.1 sign-off has no design description.
+       Sign-off fails on the unconstrained pin and the unlisted crossing.
+     - medium
+     - The patch adds the pin to the APB outputs, and the 1.1 sign-off
+       configuration names it in the shift budget, lists the toggles as
+       synchronized crossings and reads the patched design's description.
+     - 1.1 sign-off: ``sdc``, ``constrained`` and ``crossings`` (run 25)
+   * - 23
+     - DONE and UNCORR rise at one edge but cross in separate
+       synchronizers, so a read can show DONE without UNCORR.
+     - medium
+     - Events of several sources in one cycle each set their own bit, and
+       their arrivals can be one cycle apart.
+     - Top ``ecc``: DONE with UNCORR, with one source enabled, both
+       bits read set at the edge after ``apb_irq`` rises
+   * - 24
+     - Wording: the reset of the ``apb_irq`` register, stale 1.0 text on
+       the unmapped range and the crossings, the decision cycle of a
+       back-to-back transfer, and what clears each ``STATUS`` bit.
+     - low
+     - Each sentence rewritten in both specifications.
+     - Reading of the specifications

@@ -412,7 +412,8 @@ outside bits 2, 3, 4, 5 and 7 ends with ``apb_pslverr`` and has no effect.
 Reads return the registers as they stood in the setup cycle, with zeros in
 the other bits. Reading ``STATUS`` or ``IRQ_PENDING`` clears nothing.
 Accesses to both registers complete without wait states, whatever the
-core's state.
+core's state, except a transfer that an APB reset holds, which completes
+after the reset as section 9 gives.
 
 A source bit that stays set raises no further event, so software that
 clears a pending bit while ``STATUS`` still shows the condition gets no
@@ -460,7 +461,8 @@ ends
 
 Each reset has the following effect on the interrupt.
 
-*APB reset.* Two cycles after the pin falls, ``IRQ_ENABLE``,
+*APB reset.* Two cycles after the pin falls (at the third rising edge of
+``apb_clk`` after it, as for every APB register), ``IRQ_ENABLE``,
 ``IRQ_PENDING`` and the ``apb_irq`` register are cleared together with
 the other APB registers, and they stay clear while the reset lasts.
 Events are discarded from then until one to three ``apb_clk`` cycles
