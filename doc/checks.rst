@@ -35,6 +35,18 @@ The final netlists are the ones that sign-off writes
 the placed netlists (``build/LEVEL/placed.v``). ``SLICE_CHECK_V`` and
 ``TOP_CHECK_V`` override the choice.
 
+The release 1.1 top runs the same checks with ``make checks-irq`` and
+``make flat-timing-irq``, into ``build/checks_irq/``. They read the 1.1
+netlist and parasitics that its sign-off wrote
+(``build/signoff/ulithi_svd_irq/``), and the patched RTL, bench, reset
+bench and constraints of ``build/ulithi_svd_irq/src/``, which the make
+variables ``CHECK_RTL``, ``CHECK_INCLUDES``, ``CHECK_TB``,
+``CHECK_RESET_TB`` and ``FLAT_SDC_DIR`` select. The patched reset bench
+adds ``apb_irq`` to the outputs that must be known; it failed on a copy of
+the 1.1 RTL whose ``apb_irq`` register had no reset (``apb_irq x``). The
+1.1 netlist is proved equal to the patched RTL by ``make equiv-irq``
+(``tools/README.rst``, section 4).
+
 2 Methods
 =========
 
