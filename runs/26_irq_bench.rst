@@ -7,7 +7,8 @@ specification (section 12) into a new include,
 bench, and both went into the 1.1 patch. The bench may add no run, since
 it already has the twelve that sign-off allows, so the checks sit in six
 existing runs, and a monitor runs in all twelve. The runs below were made
-on the patched sources of commit d66f8db, before the record of run 27.
+on the patched sources that commit 82db0fd holds, before the record of
+run 27.
 
 1 What is checked
 -----------------
