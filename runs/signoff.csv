@@ -30,3 +30,20 @@ ulithi_svd,setup_slack_ns,0.076282
 ulithi_svd,synth_cells,27541
 ulithi_svd,timed_endpoints,55812
 ulithi_svd,wire_length_um,300914
+ulithi_svd_irq,bench_bist_cycles,2398
+ulithi_svd_irq,bench_cycles,183597
+ulithi_svd_irq,bench_step_cycles,42
+ulithi_svd_irq,bench_sweeps,102
+ulithi_svd_irq,cell_area_um2,6412.98
+ulithi_svd_irq,core_area_um2,81336.7
+ulithi_svd_irq,die_area_um2,90276.7
+ulithi_svd_irq,excepted_endpoints,530
+ulithi_svd_irq,exceptions,14
+ulithi_svd_irq,hold_slack_ns,0.013485
+ulithi_svd_irq,max_delays_ns,1.176
+ulithi_svd_irq,period_ns,1.176
+ulithi_svd_irq,power_mw,331.889
+ulithi_svd_irq,setup_slack_ns,0.076284
+ulithi_svd_irq,synth_cells,27756
+ulithi_svd_irq,timed_endpoints,56081
+ulithi_svd_irq,wire_length_um,302749
