@@ -4,8 +4,8 @@ Run 27: sign-off of the 1.1 top with its figures recorded
 With the interrupt bench in the 1.1 patch (run 26), the 1.1 top was built
 again from its patched sources and signed off whole, with ``--record``, so
 that ``runs/signoff.csv`` holds its figures for later runs to be held to.
-It was made at commit d66f8db, whose layout is that of run 25: the bench
-changed, the RTL and the ECO's inputs did not.
+It was made on the sources of commit 82db0fd, whose layout is that of run
+25: the bench changed, the RTL and the ECO's inputs did not.
 
 1 Result
 --------
