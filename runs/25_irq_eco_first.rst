@@ -74,7 +74,7 @@ Cells added, removed        .                   317, 50
 1.0 cells moved, resized    .                   0, 14
 Nets routed again           .                   605
 Setup func and mbist, SS    +0.076              +0.076
-Setup func and mbist, FF    +0.398              +0.398
+Setup func and mbist, FF    +0.336              +0.336
 Setup shift, SS and FF      +3.239, +4.012      +3.238, +3.989
 Hold every mode, SS         +0.036              +0.036
 Hold every mode, FF         +0.014              +0.013

@@ -34,3 +34,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 25_irq_eco_first,2026-12-23,ulithi_svd_irq,signoff,0.076,0.000,0.013,,0,,27756,f7cb80b,first ECO of the 1.1 interrupt on the routed 1.0 top: 317 cells added 50 removed 0 moved 605 nets rerouted; 28 checks passed; record failed (no row yet); coverage and mutants not run
 26_irq_bench,2026-12-23,ulithi_svd_irq,bench,,,,,,,,82db0fd,interrupt bench patch: monitor in 12 runs and checks in 6; 13 faulty RTL copies each caught; coverage 98.1% lines 94.7% branches; mutants 26/30 and 17/20 (default draw); seed 2 draw 25/30 with survivors in 1.0 logic
 27_irq_record,2026-12-23,ulithi_svd_irq,signoff,0.076,0.000,0.013,,0,,27756,82db0fd,whole sign-off of the 1.1 top with --record: SIGNOFF PASS (30 passed); coverage 98.05%/94.68%; mutants 86.7%/85%; 30.8 min
+28_release_1_1_signoff,2026-12-23,svd_slice,signoff,0.139,0.000,0.013,,0,3664,10979,8c0583d,clean make signoff from a fresh clone: SIGNOFF PASS svd_slice (29 passed); GDS equal to runs 21 to 23
+28_release_1_1_signoff,2026-12-23,ulithi_svd,signoff,0.076,0.000,0.014,,0,6382,27541,8c0583d,clean make signoff from a fresh clone: SIGNOFF PASS ulithi_svd (30 passed); GDS equal to runs 21 to 23; own checks and flat timing PASS
+28_release_1_1_signoff,2026-12-23,ulithi_svd_irq,signoff,0.076,0.000,0.013,,0,6413,27756,8c0583d,clean make signoff from a fresh clone: SIGNOFF PASS ulithi_svd_irq (31 passed); ECO 317 added 0 moved 605 rerouted; own checks, equivalence and flat timing PASS; 89.0 min in all

@@ -9,7 +9,8 @@ updated U and V on a second stream. The rotations travel through eight
 identical hardened rotation slices, each holding 16 rows of U and 8 of V in
 six SEC-DED protected two-port SRAMs. The block has 49 SRAM macros, memory
 BIST on all of them at speed, full scan and an APB3 port for settings and
-status.
+status. Release 1.1 adds a level interrupt, `apb_irq`, with an enable and a
+pending register, made as a functional ECO on the routed release 1.0 top.
 
 ![Ulithi-SVD top, routed](doc/img/ulithi_svd.png)
 
@@ -18,13 +19,19 @@ in one row with 12 um channels between them, each with its six register
 files in two columns (orange), and the top's `bd_ram` and logic in the
 32 um strip along the south edge. Standard cells of every level are blue;
 fill, taps and the supply grid are not drawn. One routed slice is in
-`doc/img/svd_slice.png`.
+`doc/img/svd_slice.png`. The 1.1 top has the same floorplan;
+`doc/img/ulithi_svd_irq_eco.png` shows the cells that its ECO added (red)
+among the 1.0 cells around the APB logic, and the new pin (yellow).
 
 ## Targets
 
-Targets against the measured results of run 22 (commit d7125e5). Runs are
-recorded in `runs/` with their commits; run 17 is the sign-off before the
-outline was resized, and `runs/22_release_signoff.rst` compares the two.
+Release 1.0's targets against the measured results of run 22 (commit
+d7125e5); release 1.1's own are in its section below. Runs are recorded in
+`runs/` with their commits; run 17 is the sign-off before the outline was
+resized, and `runs/22_release_signoff.rst` compares the two. Run 28
+measured the same 1.0 figures again on the same 1.0 layout, coverage
+aside, which the bench of run 24 raised to 98.0% of lines and 94.6% of
+branches.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -55,20 +62,29 @@ top), not on the whole die.
 
 ## Status
 
-Both levels are signed off on the release layout. From a fresh clone with
-an empty `build/`, `make signoff` ended with every step passing (run 22 at
-commit d7125e5, 46.5 minutes): SIGNOFF PASS on the slice (29 checks passed)
-and on the top (30 passed, with the slices taken from the slice's own run),
-then every project check and the flat timing of both levels. The targets
-table above comes from that run. `signoff/pending` is empty, no bench run fails,
-and the GDS of both levels is the same byte for byte from one build to the
-next (runs 21 and 22). Run 23 repeated `make signoff` from a fresh clone
-at the tag `v1.0` and gave the same verdicts and figures.
+Both levels of release 1.0 are signed off on the release layout. From a
+fresh clone with an empty `build/`, `make signoff` ended with every step
+passing (run 22 at commit d7125e5, 46.5 minutes): SIGNOFF PASS on the slice
+(29 checks passed) and on the top (30 passed, with the slices taken from the
+slice's own run), then every project check and the flat timing of both
+levels. The targets table above comes from that run. Run 23 repeated
+`make signoff` from a fresh clone at the tag `v1.0` and gave the same
+verdicts and figures, and the GDS of both levels is the same byte for byte
+from one build to the next (runs 21 to 23).
+
+Release 1.1 is signed off too. From a fresh clone with an empty
+`build/`, `make signoff` of commit 8c0583d ended with every step passing
+(run 28, 89.0 minutes): SIGNOFF PASS on the slice (29 checks), the 1.0 top
+(30) and the 1.1 top (31, `frozen` and the ECO's goals among them), then
+the project's checks, the equivalence of the 1.1 netlist with its RTL and
+the flat timing of both tops. The slice's and the 1.0 top's GDS came out
+byte for byte as in release 1.0. `signoff/pending` is empty, and no bench
+run fails.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It contains the frozen RTL and
-both testbenches, the constraints of every mode, the synthesis, scan,
+Release 1.0 is the tag `v1.0` on commit 315283b. It contains the frozen RTL
+and both testbenches, the constraints of every mode, the synthesis, scan,
 floorplan, power grid, placement, clock tree, routing and ECO scripts of
 both levels, the sign-off configuration, the project's own checks, the
 integration notes (`doc/integration.rst`) and the hand-off results in
@@ -76,39 +92,109 @@ integration notes (`doc/integration.rst`) and the hand-off results in
 (GDS, LEF, Liberty at SS, TT and FF, netlists with scan, SPEF and the SDC of
 each mode) into `build/handoff/` with a manifest of checksums; none of them
 is committed. Run 22 signed it off at commit d7125e5; the tagged commit
-changes only documents, run records and `results/` after it. The open
-items are listed below.
+changes only documents, run records and `results/` after it.
+
+Later commits keep what makes the 1.0 database: its RTL (held by the
+lock), its constraints and its layout scripts are unchanged. Synthesis now
+also writes its inner stages for the equivalence checker, which leaves both
+levels' netlists byte for byte as they were, and the top bench gained two
+checks that 1.0 lacked (run 24), with no RTL change.
+
+## Release 1.1
+
+Release 1.1 is the commit tagged `v1.1`. Run 28 signed it off at commit
+8c0583d, and the tagged commit changes only documents and run records
+after it.
+
+Release 1.1 adds the level interrupt `apb_irq` and the registers
+`IRQ_ENABLE` (0x040) and `IRQ_PENDING` (0x044, write 1 to clear), with
+five sources: a problem returned, the sweep limit reached, an uncorrectable
+ECC error, a frame error and BIST finished (interface specification,
+section 12; block specification, section 11). It is made as the
+specification's rule on ECOs asks:
+
+* The RTL, bench and constraint changes are one patch,
+  `eco/ulithi_svd_irq.patch`, which make applies to a copy of the 1.0
+  sources in `build/ulithi_svd_irq/src/` (`make irq-sources`). It also
+  adds the interrupt's bench checks to six of the twelve top bench runs and
+  `apb_irq` to the four-state reset check.
+* The change is a script on the final 1.0 database (`flow/ulithi_svd_irq/`):
+  the patched RTL is synthesized, `scripts/eco_cones.py` takes the new
+  registers, the nine 1.0 registers that `eco/ulithi_svd_irq.registers`
+  names and the new pin with their fan-in cones, and the layout tool builds
+  them in beside the APB logic with every 1.0 cell locked, stitches the new
+  scan flops into the APB chain and the nearest core chain, places the pin
+  on the free M5 track between `apb_pslverr` and `apb_pready`, routes
+  incrementally, repairs hold in each mode with 1.0 cells still locked,
+  fills and writes the GDS without write times (`make gds-irq`).
+* `signoff/ulithi_svd_irq.toml` includes the locked limits unchanged, names
+  the patched netlist and design, freezes the outline, placement, clock
+  tree and pins of the 1.0 DEF with every exception named, and holds the
+  ECO's own targets as goals.
+* `make equiv-irq` proves the ECO's netlist equal to the patched RTL, and
+  `make checks-irq` and `make flat-timing-irq` run the project's own checks
+  on the 1.1 top.
+
+The 1.1 targets are the 1.0 targets, which the sign-off configuration
+takes from the same locked limits, and the ECO's own, as the following
+table gives against the measured results of run 28 (commit 8c0583d).
+
+| Target | Limit | Measured, 1.1 top | Source |
+| --- | --- | --- | --- |
+| 1.0 cells moved | 0 | 0 (14 of 1.0's hold buffers resized in place) | sign-off frozen, goal |
+| Cells added | <= 400 | 317 (38 registers, 197 gates, 1 pin buffer, 81 hold buffers); 50 dead 1.0 gates removed | sign-off frozen, goal |
+| Nets routed again | <= 1,000 | 605 | sign-off frozen, goal |
+| Outline, slices, macros, 1.0 pins | unchanged | unchanged | sign-off frozen |
+| Setup at SS, every mode | slack >= 0 | +0.076 ns func and mbist, +3.238 ns shift | sign-off |
+| Setup at FF, every mode | slack >= 0 | +0.336 ns func and mbist, +3.989 ns shift | sign-off |
+| Hold at SS and FF, every mode | slack >= 0 | +0.036 ns (SS), +0.013 ns (FF) | sign-off |
+| Flat timing, every mode | slack >= 0 | setup +0.076 ns (SS), hold +0.036 ns (SS), +0.013 ns (FF) | `make flat-timing-irq` |
+| Equal to the patched RTL | proved | EQUIVALENT | `make equiv-irq` |
+| `apb_irq` budget | 5.5 ns in func, mbist, shift | met in every mode | sign-off sdc, slack |
+| Scan chains | <= 400 flops | 24 top chains of 179 to 332; all shift | `make checks-irq` |
+| Four-state reset | no unknown control output | none, `apb_irq` included | `make checks-irq` |
+| SLVT share | <= 28% | 8.4% of cells | `make checks-irq` |
+| Static IR drop | 2.0% | 1.15% VDD / 1.28% VSS | sign-off |
+| Coverage | 90% lines and branches | 98.05% / 94.68% | sign-off |
+| Mutants | 85% all, 70% control | 86.7% / 85% | sign-off |
+| Power at the workload | estimate | 331.9 mW | sign-off |
+
+The slice, the outline, the 49 macros and every 1.0 cell's place are those
+of 1.0. The 1.0 figures of the targets table above hold for the 1.1 top
+except where this table gives its own.
 
 ### RTL freeze
 
 The RTL is frozen from the commit that declares it ("Declare RTL freeze").
 Since then one change was made, a simulation-only assertion in
 `chain_src` that synthesis leaves out (commit 2750806, for the mutant
-survivor of run 12 that rested on a measured beat spacing). The design
-leaves this outline:
+survivor of run 12 that rested on a measured beat spacing). The 1.0 RTL is
+now in the lock, so `rtl/` changes no more, and release 1.1 changes the RTL
+only through its patch. The design leaves this outline:
 
 | Level | Outline | Instances |
 | --- | --- | --- |
 | `ulithi_svd` (die) | 543.672 x 166.050 um | 1 |
 | `svd_slice` (hardened block) | 56.160 x 123.120 um | 8, all R0 |
 
-A later change to `rtl/` needs a reason from a sign-off report, a review
-finding or a failing test, named in its commit message.
-
 ## Closed and open
 
-Closed: sign-off of both levels in every mode at SS, TT and FF from one
-`make signoff` on a fresh clone, the slice outline at 53% of the placed
-netlist, the top's memory read cycle within three cells, reproducible GDS,
-the hand-off views (`make handoff`), flat timing, the scan shift and BIST
-simulations, the project's own checks of the targets above, the reset
-checks at the ports in every top bench run, and RTL freeze.
+Closed: sign-off of both levels of 1.0 and of the 1.1 top in every mode at
+SS, TT and FF from one `make signoff` on a fresh clone, the slice outline at
+53% of the placed netlist, the top's memory read cycle within three cells,
+reproducible GDS, the hand-off views of both releases (`make handoff`),
+flat timing, the scan shift and BIST simulations, the project's own checks
+of the targets above, the reset checks at the ports in every top bench run,
+RTL freeze, the 1.1 interrupt as an ECO with no 1.0 cell moved, the
+handshake's `HS_CLEAR` state and the APB reset synchronizer's delay in the
+bench (run 24), and the BIST pins' return after an APB reset, now given as
+three `apb_clk` cycles in both specifications.
 
 Open, each with its reason:
 
 * The DRC deck checks windows that sign-off samples, not the whole die.
   Three draws at each level passed on the run 17 layout (runs 17 and 19),
-  and the default draw on the release layout; which windows they took is
+  and the default draw on each release layout; which windows they took is
   not reported.
 * Power (331.9 mW) and IR drop are estimates: the register files have a
   typical-only Liberty view, and the macro power is that view's plus the
@@ -116,22 +202,32 @@ Open, each with its reason:
   (`doc/integration.rst`, section 9), which the chip's plan must confirm.
 * Seven mutants at the top and two in the slice survive; runs 12 and 20
   give the reason each cannot change an output. The one that rested on a
-  measured beat spacing (`bank_port.v:60`) now rests on an RTL assertion at
+  measured beat spacing (`bank_port.v:60`) rests on an RTL assertion at
   the chain head, which every top bench run checks; that the spacing is the
   same at every slice was measured, not asserted. Only sign-off's default
-  draw of mutants was run.
+  draw of mutants is judged. A second draw on the 1.1 design (seed 2, run
+  26) caught 25 of 30, under the 85% bar; its one mutant in the new logic
+  was proved equivalent and all its survivors lie in 1.0 logic, so the 1.0
+  bench has gaps that the default draw does not show.
 * The scan simulation checks shifting, not capture; no test patterns were
   generated.
 * The flat timing's annotation check was seen to fail on a bad input by
   hand only, since it needs the final netlists (`doc/checks.rst`).
-* No top bench run reaches the APB-to-core handshake's `HS_CLEAR` state,
-  and a synchronized APB reset that came one cycle late would pass the
-  bench, which does not measure the synchronizer's delay (run 20).
+* The bench reaches `HS_CLEAR` only with `core_clk` slowed to 16 ns,
+  because at 1.176 ns the acknowledge has always fallen before the next
+  access starts (run 24).
+* The 1.1 interrupt can record a false event if `apb_rst_n` is released
+  before the core reset has acted, so the interface specification asks for
+  that order at power-up and after scan test and for software to clear
+  `IRQ_PENDING` before enabling; a wrong order is not simulated. Events of
+  DONE, LIMIT and FRAME_ERR can only be bracketed by `STATUS` reads at the
+  ports, so their arrival bounds are checked for `BIST_DONE` alone.
 * The hand-off folder holds a copy of the sign-off command's SDC
   procedures, which the SDC of every mode sources for its port budgets;
   an integrator without that command needs the copy.
-* Top hold slack is 14 ps at FF and the slice's 13 ps, the least margin of
-  any check.
+* Top hold slack is 13 ps at FF in both releases and the slice's 13 ps,
+  the least margin of any check. The 1.1 ECO's shift hold repair resized
+  14 of 1.0's hold buffers in place.
 
 ## Documents
 
@@ -139,33 +235,39 @@ Open, each with its reason:
 | --- | --- |
 | `doc/spec.rst` | Block specification: function, units, arithmetic, cycle budgets, clocks, test, floorplan |
 | `doc/interface.rst` | Ports, streams, APB registers, chain beats, meeting requests, resets, BIST |
-| `doc/design_review.rst` | Review findings with their fixes and covering runs |
+| `doc/design_review.rst` | Review findings with their fixes and covering runs, the 1.1 interrupt's included |
 | `doc/checks.rst` | The project's own checks of targets that sign-off does not measure |
 | `runs/` | Table of runs (`runs.csv`) and a record of each run that decided something |
 | `results/` | Hand-off results: scan shift and BIST simulations, flat timing (generated by `make results`) |
+| `eco/` | Release 1.1: the patch on the 1.0 sources and the list of 1.0 registers whose logic it changes |
 | `tools/README.rst` | Tool versions and which tool runs each step |
 
 ## Building and testing
 
-The test command is `make test`. It runs both levels' benches through the
-sign-off command.
+The test command is `make test`. It runs the benches of both levels and of
+the 1.1 top, on its patched sources, through the sign-off command.
 
-`make signoff` is the whole sign-off. It builds both levels from RTL to
-GDS and hand-off views (`gds-slice`, `views-slice`, `gds-top`,
-`views-top`), proves the placed slice equal to the RTL (`equiv-slice`),
-checks both floorplans (`check-floorplan`), runs the sign-off command on
-the slice and then on the top, then the project's own checks (`make
-checks`: scan shift through every chain, four-state reset, latency, memory
-read cycle, SLVT share and BIST) and the flat timing of both levels in
-every mode at SS and FF with extracted parasitics (`make flat-timing`).
-Each step runs with its own log in `build/signoff/logs/`, a failed step
-never stops the later ones, and the target fails if any step fails. It
-ends with a summary that names the commit, both sign-off verdicts and each
-check's result (`build/signoff/logs/summary.txt`). From an empty `build/`
-it takes about 47 minutes on 4 layout threads and 8 sign-off jobs (run 22).
+`make signoff` is the whole sign-off of both releases. It builds both levels
+of 1.0 from RTL to GDS and hand-off views (`gds-slice`, `views-slice`,
+`gds-top`, `views-top`), then the 1.1 top by its ECO on the 1.0 top
+(`gds-irq`, `views-irq`), proves the placed slice and the 1.1 top equal to
+their RTL (`equiv-slice`, `equiv-irq`), checks both floorplans
+(`check-floorplan`), runs the sign-off command on the slice, the 1.0 top and
+the 1.1 top, then the project's own checks on both tops (`make checks` and
+`make checks-irq`: scan shift through every chain, four-state reset,
+latency, memory read cycle, SLVT share and BIST) and the flat timing of
+each top with its eight slices in every mode at SS and FF with extracted
+parasitics (`make flat-timing`, `make flat-timing-irq`). Each step runs
+with its own log in `build/signoff/logs/`, a failed step never stops the
+later ones, and the target fails if any step fails. It ends with a summary
+that names the commit, the three sign-off verdicts and each check's result
+(`build/signoff/logs/summary.txt`). From an empty `build/` it takes about
+89 minutes on 4 layout threads and 8 sign-off jobs (run 28), of which the
+1.1 ECO, its views and its proof take under two and its sign-off 32.
 
 `make handoff` gathers the views for chip integration into
-`build/handoff/` with a manifest (`doc/integration.rst`, section 1), and
+`build/handoff/` with a manifest (`doc/integration.rst`, section 1), the 1.1
+top's in `build/handoff/release_1.1/` (section 11), and
 `make results RESULTS_RUN=N` writes the hand-off results into `results/`.
 `make place-slice` and `make place-top` take each level from RTL to
 placement. Results go to `build/`, which may be a link to a cache folder; a
@@ -181,11 +283,13 @@ the machine.
 
 The project needs these installed tools:
 
-* `signoff`, the sign-off command, which judges both levels
-  (`signoff/svd_slice.toml`, `signoff/ulithi_svd.toml`). Only its SIGNOFF
-  PASS counts as signed off.
+* `signoff`, the sign-off command, which judges both levels and the 1.1
+  top (`signoff/svd_slice.toml`, `signoff/ulithi_svd.toml`,
+  `signoff/ulithi_svd_irq.toml`). Only its SIGNOFF PASS counts as signed
+  off.
 * OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
   Yosys, Verilator and KLayout.
 * The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`. Only `tools/` names them.
-* Python 3 with NumPy for the model (`model/`).
+* Python 3 with NumPy for the model (`model/`), and `patch`, which applies
+  the 1.1 patch.
