@@ -225,9 +225,14 @@ Open, each with its reason:
 * The hand-off folder holds a copy of the sign-off command's SDC
   procedures, which the SDC of every mode sources for its port budgets;
   an integrator without that command needs the copy.
-* Top hold slack is 13 ps at FF in both releases and the slice's 13 ps,
-  the least margin of any check. The 1.1 ECO's shift hold repair resized
-  14 of 1.0's hold buffers in place.
+* Top hold slack at FF is 14 ps in 1.0 and 13 ps in 1.1, and the slice's
+  13 ps, the least margin of any check. The 1.1 ECO's shift hold repair
+  resized 14 of 1.0's hold buffers in place, which the frozen placement
+  allows but a metal-only change would not.
+* The ECO's list of changed 1.0 registers (`eco/ulithi_svd_irq.registers`)
+  is written from the RTL change, not derived. The proof of the 1.1
+  netlist against the patched RTL would fail if it missed one, and it
+  passed.
 
 ## Documents
 
