@@ -103,8 +103,8 @@ checks that 1.0 lacked (run 24), with no RTL change.
 ## Release 1.1
 
 Release 1.1 is the commit tagged `v1.1`. Run 28 signed it off at commit
-8c0583d, and the tagged commit changes only documents and run records
-after it.
+8c0583d, and the tagged commit changes only documents, run records and the
+CI script after it, none of which the build reads.
 
 Release 1.1 adds the level interrupt `apb_irq` and the registers
 `IRQ_ENABLE` (0x040) and `IRQ_PENDING` (0x044, write 1 to clear), with
@@ -278,13 +278,15 @@ top's in `build/handoff/release_1.1/` (section 11), and
 placement. Results go to `build/`, which may be a link to a cache folder; a
 stage is redone when the content of its inputs changes, not their dates.
 
-CI (`.ci/run`) runs the benches, the coverage and mutant checks, both
-levels to placement with the slice's proof and the early sign-off checks,
-both levels to GDS and views, and the project's checks on their bad inputs.
-In a clean clone with an empty `HOME` it passed 16 of 16 steps in 1,098 s
-(18.3 minutes, at commit 45a50df), inside the aim of 20 minutes, so both
-levels stay in CI up to GDS. Part of that time a `make results` run shared
-the machine.
+CI (`.ci/run`) checks that the 1.1 patch applies, runs the benches of both
+levels and of the 1.1 top (`make test`), the coverage and mutant checks,
+both levels to placement with the slice's proof and the early sign-off
+checks, and the project's checks on their bad inputs. With both levels'
+GDS and views in it as well, a clean clone with an empty `HOME` passed 17
+of 17 steps in 1,298 s (21.6 minutes, at commit 8c0583d), over the aim of
+20 minutes, so GDS and views left CI and are built by `make signoff` alone.
+Without them a clean clone passed 16 of 16 steps in 1,136 s (18.9
+minutes, at commit 01ea1c7), inside the aim.
 
 The project needs these installed tools:
 
