@@ -102,9 +102,9 @@ checks that 1.0 lacked (run 24), with no RTL change.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. Run 28 signed it off at commit
-8c0583d, and the tagged commit changes only documents, run records and the
-CI script after it, none of which the build reads.
+Release 1.1 is the tag `v1.1` on commit d00484c. Run 28 signed it off at
+commit 8c0583d, and the tagged commit changes only documents, run records
+and the CI script after it, none of which the build reads.
 
 Release 1.1 adds the level interrupt `apb_irq` and the registers
 `IRQ_ENABLE` (0x040) and `IRQ_PENDING` (0x044, write 1 to clear), with
