@@ -418,3 +418,71 @@ Runs are those of the patched top bench.
      - low
      - Each sentence rewritten in both specifications.
      - Reading of the specifications
+
+7 Release 1.2 clock gating review
+=================================
+
+The plan and specification of the release 1.2 register file clock gating
+(Ulithi-SVD block specification, section 12) were given to a reviewer who
+had no part in them, before the RTL change was made. The reviewer timed
+the signed-off 1.1 slice with the 1.0 constraints and read the kit's views
+for the gate's delay, slew and setup. Each finding below came with its
+failing case and is fixed in the specification or the flow; the last
+column names the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The plan gave two clock leads that differ by the gate's delay (34
+       to 37 ps at SS, 18 to 20 ps at FF) and no number to accept. The
+       1.0 slice's macro pins led the flops by only 5 to 17 ps at FF. With
+       the 1.0 tap the gated pins arrive about 19 ps (SS) and 9.5 ps (FF)
+       later, and the worst FF hold slack at ``waddr_in`` falls from
+       19.8 ps to about 10 ps. A tap set to 1.0's pin time leaves about
+       -1 ps.
+     - medium
+     - One rule: every gated macro pin leads the mean flop arrival by at
+       least 5 ps at SS and at FF, and the clock tree stage stops where
+       one does not. The slice taps one level higher than 1.0.
+     - Clock tree stage of both 1.2 levels, and sign-off hold at SS and
+       FF (run 30)
+   * - 26
+     - The unit benches model only ``ICGx1`` and build the wrappers from
+       the 1.0 RTL, so they cannot cover the new gates.
+     - medium
+     - None in the benches, which are the locked 1.0 benches, and the 1.2
+       bench is the 1.1 bench. The gates are covered by the sign-off
+       benches and gate-level runs on the 1.2 RTL and netlists, and each
+       1.2 sign-off configuration plants a fault (a port clocked by the
+       other port's enable) that must fail its bench.
+     - Sign-off ``bench``, ``gatesim`` and ``faults`` of both 1.2
+       levels (run 30)
+   * - 27
+     - The reason given for ``ICGx8DC`` was wrong: ``ICGx5`` (47 ps) and
+       ``ICGx4`` (55 ps) also meet the 60 ps clock slew limit at TT, and
+       ``ICGx8DC`` has the longest enable setup (86 to 94 ps at SS) and a
+       clock pin 2.7 times as large.
+     - low
+     - The specification gives each cell's slew and the cost, and keeps
+       ``ICGx8DC`` for its margin.
+     - Sign-off ``clocks`` (clock pin slew) and ``slack`` (gating
+       setup) of both 1.2 levels (run 30)
+   * - 28
+     - The latch is unknown until the first low phase after the first
+       reset edge has cleared the enables, not until the first low phase.
+     - low
+     - Reworded, with the reason that the unknown edges do nothing.
+     - Four-state reset check of the 1.2 RTL (run 30)
+   * - 29
+     - The fixed per-macro figures are sign-off's allowance for each
+       macro, not a power of the layout.
+     - low
+     - Reworded.
+     - Reading of the specification

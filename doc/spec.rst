@@ -1375,7 +1375,8 @@ synchronizer. The core reset is then pipelined to every slice and to the
 top's own core logic from the same stage, so the whole core leaves reset in
 one cycle and no beat reaches a slice that is still in reset. Only control
 registers are reset. Clock gates are kit ICG cells behind ``clk_gate`` and
-are open during reset. What each reset alone does is given in the interface
+are open during reset. From release 1.2 the register files' clocks are
+gated too, inside their wrappers (section 12). What each reset alone does is given in the interface
 specification, section 10.
 
 8 Test
@@ -1608,3 +1609,145 @@ Setup and hold slack, every mode, SS, FF    at least 0
 Cells added counts the new registers and gates, the pin's buffer and the
 hold buffers. The 1.0 gates that the ECO removes, the old logic of the
 changed registers, are listed by name in the configuration.
+
+12 Release 1.2: register file clock gating
+==========================================
+
+From release 1.2 each register file port is clocked only in a cycle that
+accesses it. In 1.0 and 1.1 both clock pins of every register file toggle
+in every ``core_clk`` cycle. The kit's view charges 1.345 pJ for each rising
+and each falling edge at ``rclk`` and at ``wclk``, so each register file
+takes 4.57 mW of clock power at 850 MHz whether it is used or not, out of
+its 4.71 mW. The enables are active on about 6% of the cycles of the
+workloads. Release 1.2 gates each port's clock with its enable, in both
+levels. Its sources are the 1.1 sources with one more patch, which the
+build applies to a copy. The interface of 1.1 (interface specification,
+section 12 included) does not change, and neither do the modes, the cycle
+budgets (64-cycle step, pass-through 3, read to write-back 9), the BIST
+cycle count or the BIST fault reports. Both levels are laid out again from
+synthesis on the 1.0 floorplan.
+
+12.1 Clock gates
+----------------
+
+The macro wrappers ``sram_2p_128x64`` (six in each slice) and
+``sram_2p_64x64`` (``bd_ram`` at the top) each contain two kit ICG cells,
+one for each port, as the following table lists.
+
+==================  ==============  =========  =============  ===========
+Gate                Cell            ENA        SE             Drives
+==================  ==============  =========  =============  ===========
+``u_read_gate``     ``ICGx8DC``     ``ren``    ``scan_en``    ``rclk``
+``u_write_gate``    ``ICGx8DC``     ``wen``    ``scan_en``    ``wclk``
+==================  ==============  =========  =============  ===========
+
+The enables are the macro's own ``ren_in`` and ``wen_in`` pins, after the
+collar's BIST select, so the gates add no logic to the enable paths. Each
+gate drives one 25 fF clock pin. At TT into 28 fF the kit's ICGx1 to ICGx3
+pass the 60 ps clock slew limit of sign-off, ICGx4 and ICGx5 give 55 and
+47 ps, and ICGx8DC gives 29 ps. ICGx8DC is used for its margin, at the cost
+of a 6.2 fF clock pin (ICGx5: 2.3 fF) and an enable setup of about 90 ps at
+SS (ICGx5: 52 ps), which the enable paths can carry (section 12.2). The
+gates are not opened by reset, because no register lies behind them and
+the registers that drive the enables are reset to 0.
+
+An ICG samples its enable while its clock is low and passes the next rising
+edge when the enable was high. A read or a write in a cycle therefore gets
+exactly the rising edge at which the macro samples it, as in 1.0, and a
+cycle with the enable low gets no edge. The 1.0 behaviour is unchanged
+because the macro does nothing at an edge with its enable low. In
+particular:
+
+- The read data changes only at a read edge and holds until the next read,
+  as in 1.0. Reads whose data is taken a cycle or more later (``bd_ram``'s
+  read register, which loads in every cycle) see the same word.
+- A read and a write to the same word in one cycle open both gates. The
+  macro still returns undefined data, and the slice's forward (section 4.6)
+  and ``bd_ram``'s held write (section 3.7) work on registered enables and
+  addresses, so the written value is returned as in 1.0.
+- BIST drives the macro's enables through the collar, so the at-speed March
+  and mask passes clock each port exactly on their accesses, on all 49
+  macros at once.
+- With ``scan_en`` at 1 both gates pass every clock edge, as every other
+  clock gate does in shift. The macro is not on a chain, and in scan test
+  the collar bypasses its read data (section 8), so its contents in test
+  are of no concern.
+- After a reset the enables are 0 and both gates stay closed. The first
+  access after reset raises the enable in its cycle and gets its edge. In a
+  four-state simulation the gate's latch is unknown until the first low
+  phase of the clock after the first reset edge has cleared the registers
+  that drive the enables. Edges that pass before then meet an unknown or
+  low enable at the macro, which does nothing with them, as with the random
+  enables on the free-running clock of 1.0.
+
+12.2 Clock tree and timing
+--------------------------
+
+The tree is built as in 1.0, except that the gates' clock pins stand in
+for the register files' own. Before clock tree synthesis the gates leave
+the clock net, and after it the two gates of each register file hang on a
+buffer of their own beside them, fed from the register tree a set number
+of levels above the leaf nearest the gates. The gate's delay (34 to 37 ps
+at SS, 18 to 20 ps at FF) comes on top of that branch, so the tap is taken
+one level higher than 1.0's, and the level is a setting of each level's
+flow.
+
+Each gated macro pin's clock must arrive at least 5 ps before the mean
+arrival at the level's flops, at SS and at FF, and the clock tree stage
+stops where one does not. The flops drive the macro's inputs, which need
+about 50 ps of hold, and take its read data. In 1.0 the slice's macro pins
+led the flops by 18 to 34 ps at SS and 5 to 17 ps at FF, and the top's by
+12.7 ps at SS and 4.0 ps at FF. The following table lists the taps and the
+leads of release 1.2 at the clock tree stage (run 30).
+
+=======  ======  ==============  ==============
+Level    Tap     Lead at SS      Lead at FF
+=======  ======  ==============  ==============
+slice    3       35 to 54 ps     17 to 34 ps
+top      3       8.6 ps          5.6 ps
+=======  ======  ==============  ==============
+
+The gate's enable must arrive its setup time before the gate's clock
+rises. That clock is the tap's, ahead of the macro's pins by the gate's
+delay, so the enable has less time than the macro's own enable pin had in
+1.0. The worst 1.0 enable path, ``bd_ram``'s write enable behind the
+address compare, had 324 ps of slack at SS, which leaves more than 200 ps
+after the longer setup and the earlier clock. The gating setup and hold
+checks are timed in every mode, since the constraints disable none of
+them. The memory read cycle keeps only the macro's access, its wire and at
+most three gates, since the ICG lies on the clock path and not in the read
+path.
+
+The constraints of 1.0 and 1.1 stand unchanged, with the slice's port
+budgets of 1.0.
+
+12.3 Power
+----------
+
+Power is judged on the 1.1 workload runs, with each slice instance at the
+top counted at the slice's own workload power, and the specification's
+fixed 1.5 mW for each slice macro and 1 mW for the top's included. The
+following table lists the targets of release 1.2.
+
+=========  ==========  ==========
+Level      1.1         1.2 target
+=========  ==========  ==========
+slice      39.6 mW     16 mW
+top        331.9 mW    140 mW
+=========  ==========  ==========
+
+The fixed per-macro figures (9 mW in a slice, 73 mW at the top with its
+slices) are the specification's allowance that sign-off adds for each
+macro, not a power of the layout, and no change of the design recovers
+them. The register
+files' clock power falls with the enable duty, and the rest of each level
+is unchanged by the gates.
+
+12.4 Layout
+-----------
+
+Both levels keep the 1.0 floorplan, so that integration sees the same
+abstracts: the outlines (slice 56.160 x 123.120 um, top 543.672 x
+166.050 um), the slices' places, the channels, the macro places and
+orientations, the supply grid, and every pin place, ``apb_irq`` on the
+track that release 1.1 gave it. Every 1.0 target holds at both levels.
