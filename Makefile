@@ -134,7 +134,7 @@ endef
 cts-slice: $(SLICE_RESULTS)/4_cts.odb
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_DEF) \
-    $(call content,slice_cts,$(addprefix $(SLICE_FLOW)/,cts_setup.tcl cts.tcl clock_spread.tcl))
+    $(call content,slice_cts,$(addprefix $(SLICE_FLOW)/,cts_setup.tcl cts.tcl clock_spread.tcl regfile_clock.tcl))
 	$(SLICE_ORFS) do-cts > $(SLICE_WORK)/cts.log 2>&1
 	$(call slice_reports,4_cts)
 
@@ -267,8 +267,8 @@ early-top: $(TOP_EARLY)
 # Benches and sign-off
 # ------------------------------------------------------------------------------
 
-# The benches of both levels and of the 1.1 top, which first needs its
-# patched sources, all run, and the target fails if any does
+# The benches of both levels, of the 1.1 top and of both 1.2 levels, whose
+# patched sources come first, all run, and the target fails if any does
 test:
 	status=0; \
 	signoff run -j $(NUM_CORES) signoff/svd_slice.toml --only lock,design,bench \
@@ -278,13 +278,19 @@ test:
 	$(MAKE) --no-print-directory irq-sources || status=1; \
 	signoff run -j $(NUM_CORES) signoff/ulithi_svd_irq.toml --only lock,design,bench \
 	    --out build/signoff/ulithi_svd_irq_bench || status=1; \
+	$(MAKE) --no-print-directory gated-sources || status=1; \
+	signoff run -j $(NUM_CORES) signoff/svd_slice_gated.toml --only lock,design,bench \
+	    --out build/signoff/svd_slice_gated_bench || status=1; \
+	signoff run -j $(NUM_CORES) signoff/ulithi_svd_gated.toml --only lock,design,bench \
+	    --out build/signoff/ulithi_svd_gated_bench || status=1; \
 	exit $$status
 
-# Both levels from RTL to GDS and views, then the 1.1 top by its ECO, the
-# slice's sign-off, then the 1.0 top's and the 1.1 top's, then every check of
-# the project's own on both tops. Each step runs to the end with its own log,
-# so one failure never hides a later one, and the target fails if any step
-# does.
+# Both levels from RTL to GDS and views, the 1.1 top by its ECO and both 1.2
+# levels from synthesis, with the released layouts compared byte for byte.
+# Then the sign-off of each level, every slice before the top that holds it,
+# and every check of the project's own on each top. Each step runs to the end
+# with its own log, so one failure never hides a later one, and the target
+# fails if any step does.
 SIGNOFF_LOGS  := build/signoff/logs
 SIGNOFF_JOBS  := 8
 
@@ -307,23 +313,34 @@ signoff:
 	    "$(NUM_CORES) layout threads, $(SIGNOFF_JOBS) sign-off jobs" | tee $(SIGNOFF_LOGS)/summary.txt; \
 	$(call signoff_step,layout,$(MAKE) --no-print-directory gds-slice views-slice gds-top views-top) \
 	$(call signoff_step,layout_irq,$(MAKE) --no-print-directory gds-irq views-irq) \
+	$(call signoff_step,layout_gated,$(MAKE) --no-print-directory gds-slice-gated views-slice-gated \
+	    gds-top-gated views-top-gated) \
+	$(call signoff_step,released,$(MAKE) --no-print-directory check-released) \
 	$(call signoff_step,equiv_slice,$(MAKE) --no-print-directory equiv-slice) \
 	$(call signoff_step,equiv_irq,$(MAKE) --no-print-directory equiv-irq) \
+	$(call signoff_step,equiv_slice_gated,$(MAKE) --no-print-directory equiv-slice-gated) \
+	$(call signoff_step,equiv_top_gated,$(MAKE) --no-print-directory equiv-top-gated) \
 	$(call signoff_step,floorplan,$(MAKE) --no-print-directory check-floorplan) \
+	$(call signoff_step,floorplan_gated,$(MAKE) --no-print-directory check-floorplan-gated) \
 	$(call signoff_step,svd_slice,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice.toml --out build/signoff/svd_slice) \
 	$(call signoff_step,ulithi_svd,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd.toml --out build/signoff/ulithi_svd) \
 	$(call signoff_step,ulithi_svd_irq,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_irq.toml --out $(IRQ_SIGNOFF)) \
+	$(call signoff_step,svd_slice_gated,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_gated.toml --out $(GSLICE_SIGNOFF)) \
+	$(call signoff_step,ulithi_svd_gated,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_gated.toml --out $(GTOP_SIGNOFF)) \
 	$(call signoff_step,checks,$(MAKE) --no-print-directory checks) \
 	$(call signoff_step,checks_irq,$(MAKE) --no-print-directory checks-irq) \
+	$(call signoff_step,checks_gated,$(MAKE) --no-print-directory checks-gated) \
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final) \
 	$(call signoff_step,flat_timing_irq,$(MAKE) --no-print-directory flat-timing-irq) \
-	for level in svd_slice ulithi_svd ulithi_svd_irq; do \
+	$(call signoff_step,flat_timing_gated,$(MAKE) --no-print-directory flat-timing-gated) \
+	for level in svd_slice ulithi_svd ulithi_svd_irq svd_slice_gated ulithi_svd_gated; do \
 	    grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$level.log || echo "SIGNOFF $$level: no verdict"; \
 	done | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	for level in checks checks_irq; do \
+	for level in checks checks_irq checks_gated; do \
 	    grep -h -E '^(PASS|FAIL) ' $(SIGNOFF_LOGS)/$$level.log | sed "s/^/  $$level: /"; \
 	done | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	for results in $(CHECKS)/flat_timing_final.txt $(IRQ_CHECKS)/flat_timing_final.txt; do \
+	for results in $(CHECKS)/flat_timing_final.txt $(IRQ_CHECKS)/flat_timing_final.txt \
+	               $(GATED_CHECKS)/flat_timing_final.txt; do \
 	    grep -h -E '^    \S+ +\S+ +(setup|hold) .*judged|^Result:' $$results 2>/dev/null \
 	        | sed -E "s|^ +||; s|^|  flat timing ($${results%/*}): |"; \
 	done | tee -a $(SIGNOFF_LOGS)/summary.txt; \
@@ -332,7 +349,10 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf build/svd_slice build/ulithi_svd build/ulithi_svd_irq build/flow
+	rm -rf build/svd_slice build/ulithi_svd build/ulithi_svd_irq build/gated build/svd_slice_gated \
+	    build/ulithi_svd_gated build/flow
 
 include flow/ulithi_svd_irq/flow.mk
+include flow/svd_slice_gated/flow.mk
+include flow/ulithi_svd_gated/flow.mk
 include flow/handoff.mk

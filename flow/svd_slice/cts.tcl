@@ -54,9 +54,13 @@ if {[llength $leaves] == 0} {
 
 # Both clock pins of a register file load 50 fF, several times a whole leaf of
 # flops, so each register file gets a strong buffer of its own beside its
-# pins. The buffer is fed from the tree two levels above the leaf nearest the
-# pins. The register file is then clocked 30 to 50 ps before the flops, which
-# covers most of its 50 ps hold time on the inputs and adds to the read path.
+# pins. The buffer is fed from the tree SLICE_REGFILE_LEVELS levels above the
+# leaf nearest the pins (2 unless set). The register file is then clocked 30
+# to 50 ps before the flops, which covers most of its 50 ps hold time on the
+# inputs and adds to the read path. Gated ports hang on the buffer by their
+# gates, whose own delay a higher tap takes back.
+source $::env(SLICE_FLOW)/regfile_clock.tcl
+set levels [expr {[info exists ::env(SLICE_REGFILE_LEVELS)] ? $::env(SLICE_REGFILE_LEVELS) : 2}]
 set db     [ord::get_db]
 set buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 set core   [$block getCoreArea]
@@ -65,7 +69,7 @@ set offset [ord::microns_to_dbu 3.0]
 set attached 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
         [lmap inst [$block getInsts] { expr {[$inst isBlock] ? $inst : [continue]} }]] {
-    set pins [lmap name {rclk wclk} { $inst findITerm $name }]
+    set pins [lmap name {rclk wclk} { regfile_clock_sink [$inst findITerm $name] }]
     lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 0
@@ -78,7 +82,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         }
     }
     set parent $best
-    foreach level {1 2} {
+    for {set level 0} {$level < $levels} {incr level} {
         set driver [lindex [lmap iterm [$parent getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
             error "cts: [$parent getName] above [$best getName] is not driven by a tree buffer"
@@ -94,7 +98,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     [$cell findITerm Y] connect $net
     foreach iterm $pins {
         if {[$iterm getNet] ne "NULL"} {
-            error "cts: [$inst getName]/[[$iterm getMTerm] getName] is already connected"
+            error "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is already connected"
         }
         $iterm connect $net
         incr attached
@@ -133,7 +137,9 @@ estimate_parasitics -placement
 
 # The stage stops where the flops' clock arrivals spread over more than 30 ps
 # at a corner, which keeps every port register well inside the window that
-# sign-off allows around the mean arrival
+# sign-off allows around the mean arrival. Each register file clock pin is
+# reported against the flops' mean, and where SLICE_REGFILE_LEAD_PS is set
+# the stage stops on a pin that leads it by less.
 source $::env(SLICE_FLOW)/clock_spread.tcl
 foreach corner $::env(CORNERS) {
     lassign [register_clock_spread core_clk $corner] earliest latest mean
@@ -141,5 +147,20 @@ foreach corner $::env(CORNERS) {
         $corner $earliest $latest $mean [expr {$latest - $earliest}]]
     if {$latest - $earliest > 30.0} {
         error "cts: flop clock arrivals spread over [expr {$latest - $earliest}] ps at $corner"
+    }
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"]] {
+        if {[get_property $pin lib_pin_name] ni {rclk wclk}} continue
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        set head "(core_clk ^) r "
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            error "cts: no arrival of core_clk at [get_full_name $pin] at $corner"
+        }
+        set lead [expr {$mean - ($early + $late) / 2}]
+        puts [format "Register file clock at %-4s %-44s %.1f ps before the flops' mean" \
+            $corner [get_full_name $pin] $lead]
+        if {[info exists ::env(SLICE_REGFILE_LEAD_PS)] && $lead < $::env(SLICE_REGFILE_LEAD_PS)} {
+            error "cts: [get_full_name $pin] leads the flops by $lead ps at $corner, under $::env(SLICE_REGFILE_LEAD_PS) ps"
+        }
     }
 }

@@ -54,14 +54,18 @@ if {[llength $leaves] == 0} {
 
 # Both clock pins load 50 fF, several times a whole leaf of flops, so the
 # register file gets a strong buffer of its own beside its pins, fed from the
-# tree two levels above the leaf nearest the pins. It is then clocked a little
-# before the flops, which covers part of its hold time on the inputs.
+# tree TOP_REGFILE_LEVELS levels above the leaf nearest the pins (2 unless
+# set). It is then clocked a little before the flops, which covers part of
+# its hold time on the inputs. Gated ports hang on the buffer by their gates,
+# whose own delay a higher tap takes back.
+source $::env(PROJECT_DIR)/flow/svd_slice/regfile_clock.tcl
+set levels [expr {[info exists ::env(TOP_REGFILE_LEVELS)] ? $::env(TOP_REGFILE_LEVELS) : 2}]
 set buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set offset [ord::microns_to_dbu 3.0]
 set attached 0
 foreach inst [$block getInsts] {
     if {![$inst isBlock] || [[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
-    set pins [lmap name {rclk wclk} { $inst findITerm $name }]
+    set pins [lmap name {rclk wclk} { regfile_clock_sink [$inst findITerm $name] }]
     lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 0
@@ -74,7 +78,7 @@ foreach inst [$block getInsts] {
         }
     }
     set parent $best
-    foreach level {1 2} {
+    for {set level 0} {$level < $levels} {incr level} {
         set driver [$parent getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             error "cts: [$parent getName] above [$best getName] is not driven by a tree buffer"
@@ -90,7 +94,7 @@ foreach inst [$block getInsts] {
     [$cell findITerm Y] connect $net
     foreach iterm $pins {
         if {[$iterm getNet] ne "NULL"} {
-            error "cts: [$inst getName]/[[$iterm getMTerm] getName] is already connected"
+            error "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is already connected"
         }
         $iterm connect $net
         incr attached
@@ -182,12 +186,14 @@ proc delay_loads {net master name loads} {
     return [$cell findITerm A]
 }
 
+# At most eight buffers: 1.0's slices took four, and the 1.2 slices, whose
+# flops lie about 30 ps deeper, take six.
 set delays 0
 while 1 {
     estimate_parasitics -placement
     set offset [dict get [clock_balance core_clk slow] offset]
     puts [format "Slice tree with %d delay buffers: offset %+.1f ps at slow" $delays $offset]
-    if {$offset <= 10.0 || $delays == 4} break
+    if {$offset <= 10.0 || $delays == 8} break
     set loads [lmap iterm [$root getITerms] { expr {[$iterm isInputSignal] && $iterm ne $slice_root ? $iterm : [continue]} }]
     delay_loads $root $delay_buffer register_delay_$delays $loads
     incr delays
@@ -250,3 +256,23 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Register file clock lead
+# ------------------------------------------------------------------------------
+
+# The register file's clock pins against the mean arrival at the top's flops,
+# which drive its inputs and take its read data. Where TOP_REGFILE_LEAD_PS is
+# set, the stage stops on a pin that leads by less.
+foreach corner $::env(CORNERS) {
+    set mean [lindex [register_clock_spread core_clk $corner] 2]
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"]] {
+        if {[get_property $pin lib_pin_name] ni {rclk wclk}} continue
+        set lead [expr {$mean - [pin_clock_arrival core_clk $pin $corner]}]
+        puts [format "Register file clock at %-4s %-36s %.1f ps before the flops' mean" \
+            $corner [get_full_name $pin] $lead]
+        if {[info exists ::env(TOP_REGFILE_LEAD_PS)] && $lead < $::env(TOP_REGFILE_LEAD_PS)} {
+            error "cts: [get_full_name $pin] leads the flops by $lead ps at $corner, under $::env(TOP_REGFILE_LEAD_PS) ps"
+        }
+    }
+}

@@ -12,7 +12,9 @@ set_wire_rc -clock -layer M5
 # slices' clock pins over 109 ps at SS. Their clock pins leave the clock net
 # here, and cts.tcl hangs the register file on the register tree and feeds
 # the slices from a balanced tree of their own once the register tree is
-# built.
+# built. Where the register file's ports are gated, their gates' clock pins
+# leave it instead.
+source $::env(PROJECT_DIR)/flow/svd_slice/regfile_clock.tcl
 set block [ord::get_db_block]
 set root  [[[$block findInst u_core_clk_mux.u_ao] findITerm Y] getNet]
 set detached [dict create fakeregfile_64x64 0 svd_slice 0]
@@ -22,10 +24,11 @@ foreach inst [$block getInsts] {
     if {![$inst isBlock] || ![dict exists $detached $master]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni [dict get $pin_names $master]} continue
-        if {[$iterm getNet] ne $root} {
+        set sink [regfile_clock_sink $iterm]
+        if {[$sink getNet] ne $root} {
             error "cts_setup: [$inst getName]/[[$iterm getMTerm] getName] is not on the core clock root"
         }
-        $iterm disconnect
+        $sink disconnect
         dict incr detached $master
     }
 }

@@ -63,7 +63,8 @@ endef
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_DEF) \
-    $(call content,top_cts,$(addprefix $(TOP_FLOW)/,cts_setup.tcl cts.tcl clock_balance.tcl))
+    $(call content,top_cts,$(addprefix $(TOP_FLOW)/,cts_setup.tcl cts.tcl clock_balance.tcl) \
+                $(SLICE_FLOW)/regfile_clock.tcl)
 	$(TOP_ORFS) do-cts > $(TOP_WORK)/cts.log 2>&1
 	$(call top_reports,4_cts)
 
