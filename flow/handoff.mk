@@ -40,9 +40,10 @@ endef
 # ------------------------------------------------------------------------------
 
 # The folder is emptied first, so the manifests list only what this run
-# copied. Release 1.1 changes only the top, whose views stand in a folder of
-# their own beside those of 1.0.
-handoff: gds-slice views-slice gds-top views-top gds-irq views-irq
+# copied. Release 1.1 changes only the top, and release 1.2 both levels,
+# whose views stand in folders of their own beside those of 1.0.
+handoff: gds-slice views-slice gds-top views-top gds-irq views-irq \
+         gds-slice-gated views-slice-gated gds-top-gated views-top-gated
 	rm -rf $(HANDOFF)
 	$(call handoff_level,svd_slice,$(SLICE_FINAL),$(SLICE_VIEWS),constraints,$(HANDOFF))
 	$(call handoff_level,ulithi_svd,$(TOP_FINAL),$(TOP_VIEWS),constraints,$(HANDOFF))
@@ -50,4 +51,8 @@ handoff: gds-slice views-slice gds-top views-top gds-irq views-irq
 	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 	$(call handoff_level,ulithi_svd,$(IRQ_FINAL),$(IRQ_VIEWS),$(IRQ_SRC)/constraints,$(HANDOFF)/release_1.1)
 	python3 scripts/handoff_manifest.py $(HANDOFF)/release_1.1 --levels ulithi_svd \
+	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+	$(call handoff_level,svd_slice,$(GSLICE_FINAL),$(GSLICE_VIEWS),$(GATED_SRC)/constraints,$(HANDOFF)/release_1.2)
+	$(call handoff_level,ulithi_svd,$(GTOP_FINAL),$(GTOP_VIEWS),$(GATED_SRC)/constraints,$(HANDOFF)/release_1.2)
+	python3 scripts/handoff_manifest.py $(HANDOFF)/release_1.2 --levels svd_slice ulithi_svd \
 	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)

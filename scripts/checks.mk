@@ -85,10 +85,12 @@ checks-reset: $(CELL_MODELS)
 # Netlist structure
 # ------------------------------------------------------------------------------
 
+LATENCY_BENCH_LOGS ?= build/signoff/ulithi_svd*/bench/run*.log
+
 checks-latency:
 	@mkdir -p $(CHECKS)
 	python3 scripts/check_latency.py $(SLICE_CHECK_V) \
-	    --bench-log 'build/signoff/ulithi_svd*/bench/run*.log' | tee $(CHECKS)/latency.txt
+	    --bench-log '$(LATENCY_BENCH_LOGS)' | tee $(CHECKS)/latency.txt
 
 checks-readpath:
 	@mkdir -p $(CHECKS)
@@ -124,6 +126,7 @@ FLAT_STAGE      ?= final
 FLAT_WORK       := $(CHECKS)/flat/$(FLAT_STAGE)
 SLICE_LEF       ?= build/svd_slice/views/svd_slice.lef
 TOP_FINAL_SPEF  ?= build/signoff/ulithi_svd/parasitics/PROCESS.spef
+SLICE_FINAL_SPEF ?= build/signoff/svd_slice/parasitics/PROCESS.spef
 TOP_PLACED_DEF  ?= build/ulithi_svd/placed.def
 SLICE_PLACED_DEF ?= build/svd_slice/placed.def
 
@@ -134,7 +137,7 @@ FLAT_INPUTS     := --top-netlist $(TOP_PLACED_V) --slice-netlist $(SLICE_PLACED_
 else
 FLAT_INPUTS     := --top-netlist $(TOP_FINAL_V) --slice-netlist $(SLICE_FINAL_V) --propagated \
                    --top-spef $(TOP_FINAL_SPEF) \
-                   --slice-spef build/signoff/svd_slice/parasitics/PROCESS.spef
+                   --slice-spef $(SLICE_FINAL_SPEF)
 endif
 
 flat-timing:

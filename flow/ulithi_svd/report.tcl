@@ -31,7 +31,12 @@ if {$routed} {
 } else {
     estimate_parasitics -placement
 }
-read_sdc constraints/ulithi_svd_$mode.sdc
+# Mode constraints, from the patched copy for a later release
+set sdc_dir constraints
+if {[info exists ::env(TOP_MODE_SDC_DIR)]} {
+    set sdc_dir $::env(TOP_MODE_SDC_DIR)
+}
+read_sdc $sdc_dir/ulithi_svd_$mode.sdc
 if {!$routed} {
     estimate_parasitics -placement
 }
