@@ -37,3 +37,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 28_release_1_1_signoff,2026-12-23,svd_slice,signoff,0.139,0.000,0.013,,0,3664,10979,8c0583d,clean make signoff from a fresh clone: SIGNOFF PASS svd_slice (29 passed); GDS equal to runs 21 to 23
 28_release_1_1_signoff,2026-12-23,ulithi_svd,signoff,0.076,0.000,0.014,,0,6382,27541,8c0583d,clean make signoff from a fresh clone: SIGNOFF PASS ulithi_svd (30 passed); GDS equal to runs 21 to 23; own checks and flat timing PASS
 28_release_1_1_signoff,2026-12-23,ulithi_svd_irq,signoff,0.076,0.000,0.013,,0,6413,27756,8c0583d,clean make signoff from a fresh clone: SIGNOFF PASS ulithi_svd_irq (31 passed); ECO 317 added 0 moved 605 rerouted; own checks, equivalence and flat timing PASS; 89.0 min in all
+29_power_analysis_1_1,2026-12-23,svd_slice+ulithi_svd_irq,analysis,,,,,,,,381415e,workload power of release 1.1 by part from the signed-off reports: register file clock pins 27.45 of 39.64 mW in the slice; estimate after gating 13.90 mW slice and 121.67 mW top
