@@ -1689,22 +1689,24 @@ the clock net, and after it the two gates of each register file hang on a
 buffer of their own beside them, fed from the register tree a set number
 of levels above the leaf nearest the gates. The gate's delay (34 to 37 ps
 at SS, 18 to 20 ps at FF) comes on top of that branch, so the tap is taken
-one level higher than 1.0's, and the level is a setting of each level's
-flow.
+higher than 1.0's (two levels above the leaf), and the level is a setting
+of each level's flow. The 1.2 slice's flops lie about 30 ps deeper than
+1.0's, so the top puts six delay buffers ahead of its register tree in
+place of four, and its register file taps four levels up.
 
 Each gated macro pin's clock must arrive at least 5 ps before the mean
 arrival at the level's flops, at SS and at FF, and the clock tree stage
 stops where one does not. The flops drive the macro's inputs, which need
-about 50 ps of hold, and take its read data. In 1.0 the slice's macro pins
-led the flops by 18 to 34 ps at SS and 5 to 17 ps at FF, and the top's by
-12.7 ps at SS and 4.0 ps at FF. The following table lists the taps and the
-leads of release 1.2 at the clock tree stage (run 30).
+about 50 ps of hold, and take its read data. At the clock tree stage of 1.0
+the slice's macro pins led the flops by 15 to 33 ps at SS and 4 to 17 ps at
+FF, and the top's by 12.7 ps at SS and 4.0 ps at FF. The following table
+lists the taps and the leads of release 1.2 at the same stage (run 30).
 
 =======  ======  ==============  ==============
 Level    Tap     Lead at SS      Lead at FF
 =======  ======  ==============  ==============
-slice    3       35 to 54 ps     17 to 34 ps
-top      3       8.6 ps          5.6 ps
+slice    3       44 to 65 ps     19 to 40 ps
+top      4       43.6 ps         16.1 ps
 =======  ======  ==============  ==============
 
 The gate's enable must arrive its setup time before the gate's clock

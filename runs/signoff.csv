@@ -13,6 +13,20 @@ svd_slice,setup_slack_ns,0.139148
 svd_slice,synth_cells,10979
 svd_slice,timed_endpoints,16438
 svd_slice,wire_length_um,95285
+svd_slice_gated,bench_bist_cycles,2564
+svd_slice_gated,bench_pass_cycles,2
+svd_slice_gated,cell_area_um2,1984.31
+svd_slice_gated,core_area_um2,6531.84
+svd_slice_gated,die_area_um2,6914.42
+svd_slice_gated,excepted_endpoints,0
+svd_slice_gated,exceptions,5
+svd_slice_gated,hold_slack_ns,0.013338
+svd_slice_gated,period_ns,1.176
+svd_slice_gated,power_mw,13.7868
+svd_slice_gated,setup_slack_ns,0.126517
+svd_slice_gated,synth_cells,10995
+svd_slice_gated,timed_endpoints,16486
+svd_slice_gated,wire_length_um,94749.1
 ulithi_svd,bench_bist_cycles,2398
 ulithi_svd,bench_cycles,183597
 ulithi_svd,bench_step_cycles,42
@@ -30,6 +44,23 @@ ulithi_svd,setup_slack_ns,0.076282
 ulithi_svd,synth_cells,27541
 ulithi_svd,timed_endpoints,55812
 ulithi_svd,wire_length_um,300914
+ulithi_svd_gated,bench_bist_cycles,2398
+ulithi_svd_gated,bench_cycles,183597
+ulithi_svd_gated,bench_step_cycles,42
+ulithi_svd_gated,bench_sweeps,102
+ulithi_svd_gated,cell_area_um2,6374
+ulithi_svd_gated,core_area_um2,81336.7
+ulithi_svd_gated,die_area_um2,90276.7
+ulithi_svd_gated,excepted_endpoints,530
+ulithi_svd_gated,exceptions,14
+ulithi_svd_gated,hold_slack_ns,0.012339
+ulithi_svd_gated,max_delays_ns,1.176
+ulithi_svd_gated,period_ns,1.176
+ulithi_svd_gated,power_mw,120.669
+ulithi_svd_gated,setup_slack_ns,0.04944
+ulithi_svd_gated,synth_cells,27661
+ulithi_svd_gated,timed_endpoints,56089
+ulithi_svd_gated,wire_length_um,303675
 ulithi_svd_irq,bench_bist_cycles,2398
 ulithi_svd_irq,bench_cycles,183597
 ulithi_svd_irq,bench_step_cycles,42
