@@ -38,3 +38,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 28_release_1_1_signoff,2026-12-23,ulithi_svd,signoff,0.076,0.000,0.014,,0,6382,27541,8c0583d,clean make signoff from a fresh clone: SIGNOFF PASS ulithi_svd (30 passed); GDS equal to runs 21 to 23; own checks and flat timing PASS
 28_release_1_1_signoff,2026-12-23,ulithi_svd_irq,signoff,0.076,0.000,0.013,,0,6413,27756,8c0583d,clean make signoff from a fresh clone: SIGNOFF PASS ulithi_svd_irq (31 passed); ECO 317 added 0 moved 605 rerouted; own checks, equivalence and flat timing PASS; 89.0 min in all
 29_power_analysis_1_1,2026-12-23,svd_slice+ulithi_svd_irq,analysis,,,,,,,,381415e,workload power of release 1.1 by part from the signed-off reports: register file clock pins 27.45 of 39.64 mW in the slice; estimate after gating 13.90 mW slice and 121.67 mW top
+30_release_1_2_layout,2026-12-23,svd_slice_gated,signoff,0.127,0.000,0.013,,0,1984,10995,4c460d5,1.2 slice laid out again on the 1.0 outline with gated register file clocks (tap 3 levels): SIGNOFF PASS (30 passed) with --record; power 13.79 mW (1.1: 39.64)
+30_release_1_2_layout,2026-12-23,ulithi_svd_gated,signoff,0.049,0.000,0.012,,0,6374,27661,4c460d5,1.2 top laid out again on the 1.0 floorplan with 1.1 pins (tap 4 levels; 6 delay buffers): SIGNOFF PASS (31 passed) with --record; power 120.67 mW (1.1: 331.89); first try failed frozen pins (274 moved)
