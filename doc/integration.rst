@@ -616,3 +616,74 @@ which grows from 151 to 179 flops and still inverts, and the 10 in the core
 domain join scan bit 78, which grows from 322 to 332 and keeps its
 polarity. The new flops hang on existing leaves of the clock trees. The
 other chains, and the clock tree, are those of 1.0.
+
+12 Release 1.2
+==============
+
+Release 1.2 gates the clocks of every register file port with an ICG
+enabled by that port's access (Ulithi-SVD block specification, section
+12). Both levels were synthesized and laid out again on the 1.0 floorplan.
+``make handoff`` writes their views into ``build/handoff/release_1.2/``,
+with one folder for each level and a manifest, in the same form as the
+1.0 views of section 1.
+
+12.1 What does not change
+-------------------------
+
+The following are those of release 1.1, and the 1.2 sign-off holds the
+outline and every pin's shape and order to the signed-off 1.1 top and 1.0
+slice.
+
+* The ports, their pins and places, ``apb_irq`` included (section 11.1),
+  and the top's outline of 543.672 x 166.050 um.
+* The slice's outline (56.160 x 123.120 um), its pins and port budgets
+  (sections 2 and 3), and the slices' places and channels.
+* The 49 macros' places and orientations (section 4), the supply grid and
+  the bump plan of section 9.
+* The clocks, resets, modes and the APB registers of 1.1, the BIST
+  sequence, its cycle count (2,398 cycles in the top bench) and its fault
+  reports.
+* The scan ports and chain count. The slice's chains hold 246 flops (242
+  in chain 7) as before, and the top's 179 (scan bit 64, inverting), 322
+  (bits 65 to 86) and 313 (bit 87, inverting).
+
+12.2 Clocks
+-----------
+
+The slice's views give a deeper tree than 1.0's, since the slice was laid
+out again. The top delays its own register tree by six buffers in place of
+four to balance it. The slice's figures at SS are the following (run 30).
+
+=======================================  ==========  ==========
+Figure (ps), SS                          1.0, 1.1    1.2
+=======================================  ==========  ==========
+Earliest sink, a register file's clock   108.7       105.4
+Latest flop                              159.2       192.6
+=======================================  ==========  ==========
+
+Each register file's clock pins lead the mean arrival at the flops of
+their level by 44 to 65 ps at SS and 19 to 40 ps at FF in the slice, and
+by 43.6 ps and 16.1 ps at the top, at the clock tree stage.
+
+12.3 Power
+----------
+
+Power is taken as in section 9, on the same workload runs, with each
+slice at the power of its own run. The following table gives the figures
+of run 30 against those of 1.1.
+
+=====  ==========  ==========  ===============  ===============
+Level  1.1 (mW)    1.2 (mW)    1.2 VDD drop     1.2 VSS drop
+=====  ==========  ==========  ===============  ===============
+slice  39.64       13.79       0.10%            0.10%
+top    331.89      120.67      0.40% (2.8 mV)   0.45% (3.1 mV)
+=====  ==========  ==========  ===============  ===============
+
+Of the slice's 13.79 mW, 9 mW is the specification's fixed figure for its
+six register files and 1.69 mW their gated clock pins. The register files'
+enables are high on 5.4 to 6.7% of the cycles in the slice bench's
+workload, and the top's figure rests on that duty, because the top's bench
+does not show the enables inside the slices (run 29). A workload that
+keeps the register files busier raises the power by up to 4.3 mW for each
+register file whose ports are accessed in every cycle. These figures rest on the register
+files' typical-only views and are estimates.

@@ -109,16 +109,17 @@ The project's own checks passed on both 1.2 levels as signed off (``make
 checks-gated``): scan shift through all 88 chains (slice 8 x 242 to 246,
 equal in every instance, top 24 of 179 to 322), the four-state reset, read
 to write-back 6 cycles and pass-through 2, the read path of every macro
-within one cell, SLVT 0.9% of the slice's cells and 8.8% of the top's. Both
+within one cell, SLVT 0.9% of the slice's cells and 8.8% of the top's, and
+BIST on the 1.2 RTL in 2,398 cycles with 49 of 49 stuck and 48 of 48 mask
+faults reported over APB. Both
 1.2 netlists are proved equal to the 1.2 RTL (``make equiv-slice-gated``,
 ``make equiv-top-gated``), and both placed levels pass the floorplan check.
 
 3 Not checked
 -------------
 
-The flat timing of the 1.2 top and the BIST simulation of the project's
-checks were still running when this record was written; the release run
-gives them. DRC ran on sign-off's sampled windows only. The enables'
+The flat timing of the 1.2 top was still running when this record was
+written; the release run gives it. DRC ran on sign-off's sampled windows only. The enables'
 duty in the slices of the top's workload cannot be seen (run 29), so the
 top's power rests on the slice bench's duty.
 

@@ -11,6 +11,9 @@ six SEC-DED protected two-port SRAMs. The block has 49 SRAM macros, memory
 BIST on all of them at speed, full scan and an APB3 port for settings and
 status. Release 1.1 adds a level interrupt, `apb_irq`, with an enable and a
 pending register, made as a functional ECO on the routed release 1.0 top.
+Release 1.2 clocks each register file port only in the cycles that access
+it, which takes the workload power from 331.9 to 120.7 mW with the same
+outline and pins.
 
 ![Ulithi-SVD top, routed](doc/img/ulithi_svd.png)
 
@@ -22,6 +25,8 @@ fill, taps and the supply grid are not drawn. One routed slice is in
 `doc/img/svd_slice.png`. The 1.1 top has the same floorplan;
 `doc/img/ulithi_svd_irq_eco.png` shows the cells that its ECO added (red)
 among the 1.0 cells around the APB logic, and the new pin (yellow).
+`doc/img/ulithi_svd_gated.png` and `doc/img/svd_slice_gated.png` show the
+routed 1.2 top and slice of run 30, on the same floorplan.
 
 ## Targets
 
@@ -80,6 +85,13 @@ the project's checks, the equivalence of the 1.1 netlist with its RTL and
 the flat timing of both tops. The slice's and the 1.0 top's GDS came out
 byte for byte as in release 1.0. `signoff/pending` is empty, and no bench
 run fails.
+
+Release 1.2 is signed off in the working build (run 30 at commit 4c460d5):
+SIGNOFF PASS on the 1.2 slice (30 checks) and the 1.2 top (31), each with
+its project checks and proofs. The whole `make signoff` of all five
+configurations from a fresh clone (run 31) had not ended when this was
+written, so release 1.2 is not yet signed off by the release run; see its
+section below.
 
 ## Release 1.0
 
@@ -163,6 +175,62 @@ The slice, the outline, the 49 macros and every 1.0 cell's place are those
 of 1.0. The 1.0 figures of the targets table above hold for the 1.1 top
 except where this table gives its own.
 
+## Release 1.2
+
+Release 1.2 has no tag yet. Its sources, flows and sign-off
+configurations stand complete from commit 4c460d5, which run 30 signed off
+in the working build.
+
+Each register file's `rclk` and `wclk` ran in every cycle in 1.0 and 1.1
+and took 27.4 of the slice's 39.6 mW, while the enables are high on about
+6% of the cycles (run 29). Release 1.2 gates each port's clock with an
+`ICGx8DC` cell enabled by the macro's own enable and tested by `scan_en`,
+in both levels (block specification, section 12). The interface, modes,
+cycle budgets and BIST are unchanged.
+
+* The RTL change is one patch, `eco/ulithi_svd_gated.patch`, which make
+  applies to a copy of the 1.1 sources in `build/gated/src/`
+  (`make gated-sources`). The bench is the 1.1 bench.
+* Both levels are synthesized and laid out again with the 1.0 scripts on
+  the 1.0 floorplan (`flow/svd_slice_gated/`, `flow/ulithi_svd_gated/`):
+  the slice on 1.0's outline, the top with every pin put back at its 1.1
+  place. The clock tree scripts of 1.0 hang a gated port by its gate and
+  take the tap level as a setting. With their defaults the 1.0 and 1.1
+  GDS stay byte for byte as released (`make check-released`).
+* `signoff/svd_slice_gated.toml` and `signoff/ulithi_svd_gated.toml`
+  include the locked limits unchanged, hold the outline and every pin to
+  the signed-off 1.0 slice and 1.1 top (`frozen`), set the power goals and
+  plant one gate fault that the bench must catch.
+* `make equiv-slice-gated` and `make equiv-top-gated` prove both 1.2
+  netlists equal to the 1.2 RTL, and `make checks-gated` and
+  `make flat-timing-gated` run the project's own checks on them.
+
+The 1.2 targets are the 1.0 targets and the power goals, as the following
+table gives against run 30 (commit 4c460d5, working build);
+`runs/30_release_1_2_layout.rst` has the whole before-and-after table.
+
+| Target | Limit | Slice 1.2 | Top 1.2 | Source |
+| --- | --- | --- | --- | --- |
+| Power at the workload | slice <= 16 mW, top <= 140 mW | 13.79 mW (1.1: 39.64) | 120.67 mW (1.1: 331.89) | sign-off goals |
+| Setup at SS, every mode | slack >= 0 | +0.127 ns (1.1: +0.139) | +0.049 ns (1.1: +0.076) | sign-off |
+| Hold at SS and FF, every mode | slack >= 0 | +0.013 ns at FF | +0.012 ns at FF | sign-off |
+| Outline and pins | as 1.0 and 1.1 | unchanged | unchanged, `apb_irq` at its 1.1 place | sign-off frozen |
+| Slice start utilization | 53% | 53.34% of the 1.0 core | . | flow report |
+| Static IR drop | slice 1.0%, top 2.0% | 0.10% / 0.10% | 0.40% / 0.45% | sign-off |
+| Register file clock lead | >= 5 ps at SS and FF | 44 to 65 ps, 19 to 40 ps | 43.6 ps, 16.1 ps | clock tree stage |
+| Memory read cycle | macro + wire + 3 cells | 1 cell | 1 cell | `make checks-gated` |
+| Scan chains | <= 400 flops | 8 x 242 to 246 | 24 of 179 to 322 | `make checks-gated` |
+| SLVT share | <= 28% | 0.9% | 8.8% | `make checks-gated` |
+| BIST cycles | <= 20,000 | 2,564 (slice bench) | 2,398 | sign-off bench |
+| Coverage | 90% lines and branches | 100% / 98.9% | 98.05% / 94.68% | sign-off |
+| Mutants | 85% all, 70% control | 93.3% / 95% | 90% / 85% | sign-off |
+| Equal to the 1.2 RTL | proved | EQUIVALENT | EQUIVALENT | `make equiv-*-gated` |
+
+The top's power counts each slice at the slice bench's workload, whose
+register file enables run at 5.8 to 6.7%. The top's bench cannot show the
+enables inside the slices, so the top's figure rests on that duty (run
+29).
+
 ### RTL freeze
 
 The RTL is frozen from the commit that declares it ("Declare RTL freeze").
@@ -179,7 +247,9 @@ only through its patch. The design leaves this outline:
 
 ## Closed and open
 
-Closed: sign-off of both levels of 1.0 and of the 1.1 top in every mode at
+Closed: the 1.2 power goals (slice 13.79 of 16 mW, top 120.67 of 140 mW)
+with SIGNOFF PASS on both 1.2 levels and every own check in the working
+build (run 30); sign-off of both levels of 1.0 and of the 1.1 top in every mode at
 SS, TT and FF from one `make signoff` on a fresh clone, the slice outline at
 53% of the placed netlist, the top's memory read cycle within three cells,
 reproducible GDS, the hand-off views of both releases (`make handoff`),
@@ -233,6 +303,23 @@ Open, each with its reason:
   is written from the RTL change, not derived. The proof of the 1.1
   netlist against the patched RTL would fail if it missed one, and it
   passed.
+* Release 1.2: the release run from a fresh clone (`make signoff` of all
+  five configurations) did not end in the session that made the release,
+  so only the working build's run 30 signs it off. The flat timing of the
+  1.2 top was not finished for run 30 either.
+* Release 1.2 gates only the register file clocks. Run 29 found the other
+  parts that a further fix could reach: the top's own registers not behind
+  a gate (4.1 mW, 3,475 of them mostly holding) and the slice's (0.38 mW).
+  Synthesis leaves the enables of kept registers as multiplexers, and the
+  keep policy is what sign-off's register checks need, so these would need
+  hand gating in eight signed-off modules, for about 3% of the 1.2 top.
+  They were not taken.
+* A new mutant survives in the 1.2 slice: the write gate's clock inverted,
+  which moves the write half a cycle and cannot be seen at the ports
+  without delays. The 1.2 bench is the locked 1.1 bench, so no test was
+  added (run 30).
+* The 1.2 top's flops spread over 45 ps at SS once routed, so its flow
+  bound is 50 ps against 1.0's 40; sign-off's port register window passed.
 
 ## Documents
 
@@ -244,15 +331,22 @@ Open, each with its reason:
 | `doc/checks.rst` | The project's own checks of targets that sign-off does not measure |
 | `runs/` | Table of runs (`runs.csv`) and a record of each run that decided something |
 | `results/` | Hand-off results: scan shift and BIST simulations, flat timing (generated by `make results`) |
-| `eco/` | Release 1.1: the patch on the 1.0 sources and the list of 1.0 registers whose logic it changes |
+| `eco/` | Release 1.1: the patch on the 1.0 sources and the list of 1.0 registers whose logic it changes; release 1.2: the patch on the 1.1 sources |
 | `tools/README.rst` | Tool versions and which tool runs each step |
 
 ## Building and testing
 
-The test command is `make test`. It runs the benches of both levels and of
-the 1.1 top, on its patched sources, through the sign-off command.
+The test command is `make test`. It runs the benches of both levels, of
+the 1.1 top and of both 1.2 levels, on their patched sources, through the
+sign-off command.
 
-`make signoff` is the whole sign-off of both releases. It builds both levels
+`make signoff` is the whole sign-off of all three releases. Beside what
+follows for 1.0 and 1.1, it builds both 1.2 levels (`gds-slice-gated`,
+`views-slice-gated`, `gds-top-gated`, `views-top-gated`), compares the 1.0
+and 1.1 GDS with the released checksums (`check-released`), proves and
+checks both 1.2 levels, signs off the 1.2 slice before the 1.2 top, and
+runs `make checks-gated` and `make flat-timing-gated`. The 1.2 steps add
+about 45 minutes, most of it the 1.2 top's sign-off (32 minutes in run 30). It builds both levels
 of 1.0 from RTL to GDS and hand-off views (`gds-slice`, `views-slice`,
 `gds-top`, `views-top`), then the 1.1 top by its ECO on the 1.0 top
 (`gds-irq`, `views-irq`), proves the placed slice and the 1.1 top equal to
@@ -272,7 +366,8 @@ that names the commit, the three sign-off verdicts and each check's result
 
 `make handoff` gathers the views for chip integration into
 `build/handoff/` with a manifest (`doc/integration.rst`, section 1), the 1.1
-top's in `build/handoff/release_1.1/` (section 11), and
+top's in `build/handoff/release_1.1/` (section 11), both 1.2 levels' in
+`build/handoff/release_1.2/` (section 12), and
 `make results RESULTS_RUN=N` writes the hand-off results into `results/`.
 `make place-slice` and `make place-top` take each level from RTL to
 placement. Results go to `build/`, which may be a link to a cache folder; a
@@ -286,17 +381,21 @@ GDS and views in it as well, a clean clone with an empty `HOME` passed 17
 of 17 steps in 1,298 s (21.6 minutes, at commit 8c0583d), over the aim of
 20 minutes, so GDS and views left CI and are built by `make signoff` alone.
 Without them a clean clone passed 16 of 16 steps in 1,136 s (18.9
-minutes, at commit 01ea1c7), inside the aim.
+minutes, at commit 01ea1c7), inside the aim. Release 1.2 adds a step that
+applies its patch and the two 1.2 benches to `make test`; CI's time with
+them is not yet measured here, and if it passes 20 minutes the coverage and
+mutant steps are the next to leave CI for `make signoff`.
 
 The project needs these installed tools:
 
-* `signoff`, the sign-off command, which judges both levels and the 1.1
-  top (`signoff/svd_slice.toml`, `signoff/ulithi_svd.toml`,
-  `signoff/ulithi_svd_irq.toml`). Only its SIGNOFF PASS counts as signed
+* `signoff`, the sign-off command, which judges both levels, the 1.1
+  top and both 1.2 levels (`signoff/svd_slice.toml`,
+  `signoff/ulithi_svd.toml`, `signoff/ulithi_svd_irq.toml`,
+  `signoff/svd_slice_gated.toml`, `signoff/ulithi_svd_gated.toml`). Only its SIGNOFF PASS counts as signed
   off.
 * OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
   Yosys, Verilator and KLayout.
 * The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`. Only `tools/` names them.
 * Python 3 with NumPy for the model (`model/`), and `patch`, which applies
-  the 1.1 patch.
+  the 1.1 and 1.2 patches.
