@@ -84,7 +84,7 @@ Setup mbist, SS / FF (ns)                  .139/.247  .127/.248  .076/.336   .04
 Setup shift, SS / FF (ns)                  2.17/2.53  2.11/2.47  3.24/3.99   2.85/3.78
 TNS, every mode and corner (ns)            0          0          0           0
 Hold, every mode, SS / FF (ns)             .037/.013  .033/.013  .036/.013   .031/.012
-Flat timing, every mode                    .          .          met         see below
+Flat timing, every mode, SS/FF (ns)        .          .          .076/.013   .049/.012
 Cells synthesized / placed                 10,979     10,995     27,756      27,661
                                            13,098     13,146     45,374      44,395
 Cell area (um2)                            1,978.8    1,984.3    6,413.0     6,374.0
@@ -115,11 +115,16 @@ faults reported over APB. Both
 1.2 netlists are proved equal to the 1.2 RTL (``make equiv-slice-gated``,
 ``make equiv-top-gated``), and both placed levels pass the floorplan check.
 
+The flat timing of the 1.2 top with its eight slices (``make
+flat-timing-gated``) passed in every mode: setup +0.049 ns at SS, hold
++0.031 ns at SS and +0.012 ns at FF, the same worst figures as the top's
+sign-off. A fresh clone of commit 4c460d5 built the same 1.2 GDS of both
+levels byte for byte (slice 3d8435b6, top e6e1e68a).
+
 3 Not checked
 -------------
 
-The flat timing of the 1.2 top was still running when this record was
-written; the release run gives it. DRC ran on sign-off's sampled windows only. The enables'
+DRC ran on sign-off's sampled windows only. The enables'
 duty in the slices of the top's workload cannot be seen (run 29), so the
 top's power rests on the slice bench's duty.
 

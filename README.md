@@ -225,6 +225,7 @@ table gives against run 30 (commit 4c460d5, working build);
 | Coverage | 90% lines and branches | 100% / 98.9% | 98.05% / 94.68% | sign-off |
 | Mutants | 85% all, 70% control | 93.3% / 95% | 90% / 85% | sign-off |
 | Equal to the 1.2 RTL | proved | EQUIVALENT | EQUIVALENT | `make equiv-*-gated` |
+| Flat timing, every mode | slack >= 0 | . | setup +0.049 ns (SS), hold +0.031 ns (SS), +0.012 ns (FF) | `make flat-timing-gated` |
 
 The top's power counts each slice at the slice bench's workload, whose
 register file enables run at 5.8 to 6.7%. The top's bench cannot show the
@@ -305,8 +306,8 @@ Open, each with its reason:
   passed.
 * Release 1.2: the release run from a fresh clone (`make signoff` of all
   five configurations) did not end in the session that made the release,
-  so only the working build's run 30 signs it off. The flat timing of the
-  1.2 top was not finished for run 30 either.
+  so only the working build's run 30 signs it off. A fresh clone built the
+  same 1.2 GDS byte for byte.
 * Release 1.2 gates only the register file clocks. Run 29 found the other
   parts that a further fix could reach: the top's own registers not behind
   a gate (4.1 mW, 3,475 of them mostly holding) and the slice's (0.38 mW).
