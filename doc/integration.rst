@@ -687,3 +687,10 @@ does not show the enables inside the slices (run 29). A workload that
 keeps the register files busier raises the power by up to 4.3 mW for each
 register file whose ports are accessed in every cycle. These figures rest on the register
 files' typical-only views and are estimates.
+
+The typical Liberty view of each 1.2 level in the hand-off carries that
+power (``scripts/liberty_power.py``): the level's leakage as
+``cell_leakage_power`` and the rest as internal energy on ``core_clk``,
+half at each edge, so that a tool that reads the view at 850 MHz finds the
+signed-off figure. Power was measured at TT only, so the SS and FF views
+carry none, and the 1.0 and 1.1 views are left as they were.

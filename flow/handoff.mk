@@ -41,7 +41,9 @@ endef
 
 # The folder is emptied first, so the manifests list only what this run
 # copied. Release 1.1 changes only the top, and release 1.2 both levels,
-# whose views stand in folders of their own beside those of 1.0.
+# whose views stand in folders of their own beside those of 1.0. The 1.2
+# typical views take the workload power that their sign-off measured at TT,
+# so 1.2's sign-off runs must have been made first.
 handoff: gds-slice views-slice gds-top views-top gds-irq views-irq \
          gds-slice-gated views-slice-gated gds-top-gated views-top-gated
 	rm -rf $(HANDOFF)
@@ -54,5 +56,9 @@ handoff: gds-slice views-slice gds-top views-top gds-irq views-irq \
 	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 	$(call handoff_level,svd_slice,$(GSLICE_FINAL),$(GSLICE_VIEWS),$(GATED_SRC)/constraints,$(HANDOFF)/release_1.2)
 	$(call handoff_level,ulithi_svd,$(GTOP_FINAL),$(GTOP_VIEWS),$(GATED_SRC)/constraints,$(HANDOFF)/release_1.2)
+	python3 scripts/liberty_power.py $(HANDOFF)/release_1.2/svd_slice/svd_slice_typical.lib \
+	    $(GSLICE_SIGNOFF)/report.json
+	python3 scripts/liberty_power.py $(HANDOFF)/release_1.2/ulithi_svd/ulithi_svd_typical.lib \
+	    $(GTOP_SIGNOFF)/report.json
 	python3 scripts/handoff_manifest.py $(HANDOFF)/release_1.2 --levels svd_slice ulithi_svd \
 	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
