@@ -99,8 +99,13 @@ Where setup fell, the worst path is the same kind as in 1.1. In the slice it
 is ``core_rst_n`` into a 1.0 clock gate's enable (``u_merge.u_old_x2``, 1.1:
 ``u_ctrl.g_entry[0]``), 126.5 against 139.1 ps. At the top it is the FMA's
 stage 2 into ``u_chase.u_fma.s3_leading[1]``, 49.4 against 76.3 ps, in a
-netlist synthesized and placed again. Hold at FF is 12.3 ps at the top, 1.2
-ps under 1.1, the least margin of any check. ``scripts/power_parts.py``
+netlist synthesized and placed again. Func and mbist have the same worst
+paths. In shift the worst setup is ``scan_en`` into the slices' scan enable
+at both levels, 2.854 ns at the top (1.1: 3.238, same path) and 2.111 ns in
+the slice (1.1: 2.175, into ``u_bank1.g_macro[1].u_read``). Hold at FF is
+12.3 ps at the top, 1.2 ps under 1.1, between two ``u_chase.tag_conv_e``
+flops (1.1: 13.5 ps in ``u_axis_tx``), the least margin of any check, and
+the slice's stays at 13.3 ps. ``scripts/power_parts.py``
 gives the slice's parts: register file clock pins 1.69 mW (1.1: 27.45),
 fixed figure 9 mW, every standard cell 2.26 mW. The estimate of run 29 was
 13.90 mW for the slice and 121.67 mW for the top.
