@@ -120,6 +120,26 @@ faults reported over APB. Both
 1.2 netlists are proved equal to the 1.2 RTL (``make equiv-slice-gated``,
 ``make equiv-top-gated``), and both placed levels pass the floorplan check.
 
+The gating checks of the register file gates were reported afterwards on
+the same routed databases (``make report-gating-gated``, extracted wires,
+the 1.2 constraints of each mode). The following table gives the worst
+slack at their enables; the sign-off's ``slack`` check covers them with
+every other endpoint.
+
+======  ======  ==================  ==================  ==================  ==================
+Mode    Corner  Slice setup (ps)    Slice hold (ps)     Top setup (ps)      Top hold (ps)
+======  ======  ==================  ==================  ==================  ==================
+func    SS      753.9               191.5               151.5               582.2
+func    FF      930.2               93.1                603.1               294.9
+mbist   SS      728.0               218.0               374.0               560.8
+mbist   FF      911.8               106.6               735.5               283.4
+shift   SS      9,577.9             191.5               8,975.5             582.2
+shift   FF      9,754.2             93.1                9,427.1             294.9
+======  ======  ==================  ==================  ==================  ==================
+
+The least, 151.5 ps, is ``bd_ram``'s write gate behind the address compare
+of the held write, as the review foresaw (about 250 ps estimated).
+
 The flat timing of the 1.2 top with its eight slices (``make
 flat-timing-gated``) passed in every mode: setup +0.049 ns at SS, hold
 +0.031 ns at SS and +0.012 ns at FF, the same worst figures as the top's

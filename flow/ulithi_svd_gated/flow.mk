@@ -198,3 +198,28 @@ check-floorplan-gated: $(GSLICE_DEF) $(GTOP_DEF)
 # The 1.0 GDS of both levels and the 1.1 top's, byte for byte as released
 check-released: $(SLICE_FINAL)/svd_slice.gds $(TOP_FINAL)/ulithi_svd.gds $(IRQ_FINAL)/ulithi_svd.gds
 	sha256sum -c flow/released_gds.sha256
+
+# ------------------------------------------------------------------------------
+# Register file clock gates
+# ------------------------------------------------------------------------------
+
+.PHONY: report-gating-gated
+
+# Setup and hold slack at the register file gates' enables of both routed
+# 1.2 levels, in every mode at both corners
+GATING_SCRIPT  := flow/gating_report.tcl
+
+define gating_report
+for mode in $(3); do \
+    $(1) run RUN_SCRIPT=$(GATING_SCRIPT) RUN_LOG_NAME_STEM=gating_$$mode GATING_MODE=$$mode \
+        GATING_SDC_DIR=$(GATED_SRC)/constraints GATING_REPORT=$(CURDIR)/$(2)/gating_$$mode.txt \
+        > $(2)/gating_$$mode.log 2>&1 || exit 1; \
+done
+( printf "%-6s %-6s %-6s %10s  %s\n" mode corner check slack_ps endpoint; \
+  cat $(foreach mode,$(3),$(2)/gating_$(mode).txt) ) > $(2)/gating.txt
+cat $(2)/gating.txt
+endef
+
+report-gating-gated: $(GSLICE_RESULTS)/5_route.odb $(GTOP_RESULTS)/5_route.odb
+	$(call gating_report,$(GSLICE_ORFS),$(GSLICE_WORK),func mbist shift)
+	$(call gating_report,$(GTOP_ORFS),$(GTOP_WORK),$(TOP_MODES))

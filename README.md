@@ -218,6 +218,7 @@ table gives against run 30 (commit 4c460d5, working build);
 | Slice start utilization | 53% | 53.34% of the 1.0 core | . | flow report |
 | Static IR drop | slice 1.0%, top 2.0% | 0.10% / 0.10% | 0.40% / 0.45% | sign-off |
 | Register file clock lead | >= 5 ps at SS and FF | 44 to 65 ps, 19 to 40 ps | 43.6 ps, 16.1 ps | clock tree stage |
+| Gating checks, every mode | slack >= 0 | setup +728 ps, hold +93 ps | setup +152 ps, hold +283 ps | `make report-gating-gated`, sign-off |
 | Memory read cycle | macro + wire + 3 cells | 1 cell | 1 cell | `make checks-gated` |
 | Scan chains | <= 400 flops | 8 x 242 to 246 | 24 of 179 to 322 | `make checks-gated` |
 | SLVT share | <= 28% | 0.9% | 8.8% | `make checks-gated` |
