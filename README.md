@@ -86,12 +86,12 @@ the flat timing of both tops. The slice's and the 1.0 top's GDS came out
 byte for byte as in release 1.0. `signoff/pending` is empty, and no bench
 run fails.
 
-Release 1.2 is signed off in the working build (run 30 at commit 4c460d5):
-SIGNOFF PASS on the 1.2 slice (30 checks) and the 1.2 top (31), each with
-its project checks and proofs. The whole `make signoff` of all five
-configurations from a fresh clone (run 31) had not ended when this was
-written, so release 1.2 is not yet signed off by the release run; see its
-section below.
+Release 1.2 is signed off too. From a fresh clone with an empty `build/`,
+`make signoff` of commit 4c460d5 ended with every step passing (run 31,
+125.4 minutes): SIGNOFF PASS on the 1.0 slice (29 checks), the 1.0 top
+(30), the 1.1 top (31), the 1.2 slice (31) and the 1.2 top (32), then
+every project check and the flat timing of all three tops. The 1.0 and 1.1
+GDS came out byte for byte as released, and the 1.2 GDS as in run 30.
 
 ## Release 1.0
 
@@ -177,9 +177,10 @@ except where this table gives its own.
 
 ## Release 1.2
 
-Release 1.2 has no tag yet. Its sources, flows and sign-off
-configurations stand complete from commit 4c460d5, which run 30 signed off
-in the working build.
+Release 1.2 is commit 4c460d5, with no tag yet. Run 31 signed it off from
+a fresh clone, and later commits change only documents, run records, the
+hand-off's power in the typical views and the gating report, none of which
+the sign-off reads.
 
 Each register file's `rclk` and `wclk` ran in every cycle in 1.0 and 1.1
 and took 27.4 of the slice's 39.6 mW, while the enables are high on about
@@ -208,6 +209,8 @@ cycle budgets and BIST are unchanged.
 The 1.2 targets are the 1.0 targets and the power goals, as the following
 table gives against run 30 (commit 4c460d5, working build);
 `runs/30_release_1_2_layout.rst` has the whole before-and-after table.
+
+The figures are those of run 30, which run 31 repeated exactly.
 
 | Target | Limit | Slice 1.2 | Top 1.2 | Source |
 | --- | --- | --- | --- | --- |
@@ -305,10 +308,10 @@ Open, each with its reason:
   is written from the RTL change, not derived. The proof of the 1.1
   netlist against the patched RTL would fail if it missed one, and it
   passed.
-* Release 1.2: the release run from a fresh clone (`make signoff` of all
-  five configurations) did not end in the session that made the release,
-  so only the working build's run 30 signs it off. A fresh clone built the
-  same 1.2 GDS byte for byte.
+* Release 1.2 has no tag; it is named by its commit.
+* CI with the 1.2 patch step and the two 1.2 benches has not been timed
+  here. If it passes 20 minutes, the coverage and mutant steps are the next
+  to leave CI for `make signoff`.
 * Release 1.2 gates only the register file clocks. Run 29 found the other
   parts that a further fix could reach: the top's own registers not behind
   a gate (4.1 mW, 3,475 of them mostly holding) and the slice's (0.38 mW).
