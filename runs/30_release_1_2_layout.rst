@@ -24,13 +24,14 @@ reports the utilization, 53.34% of the 54.000 x 120.960 um core.
 *Register file tap, slice.* With 1.0's tap two levels above the leaf the
 gated pins arrived 6 ps after to 14 ps before the flops' mean at SS, hold
 repair at the tree stage added 790 buffers (1.0: 641) and setup fell from
-88.7 to 65.8 ps. Three levels gave a lead of 35 to 54 ps at SS and 17 to
+88.7 to 65.8 ps. Three levels put the gated pins 35 to 54 ps ahead at SS and 17 to
 34 ps at FF with 607 hold buffers. The tap level became a setting of the
-shared scripts, and with their BUFx12f buffer the lead is 44 to 65 ps at
+shared scripts, and with their BUFx12f buffer the pins are 44 to 65 ps ahead at
 SS and 19 to 40 ps at FF (1.0 at the same stage: 15 to 33 and 4 to 17).
 
 *Register file tap, top.* Three levels gave 20.3 ps at SS but 2.3 ps at FF,
-and the stage stopped on the 5 ps bound of the review's finding 25:
+and the stage stopped on the 5 ps bound that the Ulithi-SVD design review
+(section 7, case 25) set:
 
     Error: cts.tcl, 90 cts: u_bd_ram.u_sram.u_macro/wclk leads the flops by 2.2968690009477086 ps at fast, under 5 ps
 
