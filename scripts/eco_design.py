@@ -8,7 +8,8 @@
 
 Every RTL, bench and constraint path of the 1.0 description is moved into the
 copy, and the flow configuration becomes the ECO's. Test vectors, the model
-and the specification stay where they are.
+and the specification stay where they are. A speed grade (--period) sets
+core_clk's period and target, and passes the period to every bench run.
 """
 
 import argparse
@@ -22,6 +23,7 @@ def main():
     parser.add_argument("copy", help="folder of the patched copy")
     parser.add_argument("flow", help="flow configuration of the ECO")
     parser.add_argument("output")
+    parser.add_argument("--period", type=float, help="core_clk period of a speed grade, in ns")
     arguments = parser.parse_args()
 
     try:
@@ -43,6 +45,14 @@ def main():
         bench["files"] = [moved(path) for path in bench["files"]]
         bench["inc"] = [moved(path) for path in bench["inc"]] + [f"{arguments.copy}/tb"]
         design["flow"] = {"config": arguments.flow, "sdc": [moved(path) for path in design["flow"]["sdc"]]}
+        if arguments.period is not None:
+            clocks = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]
+            if len(clocks) != 1:
+                print(f"eco_design: {arguments.design} has no single core_clk", file=sys.stderr)
+                return 1
+            clocks[0]["period_ns"] = arguments.period
+            clocks[0]["target_ns"] = arguments.period
+            bench["plusargs"] = [f"{run} +period_ns={arguments.period:.3f}" for run in bench["plusargs"]]
     except KeyError as error:
         print(f"eco_design: {arguments.design} has no {error}", file=sys.stderr)
         return 1
