@@ -350,9 +350,11 @@ signoff:
 
 clean:
 	rm -rf build/svd_slice build/ulithi_svd build/ulithi_svd_irq build/gated build/svd_slice_gated \
-	    build/ulithi_svd_gated build/flow
+	    build/ulithi_svd_gated build/fast build/svd_slice_fast build/ulithi_svd_fast build/flow
 
 include flow/ulithi_svd_irq/flow.mk
 include flow/svd_slice_gated/flow.mk
 include flow/ulithi_svd_gated/flow.mk
+include flow/svd_slice_fast/flow.mk
+include flow/ulithi_svd_fast/flow.mk
 include flow/handoff.mk

@@ -195,8 +195,10 @@ check-floorplan-gated: $(GSLICE_DEF) $(GTOP_DEF)
 	openroad -python -exit scripts/check_floorplan.py ulithi_svd --def $(GTOP_DEF) \
 	    --settings flow/ulithi_svd/config.mk --slice-lef $(GSLICE_VIEWS)/svd_slice.lef
 
-# The 1.0 GDS of both levels and the 1.1 top's, byte for byte as released
-check-released: $(SLICE_FINAL)/svd_slice.gds $(TOP_FINAL)/ulithi_svd.gds $(IRQ_FINAL)/ulithi_svd.gds
+# The 1.0 GDS of both levels, the 1.1 top's and the 1.2 GDS of both levels,
+# byte for byte as released
+check-released: $(SLICE_FINAL)/svd_slice.gds $(TOP_FINAL)/ulithi_svd.gds $(IRQ_FINAL)/ulithi_svd.gds \
+                $(GSLICE_FINAL)/svd_slice.gds $(GTOP_FINAL)/ulithi_svd.gds
 	sha256sum -c flow/released_gds.sha256
 
 # ------------------------------------------------------------------------------
@@ -212,7 +214,7 @@ GATING_SCRIPT  := flow/gating_report.tcl
 define gating_report
 for mode in $(3); do \
     $(1) run RUN_SCRIPT=$(GATING_SCRIPT) RUN_LOG_NAME_STEM=gating_$$mode GATING_MODE=$$mode \
-        GATING_SDC_DIR=$(GATED_SRC)/constraints GATING_REPORT=$(CURDIR)/$(2)/gating_$$mode.txt \
+        GATING_SDC_DIR=$(4) GATING_REPORT=$(CURDIR)/$(2)/gating_$$mode.txt \
         > $(2)/gating_$$mode.log 2>&1 || exit 1; \
 done
 ( printf "%-6s %-6s %-6s %10s  %s\n" mode corner check slack_ps endpoint; \
@@ -221,5 +223,5 @@ cat $(2)/gating.txt
 endef
 
 report-gating-gated: $(GSLICE_RESULTS)/5_route.odb $(GTOP_RESULTS)/5_route.odb
-	$(call gating_report,$(GSLICE_ORFS),$(GSLICE_WORK),func mbist shift)
-	$(call gating_report,$(GTOP_ORFS),$(GTOP_WORK),$(TOP_MODES))
+	$(call gating_report,$(GSLICE_ORFS),$(GSLICE_WORK),func mbist shift,$(GATED_SRC)/constraints)
+	$(call gating_report,$(GTOP_ORFS),$(GTOP_WORK),$(TOP_MODES),$(GATED_SRC)/constraints)
