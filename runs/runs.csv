@@ -41,7 +41,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 30_release_1_2_layout,2026-12-23,svd_slice_gated,signoff,0.127,0.000,0.013,,0,1984,10995,4c460d5,1.2 slice laid out again on the 1.0 outline with gated register file clocks (tap 3 levels): SIGNOFF PASS (30 passed) with --record; power 13.79 mW (1.1: 39.64)
 30_release_1_2_layout,2026-12-23,ulithi_svd_gated,signoff,0.049,0.000,0.012,,0,6374,27661,4c460d5,1.2 top laid out again on the 1.0 floorplan with 1.1 pins (tap 4 levels; 6 delay buffers): SIGNOFF PASS (31 passed) with --record; power 120.67 mW (1.1: 331.89); first try failed frozen pins (274 moved)
 31_release_1_2_signoff,2026-12-23,svd_slice,signoff,0.139,0.000,0.013,,0,1979,10979,4c460d5,clean make signoff from a fresh clone: SIGNOFF PASS svd_slice (29 passed); GDS equal to the release
-31_release_1_2_signoff,2026-12-23,ulithi_svd,signoff,0.076,0.000,0.014,,0,6413,27756,4c460d5,clean make signoff from a fresh clone: SIGNOFF PASS ulithi_svd (30 passed); GDS equal to the release
+31_release_1_2_signoff,2026-12-23,ulithi_svd,signoff,0.076,0.000,0.014,,0,6382,27541,4c460d5,clean make signoff from a fresh clone: SIGNOFF PASS ulithi_svd (30 passed); GDS equal to the release
 31_release_1_2_signoff,2026-12-23,ulithi_svd_irq,signoff,0.076,0.000,0.013,,0,6413,27756,4c460d5,clean make signoff from a fresh clone: SIGNOFF PASS ulithi_svd_irq (31 passed); GDS equal to the release
 31_release_1_2_signoff,2026-12-23,svd_slice_gated,signoff,0.127,0.000,0.013,,0,1984,10995,4c460d5,clean make signoff from a fresh clone: SIGNOFF PASS svd_slice_gated (31 passed); 13.79 mW; GDS equal to run 30
 31_release_1_2_signoff,2026-12-23,ulithi_svd_gated,signoff,0.049,0.000,0.012,,0,6374,27661,4c460d5,clean make signoff from a fresh clone: SIGNOFF PASS ulithi_svd_gated (32 passed); 120.67 mW; GDS equal to run 30; own checks and flat timing of all tops PASS; 125.4 min in all
