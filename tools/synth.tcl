@@ -38,8 +38,14 @@ set_dont_use {
 }
 set_clock_gating -off
 
-# SLVT counts 40% larger for its leakage, which holds it to the latest paths
-set_layout_estimate -figures {leak_price 0.4}
+# SLVT counts 40% larger for its leakage, which holds it to the latest paths.
+# A speed grade may price it lower (SYNTH_SLVT_PRICE), so that its paths gain
+# speed from the threshold voltage rather than from larger cells.
+set slvt_price 0.4
+if {[info exists ::env(SYNTH_SLVT_PRICE)]} {
+    set slvt_price $::env(SYNTH_SLVT_PRICE)
+}
+set_layout_estimate -figures [list leak_price $slvt_price]
 
 # ------------------------------------------------------------------------------
 # Registers
