@@ -57,13 +57,20 @@ done
 ! grep -H -E "WARNING STA-0(36[0-9]|45[0-9])|not found" $(FSLICE_WORK)/$(1)_report_*.log
 endef
 
+# Synthesis prices SLVT at a quarter of 1.2's figure, so that the slice
+# meets 1.000 ns by threshold voltage and keeps its starting utilization
+# within the floorplan check's 53% +- 0.5 points (0.4 gave 53.50%). The top
+# has no such bound and keeps 1.2's price, since 0.1 gave it 427 more cells
+# and 6.1% SLVT for no setup at the route stage (15 against 16 ps).
+FAST_SLVT_PRICE := 0.1
+
 synth-slice-fast: $(FSLICE_NETLIST)
 
 $(FSLICE_NETLIST): $(STAMPS)/fslice_synth.done ;
 
-$(STAMPS)/fslice_synth.done: $(FAST_SRC)/applied $(call content,fslice_synth,$(SYNTH_SCRIPT))
+$(STAMPS)/fslice_synth.done: $(FAST_SRC)/applied $(call content,fslice_synth,$(SYNTH_SCRIPT) $(FSLICE_FLOW)/flow.mk)
 	@mkdir -p $(dir $(FSLICE_NETLIST))
-	$(SYNTH) $(SYNTH_SCRIPT) svd_slice $(FSLICE_NETLIST).new $(FAST_SRC)/constraints/svd_slice_flow.sdc \
+	SYNTH_SLVT_PRICE=$(FAST_SLVT_PRICE) $(SYNTH) $(SYNTH_SCRIPT) svd_slice $(FSLICE_NETLIST).new $(FAST_SRC)/constraints/svd_slice_flow.sdc \
 	    $(dir $(FSLICE_NETLIST)) $(FSLICE_RTL) > $(dir $(FSLICE_NETLIST))synth.log 2>&1
 	if cmp -s $(FSLICE_NETLIST).new $(FSLICE_NETLIST); then rm -f $(FSLICE_NETLIST).new; \
 	else mv -f $(FSLICE_NETLIST).new $(FSLICE_NETLIST); fi
