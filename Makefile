@@ -267,8 +267,8 @@ early-top: $(TOP_EARLY)
 # Benches and sign-off
 # ------------------------------------------------------------------------------
 
-# The benches of both levels, of the 1.1 top and of both 1.2 levels, whose
-# patched sources come first, all run, and the target fails if any does
+# The benches of both levels, of the 1.1 top and of both 1.2 and 1.3 levels,
+# whose patched sources come first, all run, and the target fails if any does
 test:
 	status=0; \
 	signoff run -j $(NUM_CORES) signoff/svd_slice.toml --only lock,design,bench \
@@ -283,14 +283,19 @@ test:
 	    --out build/signoff/svd_slice_gated_bench || status=1; \
 	signoff run -j $(NUM_CORES) signoff/ulithi_svd_gated.toml --only lock,design,bench \
 	    --out build/signoff/ulithi_svd_gated_bench || status=1; \
+	$(MAKE) --no-print-directory fast-sources || status=1; \
+	signoff run -j $(NUM_CORES) signoff/svd_slice_fast.toml --only lock,design,bench \
+	    --out build/signoff/svd_slice_fast_bench || status=1; \
+	signoff run -j $(NUM_CORES) signoff/ulithi_svd_fast.toml --only lock,design,bench \
+	    --out build/signoff/ulithi_svd_fast_bench || status=1; \
 	exit $$status
 
 # Both levels from RTL to GDS and views, the 1.1 top by its ECO and both 1.2
-# levels from synthesis, with the released layouts compared byte for byte.
-# Then the sign-off of each level, every slice before the top that holds it,
-# and every check of the project's own on each top. Each step runs to the end
-# with its own log, so one failure never hides a later one, and the target
-# fails if any step does.
+# and 1.3 levels from synthesis, with the released layouts compared byte for
+# byte. Then the sign-off of each level in three lanes side by side, every
+# slice before the top that holds it, and every check of the project's own
+# on each top. Each step runs to the end with its own log, so one failure
+# never hides a later one, and the target fails if any step does.
 SIGNOFF_LOGS  := build/signoff/logs
 SIGNOFF_JOBS  := 8
 
@@ -315,32 +320,51 @@ signoff:
 	$(call signoff_step,layout_irq,$(MAKE) --no-print-directory gds-irq views-irq) \
 	$(call signoff_step,layout_gated,$(MAKE) --no-print-directory gds-slice-gated views-slice-gated \
 	    gds-top-gated views-top-gated) \
+	$(call signoff_step,layout_fast,$(MAKE) --no-print-directory gds-slice-fast views-slice-fast \
+	    gds-top-fast views-top-fast) \
 	$(call signoff_step,released,$(MAKE) --no-print-directory check-released) \
 	$(call signoff_step,equiv_slice,$(MAKE) --no-print-directory equiv-slice) \
 	$(call signoff_step,equiv_irq,$(MAKE) --no-print-directory equiv-irq) \
 	$(call signoff_step,equiv_slice_gated,$(MAKE) --no-print-directory equiv-slice-gated) \
 	$(call signoff_step,equiv_top_gated,$(MAKE) --no-print-directory equiv-top-gated) \
+	$(call signoff_step,equiv_slice_fast,$(MAKE) --no-print-directory equiv-slice-fast) \
+	$(call signoff_step,equiv_top_fast,$(MAKE) --no-print-directory equiv-top-fast) \
 	$(call signoff_step,floorplan,$(MAKE) --no-print-directory check-floorplan) \
 	$(call signoff_step,floorplan_gated,$(MAKE) --no-print-directory check-floorplan-gated) \
-	$(call signoff_step,svd_slice,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice.toml --out build/signoff/svd_slice) \
-	$(call signoff_step,ulithi_svd,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd.toml --out build/signoff/ulithi_svd) \
-	$(call signoff_step,ulithi_svd_irq,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_irq.toml --out $(IRQ_SIGNOFF)) \
-	$(call signoff_step,svd_slice_gated,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_gated.toml --out $(GSLICE_SIGNOFF)) \
-	$(call signoff_step,ulithi_svd_gated,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_gated.toml --out $(GTOP_SIGNOFF)) \
+	$(call signoff_step,floorplan_fast,$(MAKE) --no-print-directory check-floorplan-fast) \
+	( status=0; \
+	  $(call signoff_step,svd_slice,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice.toml --out build/signoff/svd_slice) \
+	  $(call signoff_step,ulithi_svd,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd.toml --out build/signoff/ulithi_svd) \
+	  $(call signoff_step,ulithi_svd_irq,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_irq.toml --out $(IRQ_SIGNOFF)) \
+	  exit $$status ) & lane_released=$$!; \
+	( status=0; \
+	  $(call signoff_step,svd_slice_gated,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_gated.toml --out $(GSLICE_SIGNOFF)) \
+	  $(call signoff_step,ulithi_svd_gated,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_gated.toml --out $(GTOP_SIGNOFF)) \
+	  exit $$status ) & lane_gated=$$!; \
+	( status=0; \
+	  $(call signoff_step,svd_slice_fast,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_fast.toml --out $(FSLICE_SIGNOFF)) \
+	  $(call signoff_step,ulithi_svd_fast,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_fast.toml --out $(FTOP_SIGNOFF)) \
+	  exit $$status ) & lane_fast=$$!; \
+	wait $$lane_released || status=1; \
+	wait $$lane_gated || status=1; \
+	wait $$lane_fast || status=1; \
 	$(call signoff_step,checks,$(MAKE) --no-print-directory checks) \
 	$(call signoff_step,checks_irq,$(MAKE) --no-print-directory checks-irq) \
 	$(call signoff_step,checks_gated,$(MAKE) --no-print-directory checks-gated) \
+	$(call signoff_step,checks_fast,$(MAKE) --no-print-directory checks-fast) \
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final) \
 	$(call signoff_step,flat_timing_irq,$(MAKE) --no-print-directory flat-timing-irq) \
 	$(call signoff_step,flat_timing_gated,$(MAKE) --no-print-directory flat-timing-gated) \
-	for level in svd_slice ulithi_svd ulithi_svd_irq svd_slice_gated ulithi_svd_gated; do \
+	$(call signoff_step,flat_timing_fast,$(MAKE) --no-print-directory flat-timing-fast) \
+	for level in svd_slice ulithi_svd ulithi_svd_irq svd_slice_gated ulithi_svd_gated svd_slice_fast \
+	             ulithi_svd_fast; do \
 	    grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$level.log || echo "SIGNOFF $$level: no verdict"; \
 	done | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	for level in checks checks_irq checks_gated; do \
+	for level in checks checks_irq checks_gated checks_fast; do \
 	    grep -h -E '^(PASS|FAIL) ' $(SIGNOFF_LOGS)/$$level.log | sed "s/^/  $$level: /"; \
 	done | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	for results in $(CHECKS)/flat_timing_final.txt $(IRQ_CHECKS)/flat_timing_final.txt \
-	               $(GATED_CHECKS)/flat_timing_final.txt; do \
+	               $(GATED_CHECKS)/flat_timing_final.txt $(FAST_CHECKS)/flat_timing_final.txt; do \
 	    grep -h -E '^    \S+ +\S+ +(setup|hold) .*judged|^Result:' $$results 2>/dev/null \
 	        | sed -E "s|^ +||; s|^|  flat timing ($${results%/*}): |"; \
 	done | tee -a $(SIGNOFF_LOGS)/summary.txt; \

@@ -40,12 +40,13 @@ endef
 # ------------------------------------------------------------------------------
 
 # The folder is emptied first, so the manifests list only what this run
-# copied. Release 1.1 changes only the top, and release 1.2 both levels,
-# whose views stand in folders of their own beside those of 1.0. The 1.2
-# typical views take the workload power that their sign-off measured at TT,
-# so 1.2's sign-off runs must have been made first.
+# copied. Release 1.1 changes only the top, and releases 1.2 and 1.3 both
+# levels, whose views stand in folders of their own beside those of 1.0. The
+# 1.2 and 1.3 typical views take the workload power that their sign-off
+# measured at TT, so those sign-off runs must have been made first.
 handoff: gds-slice views-slice gds-top views-top gds-irq views-irq \
-         gds-slice-gated views-slice-gated gds-top-gated views-top-gated
+         gds-slice-gated views-slice-gated gds-top-gated views-top-gated \
+         gds-slice-fast views-slice-fast gds-top-fast views-top-fast
 	rm -rf $(HANDOFF)
 	$(call handoff_level,svd_slice,$(SLICE_FINAL),$(SLICE_VIEWS),constraints,$(HANDOFF))
 	$(call handoff_level,ulithi_svd,$(TOP_FINAL),$(TOP_VIEWS),constraints,$(HANDOFF))
@@ -61,4 +62,12 @@ handoff: gds-slice views-slice gds-top views-top gds-irq views-irq \
 	python3 scripts/liberty_power.py $(HANDOFF)/release_1.2/ulithi_svd/ulithi_svd_typical.lib \
 	    $(GTOP_SIGNOFF)/report.json
 	python3 scripts/handoff_manifest.py $(HANDOFF)/release_1.2 --levels svd_slice ulithi_svd \
+	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+	$(call handoff_level,svd_slice,$(FSLICE_FINAL),$(FSLICE_VIEWS),$(FAST_SRC)/constraints,$(HANDOFF)/release_1.3)
+	$(call handoff_level,ulithi_svd,$(FTOP_FINAL),$(FTOP_VIEWS),$(FAST_SRC)/constraints,$(HANDOFF)/release_1.3)
+	python3 scripts/liberty_power.py $(HANDOFF)/release_1.3/svd_slice/svd_slice_typical.lib \
+	    $(FSLICE_SIGNOFF)/report.json
+	python3 scripts/liberty_power.py $(HANDOFF)/release_1.3/ulithi_svd/ulithi_svd_typical.lib \
+	    $(FTOP_SIGNOFF)/report.json
+	python3 scripts/handoff_manifest.py $(HANDOFF)/release_1.3 --levels svd_slice ulithi_svd \
 	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
