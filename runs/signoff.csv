@@ -13,6 +13,20 @@ svd_slice,setup_slack_ns,0.139148
 svd_slice,synth_cells,10979
 svd_slice,timed_endpoints,16438
 svd_slice,wire_length_um,95285
+svd_slice_fast,bench_bist_cycles,2564
+svd_slice_fast,bench_pass_cycles,2
+svd_slice_fast,cell_area_um2,1997.88
+svd_slice_fast,core_area_um2,6531.84
+svd_slice_fast,die_area_um2,6914.42
+svd_slice_fast,excepted_endpoints,0
+svd_slice_fast,exceptions,5
+svd_slice_fast,hold_slack_ns,0.012845
+svd_slice_fast,period_ns,1
+svd_slice_fast,power_mw,14.5409
+svd_slice_fast,setup_slack_ns,0.06469
+svd_slice_fast,synth_cells,11011
+svd_slice_fast,timed_endpoints,16486
+svd_slice_fast,wire_length_um,97582.7
 svd_slice_gated,bench_bist_cycles,2564
 svd_slice_gated,bench_pass_cycles,2
 svd_slice_gated,cell_area_um2,1984.31
