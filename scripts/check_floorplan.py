@@ -30,7 +30,7 @@ CHAIN_MAX_FLOPS = 400
 
 REGISTER_MASTERS = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)")
 SCAN_MASTERS = re.compile(r"^SDF")
-PASS_THROUGH = {"BUF": ("A", "Y"), "INV": ("A", "Y"), "HB": ("A", "Y")}
+PASS_THROUGH = {"BUF": ("A", "Y"), "INV": ("A", "Y"), "CKINV": ("A", "Y"), "HB": ("A", "Y")}
 SPARE_MASTERS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 LEVELS = {
