@@ -66,6 +66,8 @@ def run_bench(arguments, name, macro, kind):
         files.append(fault)
         plusargs = ["+test=bist_fault", f"+bist_expect={macro}"]
     command = arguments.sim.split() + [tops, str(arguments.seed)] + files + plusargs
+    if arguments.period is not None:
+        command.append(f"+period_ns={arguments.period:.3f}")
     with open(log, "w") as handle:
         handle.write(f"# run: {' '.join(plusargs)}"
                      + (f" fault {kind}: {fault_text(macro, kind)[0]}" if macro is not None else "") + "\n")
@@ -167,6 +169,7 @@ def main():
     parser.add_argument("--logs", nargs="*", default=[], help="judge these logs and run nothing")
     parser.add_argument("--work", help="folder for the runs")
     parser.add_argument("--sim", help="simulator hook, run as HOOK TOPS SEED FILES PLUSARGS")
+    parser.add_argument("--period", type=float, help="core_clk period of a speed grade, in ns")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--faults", default="all", help="macros to fault: all, none or a list such as 0,13,48")

@@ -15,6 +15,7 @@ CHECK_RTL       ?= $(sort $(wildcard rtl/*.v))
 CHECK_INCLUDES  ?= -I rtl
 CHECK_TB        ?= tb/ulithi_svd_tb.sv
 CHECK_RESET_TB  ?= scripts/reset_tb.sv
+CHECK_BIST_ARGS ?=
 FLAT_SDC_DIR    ?= constraints
 MACRO_MODELS    := tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v
 CELL_MODELS     := $(CHECKS)/cells/asap7_cells.v
@@ -111,7 +112,7 @@ checks-vt:
 # A simulator run takes close to two cores, so the 98 runs go one at a time
 
 checks-bist: $(CELL_MODELS)
-	python3 scripts/check_bist.py --work $(CHECKS)/bist --sim $(SIM_RUN) --seed $(CHECK_SEED) \
+	python3 scripts/check_bist.py --work $(CHECKS)/bist --sim $(SIM_RUN) --seed $(CHECK_SEED) $(CHECK_BIST_ARGS) \
 	    --jobs $(CHECK_SIM_JOBS) --results $(CHECKS)/bist_results.txt -- \
 	    $(CHECK_INCLUDES) $(CHECK_TB) $(CHECK_RTL) $(MACRO_MODELS) $(CELL_MODELS)
 

@@ -157,7 +157,7 @@ FAST_CHECK_ARGS = CHECKS=$(FAST_CHECKS) \
                    CHECK_RTL="$$(ls $(FAST_SRC)/rtl/*.v | sort | tr '\n' ' ')" \
                    CHECK_INCLUDES="-I $(FAST_SRC)/rtl -I $(FAST_SRC)/tb" \
                    CHECK_TB=$(FAST_SRC)/tb/ulithi_svd_tb.sv CHECK_RESET_TB=$(FAST_SRC)/scripts/reset_tb.sv \
-                   FLAT_SDC_DIR=$(FAST_SRC)/constraints
+                   FLAT_SDC_DIR=$(FAST_SRC)/constraints CHECK_BIST_ARGS="--period 1.000"
 
 checks-fast: $(FAST_SRC)/applied
 	$(MAKE) --no-print-directory checks $(FAST_CHECK_ARGS)
