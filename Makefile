@@ -381,4 +381,5 @@ include flow/svd_slice_gated/flow.mk
 include flow/ulithi_svd_gated/flow.mk
 include flow/svd_slice_fast/flow.mk
 include flow/ulithi_svd_fast/flow.mk
+include flow/timing_classes.mk
 include flow/handoff.mk
