@@ -58,8 +58,9 @@ done
 endef
 
 # Synthesis prices SLVT at a quarter of 1.2's figure, so that the slice
-# meets 1.000 ns by threshold voltage and keeps its starting utilization
-# within the floorplan check's 53% +- 0.5 points (0.4 gave 53.50%). The top
+# meets 1.000 ns without upsizing and keeps its starting utilization within
+# the floorplan check's 53% +- 0.5 points (0.4 gave 53.50%, 0.1 gives
+# 53.40%). It gains no setup slack by it. The top
 # has no such bound and keeps 1.2's price, since 0.1 gave it 427 more cells
 # and 6.1% SLVT for no setup at the route stage (15 against 16 ps).
 FAST_SLVT_PRICE := 0.1
