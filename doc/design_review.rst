@@ -486,3 +486,162 @@ column names the run or check that covers it.
      - low
      - Reworded.
      - Reading of the specification
+
+8 Release 1.3 1 GHz grade review
+================================
+
+The plan and specification of the release 1.3 grade at 1.000 ns (Ulithi-SVD
+block specification, section 13, and integration notes, section 13) were
+given to a reviewer who had no part in them. The reviewer timed the
+signed-off 1.2 top with the 1.3 constraints, and both 1.3 levels as they
+were laid out in the working build. The first layout of each level was
+synthesized at the SLVT price of 1.2, and the second at the lower price of
+the 1.3 flow. Both levels passed sign-off in their second layouts. The
+placed slices were also given to the floorplan check. Each finding below
+came with its failing case and a fix, and the last column names the run or
+check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - The figures of section 13.2 (11,079 and 27,927 cells, 75 and 36 ps
+       of setup at the route stage) come from the first layouts, which the
+       flow no longer builds, and that slice fails the floorplan check at
+       53.50% starting utilization. The lower SLVT price gives the slice
+       11,011 cells with 1.0% SLVT in synthesis and 0.4% after layout, and
+       58.6 ps at the route stage, so it does not gain speed by threshold
+       voltage as the flow says. The top's netlist comes out unchanged
+       (0.7% SLVT), and laid out again on the second slice it has 16 ps at
+       the route stage and 23.2 ps at sign-off.
+     - medium
+     - Section 13.2 states the synthesis price and its one effect, the
+       slice's starting utilization (53.40% against 53.50%), and takes its
+       cell counts and slacks from the layouts that the flow builds. The
+       flow's own comment gives the same reason.
+     - Floorplan check of both 1.3 levels; 1.3 sign-off (run 33)
+   * - 31
+     - The second slice fails the floorplan check with ``scan_in[3] after
+       198 flops leads to 0 places; 48 scan flops on no chain``. Placement's
+       repair turned the inverter behind ``u_rot.u_digits.q[71]`` into a
+       ``CKINVDCx16``, which the check does not follow. Traced through that
+       cell, chain 3 reaches ``scan_out[3]`` after 246 flops, so the release's
+       floorplan step fails on a sound chain.
+     - medium
+     - The floorplan check follows every single-input buffer and inverter,
+       clock cells included, and names the cell where a chain ends.
+       Otherwise the slice's repair keeps clock cells off data nets.
+     - Floorplan check of the 1.3 slice, seen to fail on a chain cut behind
+       that inverter; scan shift check of both 1.3 levels (run 33)
+   * - 32
+     - The 1.2 top timed with the 1.3 constraints fails 350 endpoints at
+       SS. Every FMA stage fails (stage 1 -96.4 ps, stage 2 -126.5 ps,
+       stage 3 -126.6 ps into ``s3_leading``, stage 4 -60.4 ps), and so do
+       the result bus's forward into the stage 1 registers (-9.0 ps) and
+       its path into ``mem_wdata`` (-97.3 ps). 1.3 closes them by layout
+       alone, and the one top netlist gave 57.7 ps in its first layout and
+       23.2 ps in its second. The least margin is now on a reader of the
+       result bus outside the four stages, ``s4_result`` through
+       ``rot_quant`` into ``cosine_hold``, then the exponent unit into
+       ``mem_wdata`` (38.9 ps). Section 13.2 names neither and has no
+       course short of a fifth stage, which it rules out.
+     - medium
+     - Section 13.2 gives the setup slack at 1.000 ns of each FMA stage, of
+       the forward into stage 1 and of the result bus's readers. It states
+       that no stage boundary moves, so the slice's forward and
+       ``bd_ram``'s held write read the same registers as in 1.2, and that
+       a layout which leaves any of these paths negative is a logic change,
+       which no setting of the flow can make.
+     - 1.3 sign-off ``slack`` of the top at SS in every mode (run 33)
+   * - 33
+     - In the second top the ``core_rst_n`` pin is taken at its reference
+       arrival of 387.6 ps, and ``m_axis_tvalid`` falls at 632.4 ps and
+       ``s_axis_tready`` at 630.3 ps. Timed from and to the reference like
+       every other stream path, one period leaves 1.000 - 0.035 - 0.47 =
+       0.495 ns for the 245 ps of buffers and wire, met by 250 ps. The
+       0.10 ns of section 13.1 counts the reference arrival at the pin but
+       not at the neighbour's register. The integration notes' warning that
+       a neighbour can see either pin high at the first edge is therefore
+       false for a reset asserted at a ``core_clk`` edge. For a reset
+       asserted at any other time the neighbour can sample a pin while it
+       changes, at 850 MHz as at 1 GHz, which the notes do not mention.
+     - medium
+     - Section 13.1 keeps 1.176 ns for the synchronizer inputs, and the
+       constraints bound the arc from ``core_rst_n`` to both stream pins
+       by 0.495 ns beyond the pin's reference arrival. The integration
+       notes ask for ``core_rst_n`` to be asserted at a ``core_clk`` edge
+       wherever a neighbour samples ``s_axis_tready`` or ``m_axis_tvalid``
+       without a synchronizer, and state that both pins are then low at the
+       neighbour's next edge.
+     - 1.3 sign-off ``slack`` of the top, path delay group (run 33)
+   * - 34
+     - Two of the project's checks of 1.3 simulate at the 1.2 rate. The
+       four-state reset bench toggles ``core_clk`` every 0.588 ns, and the
+       BIST check starts the top bench without ``+period_ns``, whose default
+       is 1.176 ns. The reset order of section 11.1 and the BIST runs on all
+       49 macros are thus checked at the 1.2 ratio of ``core_clk`` to
+       ``apb_clk``, and the BIST check reports 2,398 cycles where the 1.3
+       bench gives 2,360.
+     - medium
+     - Both checks take the period of the release under test, the reset
+       bench as a plusarg and the BIST check through the bench's
+       ``+period_ns``, and each result line gives the period.
+     - Checks of both 1.3 levels (run 33)
+   * - 35
+     - ``bd_ram``'s write gate enable, behind the held write's address
+       compare, had 151.5 ps of setup at 1.176 ns in the 1.2 layout (run
+       30), not the more than 200 ps of section 12.2, and has -4.7 ps when
+       that layout is timed at 1.000 ns. The one 1.3 top netlist gave
+       198.2 ps in its first layout and 77.3 ps in its second, against the
+       gate's own setup of about 90 ps. Section 13 gives no figure for it,
+       nor for the hold at FF of the macro pins behind the gated clocks
+       (22.0 ps in the slice and 32.2 ps at the top in the second layouts).
+     - medium
+     - Section 13.4 gives the worst gating setup and the worst hold at the
+       gated macro pins at 1.000 ns, and section 12.2 gives the measured
+       151.5 ps in place of the estimate.
+     - 1.3 sign-off ``slack`` of both levels (gating setup, hold at FF) and
+       the gating report of both 1.3 levels (run 33)
+   * - 36
+     - The wire across a channel is given 1.000 - 0.035 - 0.830 = 0.135 ns,
+       but the slices' clock pins may lie up to 20 ps apart (14.2 ps at SS
+       in the second top), which a hop from a late pin to an early one
+       loses, so the wire has 0.115 ns. The hop's real delay is taken from
+       the 1.0 layout of run 22 at the 0.70 ns budgets.
+     - low
+     - The derivation subtracts the allowed spread of the slice clock pins,
+       and the hop's delay comes from the flat timing of the 1.3 top.
+     - Flat timing of the 1.3 top (run 33)
+   * - 37
+     - Both specifications say that the top bench's BIST figure falls from
+       2,398 to 2,360 cycles because it holds APB time fixed in
+       nanoseconds. Time that the figure held would give more cycles at
+       1 GHz, not fewer. The count starts after the start write and three
+       further core register transfers and stops after ``bist_done`` rises,
+       so on balance it leaves out about 250 ns (the two figures at 1.176
+       and 1.000 ns solve to -254 ns).
+     - low
+     - Both say that the figure leaves out APB time that is fixed in
+       nanoseconds, so it falls at the shorter period.
+     - Reading of the specifications; top ``bist`` figure of the 1.3
+       sign-off (run 33)
+   * - 38
+     - Wording: the block specification gives 850 MHz as the slices' clock
+       (section 4.1), 1.176 ns as the only period (section 7) and 1.176 ns
+       of crossing wire in the settle argument (section 11.1). The
+       integration notes give the hop inside 1.176 ns (section 2) and only
+       the 1.0 clock figures (section 5), which their section 13.1 replaces
+       without giving those of 1.3, and the interface specification gives
+       ``core_clk`` at 850 MHz. Section 13.1 puts the reset pin's reference
+       arrival at about 0.43 ns, where 1.3 has 0.39 ns.
+     - low
+     - Each sentence gives both grades or points to section 13, and the
+       integration notes give the 1.3 slice's insertion delays and the
+       top's clock latencies.
+     - Reading of the specifications

@@ -694,3 +694,84 @@ power (``scripts/liberty_power.py``): the level's leakage as
 half at each edge, so that a tool that reads the view at 850 MHz finds the
 signed-off figure. Power was measured at TT only, so the SS and FF views
 carry none, and the 1.0 and 1.1 views are left as they were.
+
+13 Release 1.3
+==============
+
+Release 1.3 is the 1 GHz grade of release 1.2 (Ulithi-SVD block
+specification, section 13). It runs ``core_clk`` at 1.000 ns at SS and is a
+drop-in for 1.2, built from the 1.2 RTL with constraints for the shorter
+period, and both levels are synthesized and laid out again on the 1.0
+floorplan. Its views are a separate set beside those of 1.2 in the
+hand-off, in ``build/handoff/release_1.3/``, with one folder for each level
+and a manifest, in the same form as the 1.0 views of section 1. The 850 MHz
+grades (1.0, 1.1 and 1.2) and their views stay as they were.
+
+13.1 What changes
+-----------------
+
+The following table lists what differs between the 850 MHz grades and
+1.3.
+
+====================================================  ==================================  ==================================
+Item                                                  1.0, 1.1 and 1.2                    1.3
+====================================================  ==================================  ==================================
+``core_clk`` period at SS                             1.176 ns (850 MHz)                  1.000 ns (1 GHz)
+Slice ``chain_in_*`` and ``core_rst_n``, every mode   0.0 to 0.70 ns                      0.0 to 0.55 ns
+Slice ``chain_out_*``, every mode                     -0.035 to 0.70 ns                   -0.035 to 0.55 ns
+Slice ``scan_in`` and ``scan_out``, func and mbist    0.0 to 0.70 ns                      0.0 to 0.55 ns
+Crossing bound between ``apb_clk`` and ``core_clk``   1.176 ns                            1.000 ns
+Timing views                                          Own layout, SDC at 1.176 ns         The 1.3 layout, SDC at 1.000 ns
+Power at the workload, TT                             13.79 mW slice, 120.67 mW top       About 14.5 mW and 127.9 mW
+                                                      (1.2)                               (estimate), at most 16 and 140 mW
+====================================================  ==================================  ==================================
+
+The slice's budgets replace those of section 2 and hold in all eight
+instances. An inter-slice hop is at most 2 x 0.415 ns inside the slices
+plus 0.135 ns for the wire across a channel, inside one 1.000 ns period
+(Ulithi-SVD block specification, section 13.1). The output minimum of
+-0.035 ns and its reasons are those of section 2, so the hop still needs
+no repair at the top. The Liberty, SPEF and SDC views of 1.3 come from its
+own layout, so its clock insertion and latency figures replace those of
+section 5. The 1.2 views describe a layout that is signed off at 1.176 ns
+only.
+
+The reset pins keep the absolute bound of 1.2, 1.176 ns, which also covers
+``core_rst_n`` through the stream gates to ``s_axis_tready`` and
+``m_axis_tvalid``. At 1 GHz that bound is longer than one period, so a
+neighbour that samples either pin at the first ``core_clk`` edge after
+``core_rst_n`` falls can still see it high. A beat passed at that edge
+belongs to the abandoned problem, which the neighbours drop as the
+Ulithi-SVD interface specification, section 10, asks.
+
+Power is taken as in section 9. The 1.3 figures are scaled from those of
+1.2 (Ulithi-SVD block specification, section 13.3) and stay estimates until
+sign-off measures them on the workload bench at 1.000 ns.
+
+13.2 What does not change
+-------------------------
+
+The following are those of release 1.2, and the 1.3 sign-off holds the
+outline and every pin's shape and order to the signed-off 1.1 top and 1.0
+slice.
+
+* The outlines (slice 56.160 x 123.120 um, top 543.672 x 166.050 um), the
+  ports, their pins and places, ``apb_irq`` included (sections 3 and
+  11.1), and so the abstracts' outline and pins.
+* The slices' places and channels, the 49 macros' places and orientations
+  (section 4), the supply grid and the bump plan of section 9.
+* The modes, ``apb_clk`` and ``test_clk`` at 10 ns, the resets and their
+  sequences (sections 5 and 6).
+* Every cycle count: the step interval of 42 cycles (38 with zero shift),
+  pass-through 2, read to write-back 6, and the workload problem's
+  183,597 cycles.
+* The stream budgets of 0.47 ns, the APB budgets of 5.5 ns and the scan
+  budgets in shift (5.0 ns at the top, 7.0 ns at the slice).
+* The scan ports, the chain count and the limit of 400 flops a chain
+  (section 7).
+* The BIST procedure, sequence and fault reports (section 8). The top
+  bench's figure for a whole run reads 2,360 core cycles at 1.000 ns
+  against 2,398 at 1.176 ns, because it holds APB transfer and
+  synchronizer time, which is fixed in nanoseconds. The core's own
+  sequence is unchanged.
+* The APB registers of 1.1, the interrupt and its rules (section 11).

@@ -1753,3 +1753,195 @@ abstracts: the outlines (slice 56.160 x 123.120 um, top 543.672 x
 166.050 um), the slices' places, the channels, the macro places and
 orientations, the supply grid, and every pin place, ``apb_irq`` on the
 track that release 1.1 gave it. Every 1.0 target holds at both levels.
+
+13 Release 1.3: 1 GHz grade
+===========================
+
+From release 1.3 the engine is also offered at ``core_clk`` = 1.000 ns
+(1 GHz) at the SS corner (0.63 V, 100 C), as a drop-in for release 1.2.
+The outline, the pins, the modes, the ports and every cycle count are those
+of 1.2, and the interface specification (section 12 included) applies
+unchanged but for the ``core_clk`` rate. The 850 MHz grades (1.0, 1.1 and
+1.2) stay as they are. The 1.3 sources are the 1.2 sources with one more
+patch, which the build applies to a copy. The patch changes the
+constraints and one comment only. The comment in the register file
+wrappers now gives the reason for ``ICGx8DC`` that the Ulithi-SVD design
+review found (section 7, finding 27), as section 12.1 does. No RTL logic
+changes, and both levels are synthesized and laid out again on the 1.0
+floorplan.
+
+13.1 Clock and budgets
+----------------------
+
+The period of ``core_clk`` is 1.000 ns in the func, mbist and flow
+constraints of both levels, and ``apb_clk`` and ``test_clk`` keep 10 ns.
+The slice's port budgets count from the mean clock arrival at its port
+registers, as in 1.0, and those tied to the period are shortened. The
+following table lists the slice's budgets in both grades, in ns.
+
+=========================  ======  ==================  ==============  ==============
+Ports                      Dir     Modes               At 1.176 ns     At 1.000 ns
+=========================  ======  ==================  ==============  ==============
+``chain_in_*``             in      func, mbist, shift  0.0 to 0.70     0.0 to 0.55
+``core_rst_n``             in      func, mbist, shift  0.0 to 0.70     0.0 to 0.55
+``chain_out_*``            out     func, mbist, shift  -0.035 to 0.70  -0.035 to 0.55
+``scan_in[*]``             in      func, mbist         0.0 to 0.70     0.0 to 0.55
+``scan_out[*]``            out     func, mbist         0.0 to 0.70     0.0 to 0.55
+``scan_in[*]``             in      shift               0.0 to 7.0      0.0 to 7.0
+``scan_en``                in      shift               0.0 to 7.0      0.0 to 7.0
+``scan_out[*]``            out     shift               0.0 to 7.0      0.0 to 7.0
+=========================  ======  ==================  ==============  ==============
+
+One set of budgets must hold in all eight instances. With the 35 ps setup
+uncertainty, each slice of an inter-slice hop has at most
+1.000 - 0.550 - 0.035 = 0.415 ns of its own delay, so the two slices take
+at most 2 x 0.415 = 0.830 ns. The wire across the 12 um channel is given
+the rest of the period, 1.000 - 0.035 - 0.830 = 0.135 ns. At 1.176 ns the
+worst hop in the top's flat timing had 0.749 ns of setup slack at SS
+(run 22), so its real delay is about 1.176 - 0.035 - 0.749 = 0.39 ns, well
+inside the 0.830 + 0.135 = 0.965 ns that a hop may take at 1.000 ns. The
+output minimum of -0.035 ns stays. It covers the 20 ps allowed between
+slice clock pins, the 8 ps hold uncertainty and the variation of the
+unshared clock branches, none of which depends on the period.
+
+The top's port budgets (the largest input or output delay) and its path
+bounds are listed in the following table.
+
+================================================  ============  ============
+Budget or bound                                   At 1.176 ns   At 1.000 ns
+================================================  ============  ============
+Stream ports, input and output                    0.47 ns       0.47 ns
+Scan ports outside shift                          0.47 ns       0.47 ns
+APB ports, BIST status and ``apb_irq``            5.5 ns        5.5 ns
+Scan and reset ports in shift                     5.0 ns        5.0 ns
+Crossings between ``apb_clk`` and ``core_clk``    1.176 ns      1.000 ns
+Reset pins ``core_rst_n`` and ``apb_rst_n``       1.176 ns      1.176 ns
+================================================  ============  ============
+
+The crossing bound follows the period, because one core period must bound
+every crossing wire so that the data settles before its synchronized
+qualifier arrives (section 5.6).
+
+The reset pins keep the 1.2 bound of 1.176 ns. They are asynchronous and
+land on two-flop synchronizers, so their bound bears no relation to the
+period. The same bound also covers the stream gates behind ``core_rst_n``
+(section 5.1), whose outputs ``s_axis_tready`` and ``m_axis_tvalid`` lie
+366 um from the ``core_rst_n`` pin. At 1.000 ns, less the 0.47 ns stream
+budget and the pin's reference arrival of about 0.43 ns, about 0.10 ns
+would be left for the input buffer, the gate and the wire, which they
+cannot meet. With 1.176 ns these paths keep the absolute bound that they
+had in 1.2.
+
+13.2 Pipeline and cycle counts
+------------------------------
+
+Release 1.3 keeps the FMA latency of four cycles (L = 4) and every pipeline
+stage of 1.2. The shifted step repeats every 10L + 2 cycles (section
+3.6.2), so a fifth FMA stage would give 52 cycles, which take 52 ns at
+1 GHz, longer than the 42 cycles of 1.2 at 1.176 ns (49.4 ns). With L = 4
+the step takes 42 ns.
+
+Synthesis of the 1.2 RTL against 1.000 ns meets the period by its own
+estimate. With 1.2's price for SLVT the slice's netlist grew by 9 um2 of
+larger cells and started at 53.50% of the core, at the edge of the
+floorplan band, so the 1.3 slice is synthesized with SLVT priced at a
+quarter of that figure. It then has 11,011 cells (1.2: 10,995), 1.0% of them
+SLVT, and starts at 53.40%. The top keeps 1.2's price, with 27,927 cells
+(1.2: 27,661). Both levels met 1.000 ns at the route stage of the flow
+(slice +58.6 ps, top +16 ps of setup slack, hold +13 ps at FF in both, run
+33), so no logic was moved between pipeline stages.
+
+The cycle figures of 1.3 are those of 1.2, and their times fall with the
+period, as the following table lists.
+
+=================================  =========  ===============  ===============
+Figure                             Cycles     1.2 at 1.176 ns  1.3 at 1.000 ns
+=================================  =========  ===============  ===============
+Step interval, shifted             42         49.4 ns          42.0 ns
+Step interval, zero shift          38         44.7 ns          38.0 ns
+Slice pass-through                 2          2.35 ns          2.00 ns
+Slice read to write-back           6          7.06 ns          6.00 ns
+BIST run, slice bench              2,564      3.02 us          2.56 us
+Workload problem, top bench        183,597    215,910 ns       183,597 ns
+=================================  =========  ===============  ===============
+
+The limits of section 6 stand. The BIST sequence, its cycle count and its
+fault reports are those of 1.2. The whole-design BIST figure of the top
+bench reads 2,360 core cycles at 1.000 ns against 2,398 at 1.176 ns,
+although the core-side sequence is the same. The bench starts that count
+only after the start write and three further APB transfers, and stops it
+at an ``apb_clk`` edge after ``bist_done`` rises, so the figure holds APB
+time that is fixed in nanoseconds and is counted in core cycles.
+
+13.3 Power at 1 GHz
+-------------------
+
+At the same work per cycle, dynamic power grows with the clock rate, by
+1.176 / 1.000 = 1.176. The power targets stay those of 1.2, so none of the
+power that 1.2 recovered is given back. The estimate below scales the 1.2
+figures of run 30 at TT on the same workload runs. The fixed per-macro
+allowance (section 12.3) is not a power of the layout and does not scale,
+and leakage does not scale either.
+
+For the slice, 9 mW of the 13.79 mW is the fixed allowance and 0.79 mW is
+leakage:
+
+   (13.79 - 9 - 0.79) x 1.176 + 9 + 0.79 = 4.00 x 1.176 + 9.79 = 14.5 mW
+
+For the top, with its eight slices, the fixed allowance is
+8 x 9 + 1 = 73 mW and the leakage is 0.24 mW for the top's own cells and
+8 x 0.79 mW for the slices, 6.56 mW in all:
+
+   (120.67 - 73 - 6.56) x 1.176 + 73 + 6.56 = 41.11 x 1.176 + 79.56 = 127.9 mW
+
+The following table lists the estimate against the targets.
+
+=====  ==========  ==================  ===============
+Level  1.2 (mW)    1.3 estimate (mW)   1.3 target (mW)
+=====  ==========  ==================  ===============
+slice  13.79       14.5                16
+top    120.67      127.9               140
+=====  ==========  ==================  ===============
+
+These are estimates. Sign-off measures the power of 1.3 on the workload
+bench at 1.000 ns, as in section 12.3, with each slice instance at the top
+counted at the 1.3 slice's own workload power. The workload energy falls a
+little, since the switched energy per cycle is unchanged while the fixed
+allowance and the leakage are counted over a shorter run.
+
+13.4 Layout and targets
+-----------------------
+
+Both levels keep the 1.0 floorplan, as 1.2 does (section 12.4): the
+outlines (slice 56.160 x 123.120 um, top 543.672 x 166.050 um), the
+slices' places, the channels, the macro places and orientations, the
+supply grid, and every pin at its 1.1 place, ``apb_irq`` included. The
+sign-off holds the outline and every pin's shape and order to the
+signed-off 1.0 slice and 1.1 top. The clock tree is built as in 1.2
+(section 12.2). The register file gates tap the tree three levels up in the
+slice and four at the top, and every gated macro pin leads the mean flop
+arrival by at least 5 ps at SS and at FF.
+
+The targets of release 1.3 are listed in the following table.
+
+================================================  ==============  ==============
+Target                                            Slice           Top
+================================================  ==============  ==============
+``core_clk`` period at SS                         1.000 ns        1.000 ns
+Longest step interval in the top bench            .               42 cycles
+Workload problem time (bench cycles x period)     .               187,841 ns
+Power at the workload, TT                         16 mW           140 mW
+================================================  ==============  ==============
+
+Each bound is a maximum. The workload bound is 87% of the 1.2 time. In
+run 31 the problem took 183,597 cycles at 1.176 ns, 215,910 ns, and
+0.87 x 215,910 = 187,841.7 ns is rounded down to 187,841 ns. At the same
+cycle count 1.3 takes 183,597 ns, 85.0% of the 1.2 time.
+
+Every 1.0 target also holds at both 1.3 levels: setup and hold in every
+mode at SS and FF, the flat timing of the top, the slice's utilization of
+53% within 0.5 points on the 1.0 core, the channels, the IR-drop shares,
+SLVT cells at most 28% of the cells, scan chains of at most 400 flops that
+are the same in every slice, BIST, a memory read cycle of the macro's
+access, its wire and at most three gates, and the coverage and mutant
+scores.
