@@ -15,3 +15,10 @@ export SDC_FILE             = $(FAST_BUILD)/fast/src/constraints/ulithi_svd_flow
 export TOP_SDC              = $(SDC_FILE)
 export TOP_MODE_SDC_DIR     = $(FAST_BUILD)/fast/src/constraints
 export ADDITIONAL_GDS       = $(FAST_BUILD)/svd_slice_fast/final/svd_slice.gds
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# bd_ram's read path is kept from repair ahead of the 1.2 clock tree script
+export POST_CTS_TCL         = $(PROJECT_DIR)/flow/ulithi_svd_fast/cts.tcl

@@ -78,7 +78,7 @@ cts-top-fast: $(FTOP_RESULTS)/4_cts.odb
 
 $(FTOP_RESULTS)/4_cts.odb: $(FTOP_DEF) \
     $(call content,ftop_cts,$(addprefix $(TOP_FLOW)/,cts_setup.tcl cts.tcl clock_balance.tcl) \
-                 $(SLICE_FLOW)/regfile_clock.tcl)
+                 $(SLICE_FLOW)/regfile_clock.tcl $(FTOP_FLOW)/cts.tcl $(FTOP_FLOW)/config.mk)
 	$(FTOP_ORFS) do-cts > $(FTOP_WORK)/cts.log 2>&1
 	$(call ftop_reports,4_cts)
 
