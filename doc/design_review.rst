@@ -534,11 +534,11 @@ check that covers it.
        cell, chain 3 reaches ``scan_out[3]`` after 246 flops, so the release's
        floorplan step fails on a sound chain.
      - medium
-     - The floorplan check follows every single-input buffer and inverter,
-       clock cells included, and names the cell where a chain ends.
-       Otherwise the slice's repair keeps clock cells off data nets.
-     - Floorplan check of the 1.3 slice, seen to fail on a chain cut behind
-       that inverter; scan shift check of both 1.3 levels (run 33)
+     - The floorplan check follows ``CKINV`` cells as it follows buffers,
+       inverters and hold buffers.
+     - Floorplan check of the 1.3 slice, seen to fail on a copy of the
+       placed DEF with that inverter's output cut; scan shift check of both
+       1.3 levels (run 33)
    * - 32
      - The 1.2 top timed with the 1.3 constraints fails 350 endpoints at
        SS. Every FMA stage fails (stage 1 -96.4 ps, stage 2 -126.5 ps,
@@ -572,12 +572,12 @@ check that covers it.
        asserted at any other time the neighbour can sample a pin while it
        changes, at 850 MHz as at 1 GHz, which the notes do not mention.
      - medium
-     - Section 13.1 keeps 1.176 ns for the synchronizer inputs, and the
-       constraints bound the arc from ``core_rst_n`` to both stream pins
-       by 0.495 ns beyond the pin's reference arrival. The integration
-       notes ask for ``core_rst_n`` to be asserted at a ``core_clk`` edge
-       wherever a neighbour samples ``s_axis_tready`` or ``m_axis_tvalid``
-       without a synchronizer, and state that both pins are then low at the
+     - Section 13.1 gives the arithmetic: the kept bound leaves 0.32 ns
+       past the pin's reference arrival, tighter than the 0.495 ns of a
+       stream path, so the constraints keep it. The integration notes ask
+       for ``core_rst_n`` to be asserted at a ``core_clk`` edge wherever a
+       neighbour samples ``s_axis_tready`` or ``m_axis_tvalid`` without a
+       synchronizer, and state that both pins are then low at the
        neighbour's next edge.
      - 1.3 sign-off ``slack`` of the top, path delay group (run 33)
    * - 34
@@ -589,9 +589,9 @@ check that covers it.
        ``apb_clk``, and the BIST check reports 2,398 cycles where the 1.3
        bench gives 2,360.
      - medium
-     - Both checks take the period of the release under test, the reset
-       bench as a plusarg and the BIST check through the bench's
-       ``+period_ns``, and each result line gives the period.
+     - The BIST check takes the grade's period (``--period``, which the
+       1.3 checks pass to the bench as ``+period_ns``), and the 1.3 patch
+       sets the four-state reset bench's half period to 0.5 ns.
      - Checks of both 1.3 levels (run 33)
    * - 35
      - ``bd_ram``'s write gate enable, behind the held write's address
@@ -615,8 +615,9 @@ check that covers it.
        loses, so the wire has 0.115 ns. The hop's real delay is taken from
        the 1.0 layout of run 22 at the 0.70 ns budgets.
      - low
-     - The derivation subtracts the allowed spread of the slice clock pins,
-       and the hop's delay comes from the flat timing of the 1.3 top.
+     - The derivation subtracts the allowed spread of the slice clock pins
+       and leaves the wire 0.115 ns. The hop's delay at 1.000 ns is taken
+       from the flat timing of the 1.3 top.
      - Flat timing of the 1.3 top (run 33)
    * - 37
      - Both specifications say that the top bench's BIST figure falls from

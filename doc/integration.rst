@@ -127,7 +127,8 @@ between slice clock pins, the 8 ps hold uncertainty and the variation of
 the unshared clock branches, so the hop between two slices needs no repair
 at the top. An inter-slice hop is at most 2 x 0.44 ns plus the 12 um of wire
 across a channel, inside one 1.176 ns period. In the flat timing of run 22
-the worst hop has 0.749 ns of setup slack at SS.
+the worst hop has 0.749 ns of setup slack at SS. The 1.3 budgets at 1.000 ns
+are given in section 13.
 
 3 Slice pin order
 =================
@@ -274,6 +275,8 @@ clocks are the following.
 Clock          Period       Clocks
 =============  ===========  ============================================================
 ``core_clk``   1.176 ns     Top core logic and every slice, through ``u_core_clk_mux``
+               (1.3: 1.000
+               ns)
 ``apb_clk``    10 ns        APB registers and the BIST status pins, through
                             ``u_apb_clk_mux``
 ``test_clk``   10 ns        Every flop in scan test, through both muxes
@@ -738,11 +741,11 @@ only.
 
 The reset pins keep the absolute bound of 1.2, 1.176 ns, which also covers
 ``core_rst_n`` through the stream gates to ``s_axis_tready`` and
-``m_axis_tvalid``. At 1 GHz that bound is longer than one period, so a
-neighbour that samples either pin at the first ``core_clk`` edge after
-``core_rst_n`` falls can still see it high. A beat passed at that edge
-belongs to the abandoned problem, which the neighbours drop as the
-Ulithi-SVD interface specification, section 10, asks.
+``m_axis_tvalid`` (Ulithi-SVD block specification, section 13.1). A
+neighbour that samples either pin without a synchronizer should see
+``core_rst_n`` asserted at a ``core_clk`` edge, and then finds both pins
+low at its next edge. A reset asserted at any other time can be sampled
+while the pin changes, at 850 MHz as at 1 GHz.
 
 Power is taken as in section 9. The 1.3 figures are scaled from those of
 1.2 (Ulithi-SVD block specification, section 13.3) and stay estimates until
@@ -771,7 +774,7 @@ slice.
   (section 7).
 * The BIST procedure, sequence and fault reports (section 8). The top
   bench's figure for a whole run reads 2,360 core cycles at 1.000 ns
-  against 2,398 at 1.176 ns, because it holds APB transfer and
-  synchronizer time, which is fixed in nanoseconds. The core's own
-  sequence is unchanged.
+  against 2,398 at 1.176 ns, because the count starts after APB
+  transfers that overlap the sequence, so it leaves out about 250 ns that
+  are fixed in nanoseconds. The core's own sequence is unchanged.
 * The APB registers of 1.1, the interrupt and its rules (section 11).

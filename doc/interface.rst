@@ -20,7 +20,7 @@ the table.
 ============================  =====  ===========  =====  ==============================================
 Port                          Dir    Clock        Edge   Description
 ============================  =====  ===========  =====  ==============================================
-``core_clk``                  in     .            S      Core clock, 850 MHz
+``core_clk``                  in     .            S      Core clock, 850 MHz (1 GHz in 1.3)
 ``core_rst_n``                in     async        S      Core reset, active low
 ``apb_clk``                   in     .            S      APB clock, 100 MHz, asynchronous to core_clk
 ``apb_rst_n``                 in     async        S      APB reset, active low

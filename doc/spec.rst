@@ -591,7 +591,7 @@ All ports are on ``core_clk``, except the scan ports in shift mode.
 =====================  ==========  =====  ================================================
 Port                   Direction   Width  Function
 =====================  ==========  =====  ================================================
-``core_clk``           in          1      Core clock, 850 MHz
+``core_clk``           in          1      Core clock, 850 MHz (1 GHz in 1.3)
 ``core_rst_n``         in          1      Synchronous reset, active low, from the top's
                                           reset pipeline
 ``test_mode``          in          1      Scan test, static
@@ -1347,7 +1347,7 @@ The block has three clocks.
 ============  ============  ===========  =============================================
 Clock         Source        Period       Clocks
 ============  ============  ===========  =============================================
-``core_clk``  pin           1.176 ns     Top core logic and every slice
+``core_clk``  pin           1.176 ns     Top core logic and every slice (1.000 ns in 1.3)
 ``apb_clk``   pin           10 ns        APB registers and the BIST status pins
 ``test_clk``  pin           10 ns        Every flop in scan shift, through a clock mux
 ============  ============  ===========  =============================================
@@ -1518,7 +1518,8 @@ counts down to 0 after it, and arrivals are discarded while it is not 0.
 The worst case is a reset of one ``apb_clk`` cycle. The toggles are
 cleared at most 7.1 ns after the APB logic enters reset (the core's
 two-flop synchronizer and the toggle's own cycle, 4.7 ns, and up to
-1.176 ns of wire on each crossing that the constraints allow). The change
+1.176 ns of wire on each crossing that the constraints allow, 1.000 ns in
+release 1.3). The change
 passes the APB synchronizer within two more ``apb_clk`` cycles, so the
 last-cycle copies have taken it at least one cycle before the settle count
 reaches 0.
@@ -1713,8 +1714,9 @@ The gate's enable must arrive its setup time before the gate's clock
 rises. That clock is the tap's, ahead of the macro's pins by the gate's
 delay, so the enable has less time than the macro's own enable pin had in
 1.0. The worst 1.0 enable path, ``bd_ram``'s write enable behind the
-address compare, had 324 ps of slack at SS, which leaves more than 200 ps
-after the longer setup and the earlier clock. The gating setup and hold
+address compare, had 324 ps of slack at SS, which was estimated to leave
+more than 200 ps after the longer setup and the earlier clock. The 1.2
+layout measured 151.5 ps (run 30). The gating setup and hold
 checks are timed in every mode, since the constraints disable none of
 them. The memory read cycle keeps only the macro's access, its wire and at
 most three gates, since the ICG lies on the clock path and not in the read
@@ -1795,12 +1797,10 @@ Ports                      Dir     Modes               At 1.176 ns     At 1.000 
 One set of budgets must hold in all eight instances. With the 35 ps setup
 uncertainty, each slice of an inter-slice hop has at most
 1.000 - 0.550 - 0.035 = 0.415 ns of its own delay, so the two slices take
-at most 2 x 0.415 = 0.830 ns. The wire across the 12 um channel is given
-the rest of the period, 1.000 - 0.035 - 0.830 = 0.135 ns. At 1.176 ns the
-worst hop in the top's flat timing had 0.749 ns of setup slack at SS
-(run 22), so its real delay is about 1.176 - 0.035 - 0.749 = 0.39 ns, well
-inside the 0.830 + 0.135 = 0.965 ns that a hop may take at 1.000 ns. The
-output minimum of -0.035 ns stays. It covers the 20 ps allowed between
+at most 2 x 0.415 = 0.830 ns. The slices' clock pins may lie up to 20 ps
+apart, which a hop from a late pin to an early one loses, so the wire
+across the 12 um channel is left 1.000 - 0.035 - 0.020 - 0.830 = 0.115 ns.
+The output minimum of -0.035 ns stays. It covers the 20 ps allowed between
 slice clock pins, the 8 ps hold uncertainty and the variation of the
 unshared clock branches, none of which depends on the period.
 
@@ -1824,13 +1824,16 @@ qualifier arrives (section 5.6).
 
 The reset pins keep the 1.2 bound of 1.176 ns. They are asynchronous and
 land on two-flop synchronizers, so their bound bears no relation to the
-period. The same bound also covers the stream gates behind ``core_rst_n``
+period. The same bound covers the stream gates behind ``core_rst_n``
 (section 5.1), whose outputs ``s_axis_tready`` and ``m_axis_tvalid`` lie
-366 um from the ``core_rst_n`` pin. At 1.000 ns, less the 0.47 ns stream
-budget and the pin's reference arrival of about 0.43 ns, about 0.10 ns
-would be left for the input buffer, the gate and the wire, which they
-cannot meet. With 1.176 ns these paths keep the absolute bound that they
-had in 1.2.
+366 um from the ``core_rst_n`` pin. The bound counts from the pin's
+reference arrival (0.39 ns at SS in 1.3) to the output's 0.47 ns budget
+and ignores the capture clock's arrival, so it leaves
+1.176 - 0.47 - 0.39 = 0.32 ns for the input buffer, the gate and the
+wire. Timed as a ``core_clk`` stream path instead, the arc would have
+1.000 - 0.035 - 0.47 = 0.495 ns past the same reference, so the kept bound
+is the tighter of the two. A bound of 1.000 ns would leave about 0.14 ns,
+which the 366 um cannot meet (the arc takes about 0.25 ns).
 
 13.2 Pipeline and cycle counts
 ------------------------------
@@ -1851,6 +1854,30 @@ SLVT, and starts at 53.40%. The top keeps 1.2's price, with 27,927 cells
 (slice +58.6 ps, top +16 ps of setup slack, hold +13 ps at FF in both, run
 33), so no logic was moved between pipeline stages.
 
+Timed with the 1.3 constraints, the signed-off 1.2 top fails 350
+endpoints at SS, in every FMA stage (stage 3 into ``s3_leading`` by
+126.6 ps), the exponent unit, chase control and the reset into clock
+gates, and the 1.2 slice fails 11 endpoints by up to 45.5 ps (run 32). The
+1.3 layouts close all of them. The following table gives the worst setup
+slack at SS of each FMA stage and of the result bus's readers in the
+signed-off 1.3 top (run 33).
+
+=====================================================  ================
+Path class                                             Setup at SS (ps)
+=====================================================  ================
+FMA stage 1, operands and the forward of a result      51.1
+FMA stage 2, multiplier                                64.3
+FMA stage 3, add and leading-zero count                53.9
+FMA stage 4, normalize and round                       119.5
+Exponent unit and table into ``mem_wdata``             38.9
+Result bus through ``rot_quant`` into ``cosine_hold``  23.2
+=====================================================  ================
+
+No stage boundary moves, so the slice's same-word forward and ``bd_ram``'s
+held write read the same registers as in 1.2. A layout that leaves any of
+these paths negative needs a change of logic, which no setting of the flow
+makes.
+
 The cycle figures of 1.3 are those of 1.2, and their times fall with the
 period, as the following table lists.
 
@@ -1869,9 +1896,9 @@ The limits of section 6 stand. The BIST sequence, its cycle count and its
 fault reports are those of 1.2. The whole-design BIST figure of the top
 bench reads 2,360 core cycles at 1.000 ns against 2,398 at 1.176 ns,
 although the core-side sequence is the same. The bench starts that count
-only after the start write and three further APB transfers, and stops it
-at an ``apb_clk`` edge after ``bist_done`` rises, so the figure holds APB
-time that is fixed in nanoseconds and is counted in core cycles.
+only after the start write and three further APB transfers, during which
+the sequence already runs, so the figure leaves out about 250 ns of APB
+time that is fixed in nanoseconds, and it falls at the shorter period.
 
 13.3 Power at 1 GHz
 -------------------
