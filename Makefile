@@ -294,8 +294,11 @@ test:
 # and 1.3 levels from synthesis, with the released layouts compared byte for
 # byte. Then the sign-off of each level in three lanes side by side, every
 # slice before the top that holds it, and every check of the project's own
-# on each top. Each step runs to the end with its own log, so one failure
-# never hides a later one, and the target fails if any step does.
+# on each top. The 1.0 lane holds two tops, so the 1.2 and 1.3 checks run
+# while its second sign-off does; no two make steps run at once, since they
+# share stamps. Three top sign-offs at once took 45 of the 47 GB. Each step
+# runs to the end with its own log, so one failure never hides a later
+# one, and the target fails if any step does.
 SIGNOFF_LOGS  := build/signoff/logs
 SIGNOFF_JOBS  := 8
 
@@ -345,17 +348,17 @@ signoff:
 	  $(call signoff_step,svd_slice_fast,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_fast.toml --out $(FSLICE_SIGNOFF)) \
 	  $(call signoff_step,ulithi_svd_fast,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_fast.toml --out $(FTOP_SIGNOFF)) \
 	  exit $$status ) & lane_fast=$$!; \
-	wait $$lane_released || status=1; \
 	wait $$lane_gated || status=1; \
 	wait $$lane_fast || status=1; \
-	$(call signoff_step,checks,$(MAKE) --no-print-directory checks) \
-	$(call signoff_step,checks_irq,$(MAKE) --no-print-directory checks-irq) \
 	$(call signoff_step,checks_gated,$(MAKE) --no-print-directory checks-gated) \
 	$(call signoff_step,checks_fast,$(MAKE) --no-print-directory checks-fast) \
-	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final) \
-	$(call signoff_step,flat_timing_irq,$(MAKE) --no-print-directory flat-timing-irq) \
 	$(call signoff_step,flat_timing_gated,$(MAKE) --no-print-directory flat-timing-gated) \
 	$(call signoff_step,flat_timing_fast,$(MAKE) --no-print-directory flat-timing-fast) \
+	wait $$lane_released || status=1; \
+	$(call signoff_step,checks,$(MAKE) --no-print-directory checks) \
+	$(call signoff_step,checks_irq,$(MAKE) --no-print-directory checks-irq) \
+	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final) \
+	$(call signoff_step,flat_timing_irq,$(MAKE) --no-print-directory flat-timing-irq) \
 	for level in svd_slice ulithi_svd ulithi_svd_irq svd_slice_gated ulithi_svd_gated svd_slice_fast \
 	             ulithi_svd_fast; do \
 	    grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$level.log || echo "SIGNOFF $$level: no verdict"; \

@@ -128,7 +128,9 @@ write mask stuck on. The top macro's model has no mask fault. The faults are
 set through the macro models' parameters from a small generated module. The
 testbench fails unless ``bist_fail`` and the result registers read over APB
 show exactly the expected macro. The check reads ``FIGURE bist_cycles`` from
-every log and needs a passing run for every fault.
+every log and needs a passing run for every fault. For a speed grade it
+takes the grade's period (``--period``), which every run passes to the
+testbench as ``+period_ns``; the 1.3 checks run at 1.000 ns.
 
 2.7 Flat timing (flat_timing.py)
 --------------------------------
