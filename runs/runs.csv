@@ -48,3 +48,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 32_timing_1_2_at_1_ghz,2026-12-23,svd_slice_gated+ulithi_svd_gated,analysis,-0.127,-16.135,0.012,,,,,b28319a,signed-off 1.2 layouts timed with the 1.3 constraints at 1.000 ns: slice -45.5 ps at 11 endpoints and top -126.6 ps at 350 (FMA stages; exponent unit; chase control; reset into clock gates); hold and shift pass
 33_release_1_3_layout,2026-12-23,svd_slice_fast,signoff,0.065,0.000,0.013,,0,1998,11011,995e0e8,1.3 slice at 1.000 ns on the 1.0 outline with SLVT priced at 0.1 (0.4 gave 53.50% start): SIGNOFF PASS (30 passed) with --record; 14.54 mW; start 53.40%
 33_release_1_3_layout,2026-12-23,ulithi_svd_fast,signoff,0.023,0.000,0.013,,0,6445,27927,ffe14a4,1.3 top at 1.000 ns (second layout): SIGNOFF PASS (31 passed) with --record; 128.48 mW; read path check failed (4 cells on bd_ram's read bits) and was fixed in 14e18f0
+34_release_1_3_signoff,2026-12-23,svd_slice_fast,signoff,0.065,0.000,0.013,,0,1998,11011,71ebc4e,make signoff from a fresh clone: SIGNOFF PASS svd_slice_fast; GDS as run 33; run stopped later by a full disk
+34_release_1_3_signoff,2026-12-23,ulithi_svd_fast,signoff,0.018,0.000,0.013,,0,6447,27927,71ebc4e,make signoff from a fresh clone: SIGNOFF PASS ulithi_svd_fast (32 passed); 128.48 mW; 1.0 and 1.2 levels PASS too; 1.1 top sign-off and all own checks and flat timings not reached (disk full)
