@@ -253,6 +253,65 @@ only through its patch. The design leaves this outline:
 | `ulithi_svd` (die) | 543.672 x 166.050 um | 1 |
 | `svd_slice` (hardened block) | 56.160 x 123.120 um | 8, all R0 |
 
+## Release 1.3
+
+Release 1.3 is commit 71ebc4e, with no tag yet, and it is not yet signed
+off as a whole. Run 34 (`make signoff` from a fresh clone) gave SIGNOFF
+PASS on both 1.3 levels and on the 1.0 and 1.2 levels, but the disk
+filled during the 1.1 top's sign-off, so that sign-off, every own check
+and the flat timings were not reached. Later commits change the order of
+`make signoff`'s steps, documents and run records.
+
+Release 1.3 is the 1.2 engine at a `core_clk` period of 1.000 ns (1 GHz)
+at SS, 0.63 V and 100 C, a drop-in for 1.2 with nothing else eased (block
+specification, section 13). It keeps the FMA's four stages, since a fifth
+would make the shifted step 52 cycles, 52 ns at 1 GHz against 1.2's
+49.4 ns, so every cycle count of 1.2 stays.
+
+* The change is one patch, `eco/ulithi_svd_fast.patch`, which make applies
+  to a copy of the 1.2 sources in `build/fast/src/` (`make fast-sources`).
+  It changes constraints and comments only: the period, the slice's chain,
+  reset and scan budgets at 0.55 ns, and the APB-core crossing bound at one
+  period. The reset pins keep 1.2's bound. No RTL logic changes, since the
+  layouts close every path that run 32 found failing on the 1.2 layouts.
+  The bench is the locked bench with `+period_ns=1.000` on every run.
+* Both levels are synthesized and laid out again with the 1.2 settings on
+  the 1.0 floorplan (`flow/svd_slice_fast/`, `flow/ulithi_svd_fast/`). The
+  slice's synthesis prices SLVT lower, which keeps its starting
+  utilization in its band, and the top's clock tree hook keeps `bd_ram`'s
+  read path from hold repair (run 33).
+* `signoff/svd_slice_fast.toml` and `signoff/ulithi_svd_fast.toml` include
+  the locked limits unchanged, hold outline and pins to the 1.0 slice and
+  1.1 top, and set the 1.3 goals.
+* `make equiv-slice-fast` and `make equiv-top-fast` prove both 1.3
+  netlists equal to the 1.3 RTL, and `make checks-fast`,
+  `make flat-timing-fast`, `make report-gating-fast` and
+  `make report-classes-fast` run the project's own checks on them.
+
+The 1.3 targets are the 1.0 targets and the goals of section 13.4 of the
+block specification, as the following table gives against run 34 (commit
+71ebc4e, fresh clone) where it reached them; `runs/33_release_1_3_layout.rst`
+and `runs/34_release_1_3_signoff.rst` have the before-and-after tables
+against 1.2.
+
+| Target | Limit | Slice 1.3 | Top 1.3 | Source |
+| --- | --- | --- | --- | --- |
+| Period at SS | <= 1.000 ns | 1.000 ns | 1.000 ns | sign-off goals |
+| Setup at SS, every mode | slack >= 0 | +0.065 ns (1.2: +0.127 at 1.176 ns) | +0.018 ns (1.2: +0.049) | sign-off, run 34 |
+| Hold at SS and FF, every mode | slack >= 0 | +0.013 ns at FF | +0.013 ns at FF | sign-off, run 34 |
+| Step interval | <= 42 cycles | . | 42 | sign-off goals |
+| Workload problem time | <= 187,841 ns (87% of 1.2) | . | 183,597 ns (85.0%) | sign-off goals |
+| Power at the workload, 1 GHz | slice <= 16 mW, top <= 140 mW | 14.54 mW | 128.48 mW | sign-off goals |
+| Outline and pins | as 1.0 and 1.1 | unchanged | unchanged | sign-off frozen |
+| Slice start utilization | 53% +- 0.5 | 53.40% | . | floorplan check |
+| Memory read cycle | macro + wire + 3 cells | 1 cell | 1 cell (working build, 14e18f0) | `scripts/check_readpath.py`; `make checks-fast` not yet run on it |
+| SLVT share | <= 28% | 0.4% | 9.1% (second top) | `make checks-fast` (run 33) |
+| Equal to the 1.3 RTL | proved | EQUIVALENT | EQUIVALENT | `make equiv-*-fast`, run 34 |
+| Flat timing, every mode | slack >= 0 | . | not yet run | `make flat-timing-fast` |
+
+The least margins of 1.3 are the top's setup at SS (the FMA result through
+`rot_quant` into `cosine_hold`) and hold at FF at both levels.
+
 ## Closed and open
 
 Closed: the 1.2 power goals (slice 13.79 of 16 mW, top 120.67 of 140 mW)
@@ -269,6 +328,26 @@ bench (run 24), and the BIST pins' return after an APB reset, now given as
 three `apb_clk` cycles in both specifications.
 
 Open, each with its reason:
+
+* Release 1.3 is not signed off as a whole. Run 34 stopped on a full disk
+  during the 1.1 top's sign-off, after SIGNOFF PASS on six of seven
+  configurations, so the 1.1 top's verdict, every own check and the four
+  flat timings of that run are missing. The own checks and flat timing of
+  the 1.3 top with the read path fix have not been run at all. The next
+  step is one clean `make signoff` of the current commit with enough disk
+  (both builds of this machine took 56 GB).
+* The 1.3 top's setup margin at SS is 17.6 ps (the FMA result through
+  `rot_quant` into `cosine_hold`), the least of any release, and its
+  recorded figures in `runs/signoff.csv` are the second top's (+0.023 ns);
+  the third passed `record` within its tolerance.
+* A mutant survives at the 1.3 top that 1.2's run set aside (`bd_ram.v:47`,
+  `mem_ren` stuck at 1 in the held write's hit), so the top's score is
+  86.7% against 1.2's 90%. The bench is locked, so no test was added.
+* CI with the 1.3 benches took 21.7 minutes from a clean clone, beside a
+  top sign-off; the top's coverage and mutants left CI (every top sign-off
+  judges them), and CI's time without them has not been measured.
+* `make signoff` now takes about two and a half hours; three top sign-offs
+  side by side used 45 of 47 GB.
 
 * The DRC deck checks windows that sign-off samples, not the whole die.
   Three draws at each level passed on the run 17 layout (runs 17 and 19),
@@ -311,10 +390,7 @@ Open, each with its reason:
   is written from the RTL change, not derived. The proof of the 1.1
   netlist against the patched RTL would fail if it missed one, and it
   passed.
-* Release 1.2 has no tag; it is named by its commit.
-* CI with the 1.2 patch step and the two 1.2 benches has not been timed
-  here. If it passes 20 minutes, the coverage and mutant steps are the next
-  to leave CI for `make signoff`.
+* Releases 1.2 and 1.3 have no tag; each is named by its commit.
 * Release 1.2 gates only the register file clocks. Run 29 found the other
   parts that a further fix could reach: the top's own registers not behind
   a gate (4.1 mW, 3,475 of them mostly holding) and the slice's (0.38 mW).
