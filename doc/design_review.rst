@@ -536,9 +536,10 @@ check that covers it.
      - medium
      - The floorplan check follows ``CKINV`` cells as it follows buffers,
        inverters and hold buffers.
-     - Floorplan check of the 1.3 slice, seen to fail on a copy of the
-       placed DEF with that inverter's output cut; scan shift check of both
-       1.3 levels (run 33)
+     - Floorplan check of the 1.3 slice (run 33, and run 34 from a fresh
+       clone), seen to fail on a copy of the placed DEF with that
+       inverter's output cut; scan shift check of the second 1.3 top (run
+       33). The scan shift check of the final top has not run yet.
    * - 32
      - The 1.2 top timed with the 1.3 constraints fails 350 endpoints at
        SS. Every FMA stage fails (stage 1 -96.4 ps, stage 2 -126.5 ps,
@@ -592,7 +593,8 @@ check that covers it.
      - The BIST check takes the grade's period (``--period``, which the
        1.3 checks pass to the bench as ``+period_ns``), and the 1.3 patch
        sets the four-state reset bench's half period to 0.5 ns.
-     - Checks of both 1.3 levels (run 33)
+     - Not yet covered: the checks of both 1.3 levels at 1.000 ns have not
+       run to the end (run 34 stopped on a full disk).
    * - 35
      - ``bd_ram``'s write gate enable, behind the held write's address
        compare, had 151.5 ps of setup at 1.176 ns in the 1.2 layout (run
@@ -606,8 +608,8 @@ check that covers it.
      - Section 13.4 gives the worst gating setup and the worst hold at the
        gated macro pins at 1.000 ns, and section 12.2 gives the measured
        151.5 ps in place of the estimate.
-     - 1.3 sign-off ``slack`` of both levels (gating setup, hold at FF) and
-       the gating report of both 1.3 levels (run 33)
+     - 1.3 sign-off ``slack`` of both levels (gating setup, hold at FF, run
+       34) and the gating report of both 1.3 levels (run 33)
    * - 36
      - The wire across a channel is given 1.000 - 0.035 - 0.830 = 0.135 ns,
        but the slices' clock pins may lie up to 20 ps apart (14.2 ps at SS
@@ -616,9 +618,11 @@ check that covers it.
        the 1.0 layout of run 22 at the 0.70 ns budgets.
      - low
      - The derivation subtracts the allowed spread of the slice clock pins
-       and leaves the wire 0.115 ns. The hop's delay at 1.000 ns is taken
-       from the flat timing of the 1.3 top.
-     - Flat timing of the 1.3 top (run 33)
+       and leaves the wire 0.115 ns. The hop's delay at 1.000 ns is to be
+       taken from the flat timing of the 1.3 top.
+     - Not yet covered: the flat timing of the 1.3 top has not run (run 34
+       stopped on a full disk). The slices' port budgets pass in the 1.3
+       sign-offs (run 34).
    * - 37
      - Both specifications say that the top bench's BIST figure falls from
        2,398 to 2,360 cycles because it holds APB time fixed in
@@ -631,7 +635,7 @@ check that covers it.
      - Both say that the figure leaves out APB time that is fixed in
        nanoseconds, so it falls at the shorter period.
      - Reading of the specifications; top ``bist`` figure of the 1.3
-       sign-off (run 33)
+       sign-off (runs 33 and 34)
    * - 38
      - Wording: the block specification gives 850 MHz as the slices' clock
        (section 4.1), 1.176 ns as the only period (section 7) and 1.176 ns

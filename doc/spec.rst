@@ -1960,6 +1960,13 @@ Workload problem time (bench cycles x period)     .               187,841 ns
 Power at the workload, TT                         16 mW           140 mW
 ================================================  ==============  ==============
 
+The register file gates' enables keep their setup at 1.000 ns. In the
+gating report of the 1.3 layouts (run 33, the flow's extraction) the least
+is 565 ps in the slice and 64.3 ps at the top, ``bd_ram``'s write gate
+behind the held write's address compare, after the gate's own setup of
+about 90 ps. The hold at FF of the macro pins behind the gated clocks was
+22.0 ps in the slice and 32.2 ps at the top on the second layouts.
+
 Each bound is a maximum. The workload bound is 87% of the 1.2 time. In
 run 31 the problem took 183,597 cycles at 1.176 ns, 215,910 ns, and
 0.87 x 215,910 = 187,841.7 ns is rounded down to 187,841 ns. At the same

@@ -96,6 +96,12 @@ Release 1.2 is signed off too. From a fresh clone with an empty `build/`,
 every project check and the flat timing of all three tops. The 1.0 and 1.1
 GDS came out byte for byte as released, and the 1.2 GDS as in run 30.
 
+Release 1.3 is not yet signed off as a whole. `make signoff` of commit
+71ebc4e from a fresh clone (run 34) passed every layout, proof and
+floorplan check and gave SIGNOFF PASS on six of the seven configurations,
+both 1.3 levels among them, before the disk filled during the 1.1 top's
+sign-off; the project's checks and flat timings were not reached.
+
 ## Release 1.0
 
 Release 1.0 is commit 315283b (tag `v1.0`). It contains the frozen RTL
@@ -314,7 +320,11 @@ The least margins of 1.3 are the top's setup at SS (the FMA result through
 
 ## Closed and open
 
-Closed: the 1.2 power goals (slice 13.79 of 16 mW, top 120.67 of 140 mW)
+Closed: the 1.3 goals on both 1.3 levels with SIGNOFF PASS from a fresh
+clone (run 34, commit 71ebc4e: period 1.000 ns, 42-cycle step, workload
+problem 85.0% of 1.2's time, 14.54 and 128.48 mW), both 1.3 netlists
+proved equal to the 1.3 RTL, the 1.3 floorplan checks, and the 1.0, 1.1
+and 1.2 GDS equal to their releases in the same run; the 1.2 power goals (slice 13.79 of 16 mW, top 120.67 of 140 mW)
 with SIGNOFF PASS on both 1.2 levels and every own check in the working
 build (run 30); sign-off of both levels of 1.0 and of the 1.1 top in every mode at
 SS, TT and FF from one `make signoff` on a fresh clone, the slice outline at
