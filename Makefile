@@ -38,6 +38,7 @@ endef
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES)
 
+.PHONY: test-units
 .PHONY: all synth-slice place-slice equiv-slice early-slice cts-slice route-slice \
         gds-slice views-slice signoff-slice image-slice synth-top place-top early-top signoff \
         test clean
@@ -288,6 +289,37 @@ test:
 	    --out build/signoff/svd_slice_fast_bench || status=1; \
 	signoff run -j $(NUM_CORES) signoff/ulithi_svd_fast.toml --only lock,design,bench \
 	    --out build/signoff/ulithi_svd_fast_bench || status=1; \
+	$(MAKE) --no-print-directory test-units || status=1; \
+	exit $$status
+
+# The bd_ram write-order bench (block specification, section 3.7), which
+# watches the macro's pins, on the 1.0 and 1.3 sources, and on two wrong
+# copies of the 1.3 bd_ram that it must reject: a held write kept while no
+# read names its word, and a same-word read and write let through to the
+# macro. The top's benches cannot reach the held write, since the engine
+# never reads and writes one word in one cycle.
+UNIT_OUT := build/unit
+BD_RAM_HELD_KEPT := s/held_valid \&\& mem_ren \&\& (held_address/held_valid \&\& 1'b1 \&\& (held_address/
+BD_RAM_SAME_WORD := s/mem_wen \&\& mem_ren \&\& (mem_waddr/mem_wen \&\& 1'b0 \&\& (mem_waddr/
+
+define bd_ram_bad
+rm -rf $(UNIT_OUT)/$(1) && mkdir -p $(UNIT_OUT)/$(1) && \
+cp $(FAST_SRC)/rtl/bd_ram.v $(FAST_SRC)/rtl/mem_collar.v $(FAST_SRC)/rtl/sram_2p_64x64.v $(UNIT_OUT)/$(1)/ && \
+sed -i "$(2)" $(UNIT_OUT)/$(1)/bd_ram.v && \
+! cmp -s $(FAST_SRC)/rtl/bd_ram.v $(UNIT_OUT)/$(1)/bd_ram.v && \
+! tests/unit/run_bd_ram_order.sh $(UNIT_OUT)/$(1) $(UNIT_OUT)/$(1)/run > $(UNIT_OUT)/$(1)/verdict.txt && \
+grep -q "$(3)" $(UNIT_OUT)/$(1)/run/bd_ram_order.log && \
+echo "PASS bd_ram write order rejects $(1) ($(3))"
+endef
+
+test-units: fast-sources
+	status=0; \
+	tests/unit/run_bd_ram_order.sh rtl $(UNIT_OUT)/bd_ram_order_1_0 || status=1; \
+	tests/unit/run_bd_ram_order.sh $(FAST_SRC)/rtl $(UNIT_OUT)/bd_ram_order_1_3 || status=1; \
+	( $(call bd_ram_bad,bd_ram_held_kept,$(BD_RAM_HELD_KEPT),not released) ) || \
+	    { echo "FAIL bd_ram write order accepts bd_ram_held_kept"; status=1; }; \
+	( $(call bd_ram_bad,bd_ram_same_word,$(BD_RAM_SAME_WORD),sees a read and a write) ) || \
+	    { echo "FAIL bd_ram write order accepts bd_ram_same_word"; status=1; }; \
 	exit $$status
 
 # Both levels from RTL to GDS and views, the 1.1 top by its ECO and both 1.2
