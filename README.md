@@ -352,7 +352,12 @@ Open, each with its reason:
   the third passed `record` within its tolerance.
 * A mutant survives at the 1.3 top that 1.2's run set aside (`bd_ram.v:47`,
   `mem_ren` stuck at 1 in the held write's hit), so the top's score is
-  86.7% against 1.2's 90%. The bench is locked, so no test was added.
+  86.7% against 1.2's 90%. No top bench can catch it: the engine never
+  reads and writes one word in one cycle, so the top never holds a write,
+  and the top's bench is locked. The `bd_ram` write-order bench
+  (`make test-units`) catches it at the macro's pins (917 errors on the
+  mutated copy), but sign-off counts only the top's benches, so it stays
+  a survivor there.
 * CI with the 1.3 benches took 21.7 minutes from a clean clone, beside a
   top sign-off; the top's coverage and mutants left CI (every top sign-off
   judges them), and CI's time without them has not been measured.
@@ -432,7 +437,11 @@ Open, each with its reason:
 
 The test command is `make test`. It runs the benches of both levels, of
 the 1.1 top and of both 1.2 and 1.3 levels, on their patched sources,
-through the sign-off command.
+through the sign-off command, and `make test-units`: the `bd_ram`
+write-order bench (`tests/unit/`) on the 1.0 and 1.3 sources, which
+watches the macro's pins for the held write of block specification
+section 3.7, and the same bench on two wrong copies of `bd_ram`, which it
+must reject.
 
 `make signoff` is the whole sign-off of all three releases. Beside what
 follows for 1.0 and 1.1, it builds both 1.2 levels (`gds-slice-gated`,
@@ -468,18 +477,15 @@ top's in `build/handoff/release_1.1/` (section 11), both 1.2 levels' in
 placement. Results go to `build/`, which may be a link to a cache folder; a
 stage is redone when the content of its inputs changes, not their dates.
 
-CI (`.ci/run`) checks that the 1.1 patch applies, runs the benches of both
-levels and of the 1.1 top (`make test`), the coverage and mutant checks,
-both levels to placement with the slice's proof and the early sign-off
-checks, and the project's checks on their bad inputs. With both levels'
-GDS and views in it as well, a clean clone with an empty `HOME` passed 17
-of 17 steps in 1,298 s (21.6 minutes, at commit 8c0583d), over the aim of
-20 minutes, so GDS and views left CI and are built by `make signoff` alone.
-Without them a clean clone passed 16 of 16 steps in 1,136 s (18.9
-minutes, at commit 01ea1c7), inside the aim. Release 1.2 adds a step that
-applies its patch and the two 1.2 benches to `make test`; CI's time with
-them is not yet measured here, and if it passes 20 minutes the coverage and
-mutant steps are the next to leave CI for `make signoff`.
+CI (`.ci/run`) checks that the 1.1, 1.2 and 1.3 patches apply, runs the
+benches of every release and the `bd_ram` write-order bench (`make test`),
+the slice's coverage and mutant checks, both levels to placement with the
+slice's proof and the early sign-off checks, and the project's checks on
+their bad inputs. The top's coverage and mutants left CI, since every top
+sign-off in `make signoff` judges them: with them a clean clone took 21.7
+minutes at commit 995e0e8, beside a top sign-off. Without them, CI at
+commit 264cd1c passed in 791 s (13.2 minutes), inside the aim of 20.
+Both levels' GDS and views are built by `make signoff` alone.
 
 The project needs these installed tools:
 
