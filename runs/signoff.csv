@@ -62,19 +62,19 @@ ulithi_svd_fast,bench_bist_cycles,2360
 ulithi_svd_fast,bench_cycles,183597
 ulithi_svd_fast,bench_step_cycles,42
 ulithi_svd_fast,bench_sweeps,102
-ulithi_svd_fast,cell_area_um2,6444.94
+ulithi_svd_fast,cell_area_um2,6447.22
 ulithi_svd_fast,core_area_um2,81336.7
 ulithi_svd_fast,die_area_um2,90276.7
 ulithi_svd_fast,excepted_endpoints,530
 ulithi_svd_fast,exceptions,14
-ulithi_svd_fast,hold_slack_ns,0.013132
+ulithi_svd_fast,hold_slack_ns,0.013142
 ulithi_svd_fast,max_delays_ns,2.176
 ulithi_svd_fast,period_ns,1
-ulithi_svd_fast,power_mw,128.479
-ulithi_svd_fast,setup_slack_ns,0.023184
+ulithi_svd_fast,power_mw,128.476
+ulithi_svd_fast,setup_slack_ns,0.017633
 ulithi_svd_fast,synth_cells,27927
 ulithi_svd_fast,timed_endpoints,56089
-ulithi_svd_fast,wire_length_um,320035
+ulithi_svd_fast,wire_length_um,319943
 ulithi_svd_fast,workload_time_ns,183597
 ulithi_svd_gated,bench_bist_cycles,2398
 ulithi_svd_gated,bench_cycles,183597
