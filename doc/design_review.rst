@@ -539,7 +539,8 @@ check that covers it.
      - Floorplan check of the 1.3 slice (run 33, and run 34 from a fresh
        clone), seen to fail on a copy of the placed DEF with that
        inverter's output cut; scan shift check of the second 1.3 top (run
-       33). The scan shift check of the final top has not run yet.
+       33) and of the final 1.3 top (run 35, every chain of the top and its
+       eight slices).
    * - 32
      - The 1.2 top timed with the 1.3 constraints fails 350 endpoints at
        SS. Every FMA stage fails (stage 1 -96.4 ps, stage 2 -126.5 ps,
@@ -593,8 +594,9 @@ check that covers it.
      - The BIST check takes the grade's period (``--period``, which the
        1.3 checks pass to the bench as ``+period_ns``), and the 1.3 patch
        sets the four-state reset bench's half period to 0.5 ns.
-     - Not yet covered: the checks of both 1.3 levels at 1.000 ns have not
-       run to the end (run 34 stopped on a full disk).
+     - ``make checks-fast`` in run 35: the four-state reset bench at a
+       0.5 ns half period and the BIST check at 1.000 ns on all 49 macros
+       (2,360 cycles, each fault run showing only its macro) passed.
    * - 35
      - ``bd_ram``'s write gate enable, behind the held write's address
        compare, had 151.5 ps of setup at 1.176 ns in the 1.2 layout (run
@@ -620,9 +622,11 @@ check that covers it.
      - The derivation subtracts the allowed spread of the slice clock pins
        and leaves the wire 0.115 ns. The hop's delay at 1.000 ns is to be
        taken from the flat timing of the 1.3 top.
-     - Not yet covered: the flat timing of the 1.3 top has not run (run 34
-       stopped on a full disk). The slices' port budgets pass in the 1.3
-       sign-offs (run 34).
+     - Flat timing of the 1.3 top with its eight slices (run 35): every
+       chain hop between neighbouring slices has +0.548 to +0.580 ns of
+       setup at SS and +0.101 to +0.108 ns of hold at FF, so the hop's
+       wire and the pins' spread fit the 0.115 ns with room. The slices'
+       port budgets pass in the 1.3 sign-offs (runs 34 and 35).
    * - 37
      - Both specifications say that the top bench's BIST figure falls from
        2,398 to 2,360 cycles because it holds APB time fixed in
