@@ -155,12 +155,15 @@ flat-timing:
 # the script that wrote it; this target only copies them.
 # Each file then starts with the run and commit that made it, so the target
 # needs the run's number, as in make results RESULTS_RUN=21.
+# RESULTS_DIR is results/ for 1.0 and results/release_1.3/ for 1.3.
+RESULTS_DIR ?= results
+
 results: checks flat-timing
 	test -n "$(RESULTS_RUN)"
-	mkdir -p results
+	mkdir -p $(RESULTS_DIR)
 	commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!results' || echo +modified); \
 	for pair in scan_results.txt:scan_shift.txt bist_results.txt:bist.txt flat_timing_final.txt:flat_timing.txt; do \
-	    ( echo "Run $(RESULTS_RUN) at commit $$commit"; echo; cat $(CHECKS)/$${pair%%:*} ) > results/$${pair##*:} || exit 1; \
+	    ( echo "Run $(RESULTS_RUN) at commit $$commit"; echo; cat $(CHECKS)/$${pair%%:*} ) > $(RESULTS_DIR)/$${pair##*:} || exit 1; \
 	done
 
 # ------------------------------------------------------------------------------

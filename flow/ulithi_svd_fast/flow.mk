@@ -139,7 +139,7 @@ $(FTOP_VIEWS)/ulithi_svd.lef $(FTOP_VIEWS)/ulithi_svd.v: $(FTOP_VIEWS)/ulithi_sv
 # Own checks of release 1.3
 # ------------------------------------------------------------------------------
 
-.PHONY: checks-fast flat-timing-fast
+.PHONY: checks-fast flat-timing-fast results-fast
 
 # The same checks as for 1.0, on both 1.3 levels as their sign-off judged
 # them, with the 1.3 RTL, bench and constraints
@@ -164,6 +164,10 @@ checks-fast: $(FAST_SRC)/applied
 
 flat-timing-fast: $(FAST_SRC)/applied
 	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final $(FAST_CHECK_ARGS)
+
+# The 1.3 hand-off results, as make results writes those of 1.0
+results-fast: $(FAST_SRC)/applied
+	$(MAKE) --no-print-directory results FLAT_STAGE=final RESULTS_DIR=results/release_1.3 $(FAST_CHECK_ARGS)
 
 # ------------------------------------------------------------------------------
 # Pictures
