@@ -199,6 +199,13 @@ slice's parasitics given as the top's, every session ended ``FAIL ... 44280
 loaded drivers without parasitics`` (of 45,777 drivers not or partly
 annotated, 1,404 had no load and 93 were tie cells).
 
+The ``bd_ram`` write-order bench of ``make test-units`` (section 6) is
+seen to reject two wrong copies of the 1.3 ``bd_ram`` on every
+``make test``: the held write's hit with ``mem_ren`` taken as 1 (``held
+write of word N not released``, 917 errors) and a same-word read and write
+let through to the macro (``macro sees a read and a write``, 6,267
+errors).
+
 5 Not covered
 =============
 
@@ -206,3 +213,21 @@ The scan simulation checks shifting only, not capture. The latency figures
 are structural and say nothing of the cycles that the control adds to a
 beat. Flat timing at the placed stage has no clock tree and no extracted
 parasitics.
+
+6 bd_ram write order
+====================
+
+``tests/unit/tb_bd_ram_order.sv`` drives ``bd_ram`` alone with random
+reads and writes on four words for 20,000 cycles, in the four-state
+simulator, and watches the macro's pins inside the wrapper. It keeps the
+words as written at the port and as written at the macro. In a cycle in
+which the macro's write port is idle, every word on which the two differ
+must be the word that the cycle's read names (Ulithi-SVD block
+specification, section 3.7: a held write goes to the macro in the first
+cycle in which no read names its word), the macro must never see a read
+and a write of one word, and once the ports rest every word must have
+reached the macro. It passes on the 1.0 and 1.3 sources with 8,164 cycles
+that hold a write, and fails unless the traffic held and released writes.
+The top's benches cannot reach a held write, since the engine never reads
+and writes one word in one cycle, so the top's mutant ``bd_ram.v:47``
+survives there; this bench catches it.

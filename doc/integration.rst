@@ -747,9 +747,12 @@ neighbour that samples either pin without a synchronizer should see
 low at its next edge. A reset asserted at any other time can be sampled
 while the pin changes, at 850 MHz as at 1 GHz.
 
-Power is taken as in section 9. The 1.3 figures are scaled from those of
-1.2 (Ulithi-SVD block specification, section 13.3) and stay estimates until
-sign-off measures them on the workload bench at 1.000 ns.
+Power is taken as in section 9. Sign-off measured the 1.3 levels on the
+workload bench at 1.000 ns: 14.54 mW for the slice and 128.48 mW for the
+top with its eight slices (run 35), against the scaled estimates of 14.5
+and 127.9 mW (Ulithi-SVD block specification, section 13.3). Like those of
+1.0, they take the register files' typical-only views plus a fixed
+allowance for each macro.
 
 13.2 What does not change
 -------------------------

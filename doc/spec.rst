@@ -1859,18 +1859,21 @@ endpoints at SS, in every FMA stage (stage 3 into ``s3_leading`` by
 126.6 ps), the exponent unit, chase control and the reset into clock
 gates, and the 1.2 slice fails 11 endpoints by up to 45.5 ps (run 32). The
 1.3 layouts close all of them. The following table gives the worst setup
-slack at SS of each FMA stage and of the result bus's readers in the
-signed-off 1.3 top (run 33).
+slack at SS of each FMA stage, of the result bus's readers and of the
+least other class in the signed-off 1.3 top (run 35, which repeats the
+third layout of run 33).
 
 =====================================================  ================
 Path class                                             Setup at SS (ps)
 =====================================================  ================
-FMA stage 1, operands and the forward of a result      51.1
-FMA stage 2, multiplier                                64.3
-FMA stage 3, add and leading-zero count                53.9
-FMA stage 4, normalize and round                       119.5
-Exponent unit and table into ``mem_wdata``             38.9
-Result bus through ``rot_quant`` into ``cosine_hold``  23.2
+FMA stage 1, operands and the forward of a result      53.3
+FMA stage 2, multiplier                                65.0
+FMA stage 3, add and leading-zero count                53.2
+FMA stage 4, normalize and round                       119.7
+Exponent unit and table into ``mem_wdata``             35.0
+Result bus through ``rot_quant`` into ``cosine_hold``  22.4
+``core_rst_n`` through the stream gate to the          17.6
+``s_axis_tready`` pin (section 13.1)
 =====================================================  ================
 
 No stage boundary moves, so the slice's same-word forward and ``bd_ram``'s
@@ -1934,7 +1937,11 @@ These are estimates. Sign-off measures the power of 1.3 on the workload
 bench at 1.000 ns, as in section 12.3, with each slice instance at the top
 counted at the 1.3 slice's own workload power. The workload energy falls a
 little, since the switched energy per cycle is unchanged while the fixed
-allowance and the leakage are counted over a shorter run.
+allowance and the leakage are counted over a shorter run. Sign-off of the
+1.3 layouts measured 14.54 mW for the slice and 128.48 mW for the top (run
+35), within 0.1 and 0.6 mW of the estimate; those figures stay estimates
+in the sense of section 12.3, since the macro power is the register files'
+typical view plus the fixed allowance.
 
 13.4 Layout and targets
 -----------------------

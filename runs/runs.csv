@@ -50,3 +50,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 33_release_1_3_layout,2026-12-23,ulithi_svd_fast,signoff,0.023,0.000,0.013,,0,6445,27927,ffe14a4,1.3 top at 1.000 ns (second layout): SIGNOFF PASS (31 passed) with --record; 128.48 mW; read path check failed (4 cells on bd_ram's read bits) and was fixed in 14e18f0
 34_release_1_3_signoff,2026-12-23,svd_slice_fast,signoff,0.065,0.000,0.013,,0,1998,11011,71ebc4e,make signoff from a fresh clone: SIGNOFF PASS svd_slice_fast; GDS as run 33; run stopped later by a full disk
 34_release_1_3_signoff,2026-12-23,ulithi_svd_fast,signoff,0.018,0.000,0.013,,0,6447,27927,71ebc4e,make signoff from a fresh clone: SIGNOFF PASS ulithi_svd_fast (32 passed); 128.48 mW; 1.0 and 1.2 levels PASS too; 1.1 top sign-off and all own checks and flat timings not reached (disk full)
+35_release_1_3_signed_off,2026-12-24,svd_slice_fast,signoff,0.065,0.000,0.013,,0,1998,11011,264cd1c,make signoff from a fresh clone (122.6 min): every step passed; SIGNOFF PASS on all seven configurations; 1.3 GDS as runs 33 and 34
+35_release_1_3_signed_off,2026-12-24,ulithi_svd_fast,signoff,0.018,0.000,0.013,,0,6447,27927,264cd1c,make signoff from a fresh clone: SIGNOFF PASS (32 passed); checks-fast and flat-timing-fast pass (flat setup +0.022 ns; hops +0.548 ns); 125 endpoints within 50 ps; figures recorded with --record
+36_release_1_3_results,2026-12-24,ulithi_svd_fast,analysis,0.022,0.000,0.013,,,,,e980b62,make results-fast on run 35's layouts: scan shift; BIST and flat timing of the 1.3 levels into results/release_1.3

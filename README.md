@@ -96,11 +96,14 @@ Release 1.2 is signed off too. From a fresh clone with an empty `build/`,
 every project check and the flat timing of all three tops. The 1.0 and 1.1
 GDS came out byte for byte as released, and the 1.2 GDS as in run 30.
 
-Release 1.3 is not yet signed off as a whole. `make signoff` of commit
-71ebc4e from a fresh clone (run 34) passed every layout, proof and
-floorplan check and gave SIGNOFF PASS on six of the seven configurations,
-both 1.3 levels among them, before the disk filled during the 1.1 top's
-sign-off; the project's checks and flat timings were not reached.
+Release 1.3 is signed off too. From a fresh clone with an empty `build/`,
+`make signoff` of commit 264cd1c ended with every step passing (run 35,
+122.6 minutes): SIGNOFF PASS on all seven configurations (the 1.0 slice
+with 29 checks, the 1.0 top 30, the 1.1 top 31, the 1.2 slice 31, the 1.2
+top 32, the 1.3 slice 31 and the 1.3 top 32), then every project check and
+the flat timing of all four tops. The 1.0, 1.1 and 1.2 GDS came out byte
+for byte as released, and the 1.3 GDS as in runs 33 and 34.
+`signoff/pending` is empty.
 
 ## Release 1.0
 
@@ -261,12 +264,11 @@ only through its patch. The design leaves this outline:
 
 ## Release 1.3
 
-Release 1.3 is commit 71ebc4e, with no tag yet, and it is not yet signed
-off as a whole. Run 34 (`make signoff` from a fresh clone) gave SIGNOFF
-PASS on both 1.3 levels and on the 1.0 and 1.2 levels, but the disk
-filled during the 1.1 top's sign-off, so that sign-off, every own check
-and the flat timings were not reached. Later commits change the order of
-`make signoff`'s steps, documents and run records.
+Release 1.3 is commit 264cd1c, with no tag kept, signed off as a whole by
+run 35 (`make signoff` from a fresh clone, every step passing). Its design
+files are those of commit 71ebc4e, whose run 34 stopped on a full disk;
+later commits add a unit bench, the 1.3 hand-off results, documents and
+run records.
 
 Release 1.3 is the 1.2 engine at a `core_clk` period of 1.000 ns (1 GHz)
 at SS, 0.63 V and 100 C, a drop-in for 1.2 with nothing else eased (block
@@ -295,36 +297,45 @@ would make the shifted step 52 cycles, 52 ns at 1 GHz against 1.2's
   `make report-classes-fast` run the project's own checks on them.
 
 The 1.3 targets are the 1.0 targets and the goals of section 13.4 of the
-block specification, as the following table gives against run 34 (commit
-71ebc4e, fresh clone) where it reached them; `runs/33_release_1_3_layout.rst`
-and `runs/34_release_1_3_signoff.rst` have the before-and-after tables
-against 1.2.
+block specification, as the following table gives against run 35 (commit
+264cd1c, fresh clone); `runs/33_release_1_3_layout.rst` and
+`runs/35_release_1_3_signed_off.rst` have the before-and-after tables
+against 1.2, and `results/release_1.3/` the scan, BIST and flat timing
+results (run 36, on run 35's layouts).
 
 | Target | Limit | Slice 1.3 | Top 1.3 | Source |
 | --- | --- | --- | --- | --- |
 | Period at SS | <= 1.000 ns | 1.000 ns | 1.000 ns | sign-off goals |
-| Setup at SS, every mode | slack >= 0 | +0.065 ns (1.2: +0.127 at 1.176 ns) | +0.018 ns (1.2: +0.049) | sign-off, run 34 |
-| Hold at SS and FF, every mode | slack >= 0 | +0.013 ns at FF | +0.013 ns at FF | sign-off, run 34 |
-| Step interval | <= 42 cycles | . | 42 | sign-off goals |
-| Workload problem time | <= 187,841 ns (87% of 1.2) | . | 183,597 ns (85.0%) | sign-off goals |
-| Power at the workload, 1 GHz | slice <= 16 mW, top <= 140 mW | 14.54 mW | 128.48 mW | sign-off goals |
-| Outline and pins | as 1.0 and 1.1 | unchanged | unchanged | sign-off frozen |
-| Slice start utilization | 53% +- 0.5 | 53.40% | . | floorplan check |
-| Memory read cycle | macro + wire + 3 cells | 1 cell | 1 cell (working build, 14e18f0) | `scripts/check_readpath.py`; `make checks-fast` not yet run on it |
-| SLVT share | <= 28% | 0.4% | 9.1% (second top) | `make checks-fast` (run 33) |
-| Equal to the 1.3 RTL | proved | EQUIVALENT | EQUIVALENT | `make equiv-*-fast`, run 34 |
-| Flat timing, every mode | slack >= 0 | . | not yet run | `make flat-timing-fast` |
+| Setup at SS, every mode | slack >= 0 | +0.065 ns (1.2: +0.127 at 1.176 ns) | +0.018 ns (1.2: +0.049) | sign-off, run 35 |
+| Hold at SS and FF, every mode | slack >= 0 | +0.013 ns at FF | +0.013 ns at FF | sign-off, run 35 |
+| Endpoints within 50 ps of the worst setup, SS | report | 118 (1.2: 40) | 125 (1.2: 101) | `make report-classes-fast`, run 35 |
+| Step interval | <= 42 cycles | . | 42 | sign-off goals, run 35 |
+| Workload problem time | <= 187,841 ns (87% of 1.2) | . | 183,597 ns (85.0%) | sign-off goals, run 35 |
+| Power at the workload, 1 GHz | slice <= 16 mW, top <= 140 mW | 14.54 mW | 128.48 mW | sign-off goals, run 35 |
+| Outline and pins | as 1.0 and 1.1 | unchanged | unchanged | sign-off frozen, run 35 |
+| Slice start utilization | 53% +- 0.5 | 53.40% | . | floorplan check, run 35 |
+| Memory read cycle | macro + wire + 3 cells | 1 cell | 1 cell | `make checks-fast`, run 35 |
+| SLVT share | <= 28% | 0.4% | 9.1% | `make checks-fast`, run 35 |
+| Scan chains | <= 400 flops, every chain shifts | pass | pass | `make checks-fast`, run 35 |
+| BIST at 1.000 ns, 49 macros | each fault on its own macro | . | 2,360 cycles, pass | `make checks-fast`, run 35 |
+| Equal to the 1.3 RTL | proved | EQUIVALENT | EQUIVALENT | `make equiv-*-fast`, run 35 |
+| Flat timing, every mode | slack >= 0 | . | setup +0.022 ns, hold +0.013 ns at FF, hops +0.548 ns | `make flat-timing-fast`, run 35 |
 
-The least margins of 1.3 are the top's setup at SS (the FMA result through
-`rot_quant` into `cosine_hold`) and hold at FF at both levels.
+The least margins of 1.3 are the top's setup at SS, on the `core_rst_n`
+pin through the stream gate to `s_axis_tready` (17.6 ps, under the 1.176 ns
+pin bound that 1.3 keeps) and between registers on the FMA result through
+`rot_quant` into `cosine_hold` (22.4 ps), and hold at FF at both levels
+(13 ps).
 
 ## Closed and open
 
-Closed: the 1.3 goals on both 1.3 levels with SIGNOFF PASS from a fresh
-clone (run 34, commit 71ebc4e: period 1.000 ns, 42-cycle step, workload
+Closed: release 1.3, with SIGNOFF PASS on all seven configurations and
+every own check and flat timing passing from one `make signoff` on a fresh
+clone (run 35, commit 264cd1c: period 1.000 ns, 42-cycle step, workload
 problem 85.0% of 1.2's time, 14.54 and 128.48 mW), both 1.3 netlists
-proved equal to the 1.3 RTL, the 1.3 floorplan checks, and the 1.0, 1.1
-and 1.2 GDS equal to their releases in the same run; the 1.2 power goals (slice 13.79 of 16 mW, top 120.67 of 140 mW)
+proved equal to the 1.3 RTL, the 1.3 hand-off views (`make handoff`) and
+results, and the 1.0, 1.1 and 1.2 GDS equal to their releases in the same
+run; the 1.2 power goals (slice 13.79 of 16 mW, top 120.67 of 140 mW)
 with SIGNOFF PASS on both 1.2 levels and every own check in the working
 build (run 30); sign-off of both levels of 1.0 and of the 1.1 top in every mode at
 SS, TT and FF from one `make signoff` on a fresh clone, the slice outline at
@@ -339,30 +350,20 @@ three `apb_clk` cycles in both specifications.
 
 Open, each with its reason:
 
-* Release 1.3 is not signed off as a whole. Run 34 stopped on a full disk
-  during the 1.1 top's sign-off, after SIGNOFF PASS on six of seven
-  configurations, so the 1.1 top's verdict, every own check and the four
-  flat timings of that run are missing. The own checks and flat timing of
-  the 1.3 top with the read path fix have not been run at all. The next
-  step is one clean `make signoff` of the current commit with enough disk
-  (both builds of this machine took 56 GB).
-* The 1.3 top's setup margin at SS is 17.6 ps (the FMA result through
-  `rot_quant` into `cosine_hold`), the least of any release, and its
-  recorded figures in `runs/signoff.csv` are the second top's (+0.023 ns);
-  the third passed `record` within its tolerance.
-* A mutant survives at the 1.3 top that 1.2's run set aside (`bd_ram.v:47`,
-  `mem_ren` stuck at 1 in the held write's hit), so the top's score is
-  86.7% against 1.2's 90%. No top bench can catch it: the engine never
-  reads and writes one word in one cycle, so the top never holds a write,
-  and the top's bench is locked. The `bd_ram` write-order bench
-  (`make test-units`) catches it at the macro's pins (917 errors on the
-  mutated copy), but sign-off counts only the top's benches, so it stays
-  a survivor there.
-* CI with the 1.3 benches took 21.7 minutes from a clean clone, beside a
-  top sign-off; the top's coverage and mutants left CI (every top sign-off
-  judges them), and CI's time without them has not been measured.
-* `make signoff` now takes about two and a half hours; three top sign-offs
-  side by side used 45 of 47 GB.
+* The 1.3 top's setup margin at SS is 17.6 ps (`core_rst_n` through the
+  stream gate to `s_axis_tready`) and 22.4 ps between registers, the least
+  of any release; 125 endpoints lie within 50 ps of the worst (1.2: 101).
+* The top's mutant `bd_ram.v:47` (line 46 in 1.0; `mem_ren` stuck at 1 in the held
+  write's hit) survives on the 1.0, 1.2 and 1.3 tops in run 35 (26 of 30
+  caught, 86.7%); an earlier 1.2 sign-off had set it aside (90%). No top
+  bench can catch it: the engine never reads and writes one word in one
+  cycle, so the top never holds a write, and the top's bench is locked.
+  The `bd_ram` write-order bench (`make test-units`) catches it at the
+  macro's pins (917 errors on the mutated copy), but sign-off counts only
+  the top's benches, so it stays a survivor there.
+* `make signoff` takes about two hours (122.6 minutes in run 35); three top
+  sign-offs side by side used up to 45 of 47 GB (run 34), and the build
+  folder holds 29 GB.
 
 * The DRC deck checks windows that sign-off samples, not the whole die.
   Three draws at each level passed on the run 17 layout (runs 17 and 19),
@@ -429,8 +430,9 @@ Open, each with its reason:
 | `doc/design_review.rst` | Review findings with their fixes and covering runs, those of the 1.1 interrupt, the 1.2 clock gating and the 1.3 grade included |
 | `doc/checks.rst` | The project's own checks of targets that sign-off does not measure |
 | `runs/` | Table of runs (`runs.csv`) and a record of each run that decided something |
-| `results/` | Hand-off results: scan shift and BIST simulations, flat timing (generated by `make results`) |
+| `results/` | Hand-off results: scan shift and BIST simulations, flat timing of 1.0 (generated by `make results`) and of 1.3 in `release_1.3/` (`make results-fast`) |
 | `eco/` | Release 1.1: the patch on the 1.0 sources and the list of 1.0 registers whose logic it changes; release 1.2: the patch on the 1.1 sources; release 1.3: the patch on the 1.2 sources |
+| `tests/unit/` | The `bd_ram` write-order bench at the macro pins and its runner (`make test-units`) |
 | `tools/README.rst` | Tool versions and which tool runs each step |
 
 ## Building and testing
@@ -443,36 +445,36 @@ watches the macro's pins for the held write of block specification
 section 3.7, and the same bench on two wrong copies of `bd_ram`, which it
 must reject.
 
-`make signoff` is the whole sign-off of all three releases. Beside what
-follows for 1.0 and 1.1, it builds both 1.2 levels (`gds-slice-gated`,
-`views-slice-gated`, `gds-top-gated`, `views-top-gated`), compares the 1.0
-and 1.1 GDS with the released checksums (`check-released`), proves and
-checks both 1.2 levels, signs off the 1.2 slice before the 1.2 top, and
-runs `make checks-gated` and `make flat-timing-gated`. The 1.2 steps add
-about 45 minutes, most of it the 1.2 top's sign-off (32 minutes in run 30). It builds both levels
-of 1.0 from RTL to GDS and hand-off views (`gds-slice`, `views-slice`,
-`gds-top`, `views-top`), then the 1.1 top by its ECO on the 1.0 top
-(`gds-irq`, `views-irq`), proves the placed slice and the 1.1 top equal to
-their RTL (`equiv-slice`, `equiv-irq`), checks both floorplans
-(`check-floorplan`), runs the sign-off command on the slice, the 1.0 top and
-the 1.1 top, then the project's own checks on both tops (`make checks` and
-`make checks-irq`: scan shift through every chain, four-state reset,
-latency, memory read cycle, SLVT share and BIST) and the flat timing of
-each top with its eight slices in every mode at SS and FF with extracted
-parasitics (`make flat-timing`, `make flat-timing-irq`). Each step runs
-with its own log in `build/signoff/logs/`, a failed step never stops the
-later ones, and the target fails if any step fails. It ends with a summary
-that names the commit, the three sign-off verdicts and each check's result
-(`build/signoff/logs/summary.txt`). From an empty `build/` it takes about
-89 minutes on 4 layout threads and 8 sign-off jobs (run 28), of which the
-1.1 ECO, its views and its proof take under two and its sign-off 32.
+`make signoff` is the whole sign-off of all four releases. It builds both
+levels of 1.0 from RTL to GDS and hand-off views (`gds-slice`,
+`views-slice`, `gds-top`, `views-top`), the 1.1 top by its ECO on the 1.0
+top (`gds-irq`, `views-irq`), and both 1.2 and both 1.3 levels from
+synthesis (`gds-slice-gated`, `gds-top-gated`, `gds-slice-fast`,
+`gds-top-fast` and their views). It compares the 1.0, 1.1 and 1.2 GDS with
+the released checksums (`check-released`), proves the six netlists equal
+to their RTL (`equiv-*`), checks the floorplans of 1.0, 1.2 and 1.3
+(`check-floorplan*`), and runs the sign-off command on all seven
+configurations in three lanes side by side (1.0 and 1.1, 1.2, 1.3), each
+slice before its top. Then it runs the project's own checks on every top
+(`make checks`, `checks-irq`, `checks-gated`, `checks-fast`: scan shift
+through every chain, four-state reset, latency, memory read cycle, SLVT
+share and BIST) and the flat timing of each top with its eight slices in
+every mode at SS and FF with extracted parasitics (`make flat-timing`,
+`flat-timing-irq`, `flat-timing-gated`, `flat-timing-fast`). Each step
+runs with its own log in `build/signoff/logs/`, a failed step never stops
+the later ones, and the target fails if any step fails. It ends with a
+summary that names the commit, the seven sign-off verdicts and each
+check's result (`build/signoff/logs/summary.txt`). From an empty `build/`
+it took 122.6 minutes on 4 layout threads and 8 sign-off jobs (run 35),
+most of it the three top sign-offs side by side (50 to 53 minutes each).
 
 `make handoff` gathers the views for chip integration into
 `build/handoff/` with a manifest (`doc/integration.rst`, section 1), the 1.1
 top's in `build/handoff/release_1.1/` (section 11), both 1.2 levels' in
 `build/handoff/release_1.2/` (section 12), both 1.3 levels' in
 `build/handoff/release_1.3/` (section 13), and
-`make results RESULTS_RUN=N` writes the hand-off results into `results/`.
+`make results RESULTS_RUN=N` writes the hand-off results into `results/`
+(`make results-fast` those of 1.3 into `results/release_1.3/`).
 `make place-slice` and `make place-top` take each level from RTL to
 placement. Results go to `build/`, which may be a link to a cache folder; a
 stage is redone when the content of its inputs changes, not their dates.
