@@ -1,10 +1,10 @@
 // ------------------------------------------------------------------------------
 // icg_cells.v
-// Behavioural model of the kit's clock gate that the 1.2 and 1.3 wrappers use
+// The kit's clock gate that the 1.2 and 1.3 wrappers use, for unit benches
 // ------------------------------------------------------------------------------
 
-// The enable is latched while the clock is low, and the gated clock is the
-// clock while the latched enable or the test enable is high
+// Behaves as the smaller gate of the chase unit benches' kit cells
+// (tb/unit/chase/kit_cells.v), which the bench reads beside this file
 module ICGx8DC_ASAP7_75t_L (
     input  wire CLK,
     input  wire ENA,
@@ -12,14 +12,11 @@ module ICGx8DC_ASAP7_75t_L (
     output wire GCLK
 );
 
-    reg enable_latch;
-
-    always @(CLK or ENA or SE) begin
-        if (!CLK) begin
-            enable_latch = ENA | SE;
-        end
-    end
-
-    assign GCLK = CLK & enable_latch;
+    ICGx1_ASAP7_75t_L u_gate (
+        .CLK  (CLK),
+        .ENA  (ENA),
+        .SE   (SE),
+        .GCLK (GCLK)
+    );
 
 endmodule

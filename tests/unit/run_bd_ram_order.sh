@@ -21,7 +21,7 @@ if grep -q "scan_en" "$rtl/bd_ram.v"; then
 fi
 
 files=(tests/unit/tb_bd_ram_order.sv "$rtl/bd_ram.v" "$rtl/mem_collar.v" "$rtl/sram_2p_64x64.v"
-       tb/models/fakeregfile_64x64.v tests/unit/icg_cells.v)
+       tb/models/fakeregfile_64x64.v tb/unit/chase/kit_cells.v tests/unit/icg_cells.v)
 
 log="$out/bd_ram_order.log"
 tools/sim_run.sh tb_bd_ram_order "$seed" "${defines[@]}" "${files[@]}" > "$log" 2>&1
