@@ -708,7 +708,9 @@ period, and both levels are synthesized and laid out again on the 1.0
 floorplan. Its views are a separate set beside those of 1.2 in the
 hand-off, in ``build/handoff/release_1.3/``, with one folder for each level
 and a manifest, in the same form as the 1.0 views of section 1. The 850 MHz
-grades (1.0, 1.1 and 1.2) and their views stay as they were.
+grades (1.0, 1.1 and 1.2) and their views stay as they were. The 1.3 scan
+shift, BIST and flat timing results are in ``results/release_1.3/``, in
+the form of the 1.0 results, from the layouts that run 35 signed off.
 
 13.1 What changes
 -----------------
