@@ -486,7 +486,10 @@ slice's proof and the early sign-off checks, and the project's checks on
 their bad inputs. The top's coverage and mutants left CI, since every top
 sign-off in `make signoff` judges them: with them a clean clone took 21.7
 minutes at commit 995e0e8, beside a top sign-off. Without them, CI at
-commit 264cd1c passed in 791 s (13.2 minutes), inside the aim of 20.
+commit 264cd1c passed in 791 s (13.2 minutes), inside the aim of 20, and
+`.ci/run` in a clean clone of commit 29044f4 with an empty `HOME`, the
+write-order bench included, passed 17 of 17 steps in 771 s (12.9
+minutes) on an otherwise idle machine.
 Both levels' GDS and views are built by `make signoff` alone.
 
 The project needs these installed tools:
