@@ -292,34 +292,44 @@ test:
 	$(MAKE) --no-print-directory test-units || status=1; \
 	exit $$status
 
-# The bd_ram write-order bench (block specification, section 3.7), which
-# watches the macro's pins, on the 1.0 and 1.3 sources, and on two wrong
-# copies of the 1.3 bd_ram that it must reject: a held write kept while no
-# read names its word, and a same-word read and write let through to the
-# macro. The top's benches cannot reach the held write, since the engine
-# never reads and writes one word in one cycle.
+# The unit benches of tests/unit on the 1.0 and 1.3 sources: bd_ram's write
+# order at the macro pins (block specification, section 3.7) and the macro
+# wrappers' write at the rising edge. Each must reject a wrong copy of the
+# 1.3 sources: a held write kept while no read names its word, a same-word
+# read and write let through to the macro, and a write gate clocked on the
+# falling edge. The top's benches cannot reach a held write, since the
+# engine never reads and writes one word in one cycle, and no bench sees a
+# write half a cycle early where no read meets its word.
 UNIT_OUT := build/unit
 BD_RAM_HELD_KEPT := s/held_valid \&\& mem_ren \&\& (held_address/held_valid \&\& 1'b1 \&\& (held_address/
 BD_RAM_SAME_WORD := s/mem_wen \&\& mem_ren \&\& (mem_waddr/mem_wen \&\& 1'b0 \&\& (mem_waddr/
+WRITE_GATE_FALL  := /u_write_gate/,/GCLK/ s/\.CLK  (clk)/.CLK  (~clk)/
 
-define bd_ram_bad
-rm -rf $(UNIT_OUT)/$(1) && mkdir -p $(UNIT_OUT)/$(1) && \
-cp $(FAST_SRC)/rtl/bd_ram.v $(FAST_SRC)/rtl/mem_collar.v $(FAST_SRC)/rtl/sram_2p_64x64.v $(UNIT_OUT)/$(1)/ && \
-sed -i "$(2)" $(UNIT_OUT)/$(1)/bd_ram.v && \
-! cmp -s $(FAST_SRC)/rtl/bd_ram.v $(UNIT_OUT)/$(1)/bd_ram.v && \
-! tests/unit/run_bd_ram_order.sh $(UNIT_OUT)/$(1) $(UNIT_OUT)/$(1)/run > $(UNIT_OUT)/$(1)/verdict.txt && \
-grep -q "$(3)" $(UNIT_OUT)/$(1)/run/bd_ram_order.log && \
-echo "PASS bd_ram write order rejects $(1) ($(3))"
+# Bench $(1) on a copy named $(2) of the 1.3 wrappers and bd_ram, with sed
+# script $(3) applied to file $(4); it must fail with message $(5)
+define unit_bad
+rm -rf $(UNIT_OUT)/$(2) && mkdir -p $(UNIT_OUT)/$(2) && \
+cp $(FAST_SRC)/rtl/bd_ram.v $(FAST_SRC)/rtl/mem_collar.v $(FAST_SRC)/rtl/sram_2p_64x64.v \
+    $(FAST_SRC)/rtl/sram_2p_128x64.v $(UNIT_OUT)/$(2)/ && \
+sed -i "$(3)" $(UNIT_OUT)/$(2)/$(4) && \
+! cmp -s $(FAST_SRC)/rtl/$(4) $(UNIT_OUT)/$(2)/$(4) && \
+! tests/unit/run_unit.sh $(1) $(UNIT_OUT)/$(2) $(UNIT_OUT)/$(2)/run > $(UNIT_OUT)/$(2)/verdict.txt && \
+grep -q "$(5)" $(UNIT_OUT)/$(2)/run/$(1).log && \
+echo "PASS $(1) rejects $(2) ($(5))"
 endef
 
 test-units: fast-sources
 	status=0; \
-	tests/unit/run_bd_ram_order.sh rtl $(UNIT_OUT)/bd_ram_order_1_0 || status=1; \
-	tests/unit/run_bd_ram_order.sh $(FAST_SRC)/rtl $(UNIT_OUT)/bd_ram_order_1_3 || status=1; \
-	( $(call bd_ram_bad,bd_ram_held_kept,$(BD_RAM_HELD_KEPT),not released) ) || \
-	    { echo "FAIL bd_ram write order accepts bd_ram_held_kept"; status=1; }; \
-	( $(call bd_ram_bad,bd_ram_same_word,$(BD_RAM_SAME_WORD),sees a read and a write) ) || \
-	    { echo "FAIL bd_ram write order accepts bd_ram_same_word"; status=1; }; \
+	for bench in bd_ram_order sram_write_edge; do \
+	    tests/unit/run_unit.sh $$bench rtl $(UNIT_OUT)/$${bench}_1_0 || status=1; \
+	    tests/unit/run_unit.sh $$bench $(FAST_SRC)/rtl $(UNIT_OUT)/$${bench}_1_3 || status=1; \
+	done; \
+	( $(call unit_bad,bd_ram_order,bd_ram_held_kept,$(BD_RAM_HELD_KEPT),bd_ram.v,not released) ) || \
+	    { echo "FAIL bd_ram_order accepts bd_ram_held_kept"; status=1; }; \
+	( $(call unit_bad,bd_ram_order,bd_ram_same_word,$(BD_RAM_SAME_WORD),bd_ram.v,sees a read and a write) ) || \
+	    { echo "FAIL bd_ram_order accepts bd_ram_same_word"; status=1; }; \
+	( $(call unit_bad,sram_write_edge,write_gate_fall,$(WRITE_GATE_FALL),sram_2p_128x64.v,written before the rising edge) ) || \
+	    { echo "FAIL sram_write_edge accepts write_gate_fall"; status=1; }; \
 	exit $$status
 
 # Both levels from RTL to GDS and views, the 1.1 top by its ECO and both 1.2

@@ -199,12 +199,13 @@ slice's parasitics given as the top's, every session ended ``FAIL ... 44280
 loaded drivers without parasitics`` (of 45,777 drivers not or partly
 annotated, 1,404 had no load and 93 were tie cells).
 
-The ``bd_ram`` write-order bench of ``make test-units`` (section 6) is
-seen to reject two wrong copies of the 1.3 ``bd_ram`` on every
-``make test``: the held write's hit with ``mem_ren`` taken as 1 (``held
-write of word N not released``, 917 errors) and a same-word read and write
-let through to the macro (``macro sees a read and a write``, 6,267
-errors).
+The unit benches of ``make test-units`` (section 6) are seen to reject
+three wrong copies of the 1.3 sources on every ``make test``: the held
+write's hit in ``bd_ram`` with ``mem_ren`` taken as 1 (``held write of word
+N not released``, 917 errors), a same-word read and write let through to
+the macro (``macro sees a read and a write``, 6,267 errors), and the
+128 x 64 wrapper's write gate clocked by the inverted clock (``written
+before the rising edge``, 2,674 errors).
 
 5 Not covered
 =============
@@ -214,8 +215,8 @@ are structural and say nothing of the cycles that the control adds to a
 beat. Flat timing at the placed stage has no clock tree and no extracted
 parasitics.
 
-6 bd_ram write order
-====================
+6 Unit benches
+==============
 
 ``tests/unit/tb_bd_ram_order.sv`` drives ``bd_ram`` alone with random
 reads and writes on four words for 20,000 cycles, in the four-state
@@ -231,3 +232,18 @@ that hold a write, and fails unless the traffic held and released writes.
 The top's benches cannot reach a held write, since the engine never reads
 and writes one word in one cycle, so the top's mutant ``bd_ram.v:47``
 survives there; this bench catches it.
+
+``tests/unit/tb_sram_write_edge.sv`` drives both macro wrappers,
+``sram_2p_128x64`` and ``sram_2p_64x64``, with random writes and reads of
+other words on eight words for 4,000 cycles, its inputs changing just
+after each rising edge as a register's would. A written word must still
+hold its old value just after the falling edge of its cycle and its new
+value just after the rising edge that ends it, and every read must return
+the contents before that edge (Ulithi-SVD block specification, sections
+4.3 and 12.1). A write that lands half a cycle early changes no read data
+where no read meets its word, so the slices' benches cannot see it, and
+the 1.2 and 1.3 slices' mutant of the write gate's clock survives their
+sign-off; this bench catches it.
+
+``tests/unit/run_unit.sh`` runs either bench on one source tree. Both pass
+on the 1.0 and 1.3 sources.

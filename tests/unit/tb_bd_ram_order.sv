@@ -13,7 +13,7 @@
 // macro. In a cycle in which the macro's write port is idle, every word on
 // which they differ must be the word that this cycle's read names.
 //
-// Define BD_RAM_SCAN_EN for the 1.2 and 1.3 wrapper, which has a scan_en
+// Define GATED_SOURCES for the 1.2 and 1.3 wrapper, which has a scan_en
 // input.
 
 module tb_bd_ram_order;
@@ -35,7 +35,7 @@ module tb_bd_ram_order;
         .clk       (clk),
         .rst_n     (rst_n),
         .test_mode (1'b0),
-`ifdef BD_RAM_SCAN_EN
+`ifdef GATED_SOURCES
         .scan_en   (1'b0),
 `endif
         .bist_mode (1'b0),
