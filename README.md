@@ -305,10 +305,10 @@ results (run 36, on run 35's layouts).
 
 | Target | Limit | Slice 1.3 | Top 1.3 | Source |
 | --- | --- | --- | --- | --- |
-| Period at SS | <= 1.000 ns | 1.000 ns | 1.000 ns | sign-off goals |
+| Period at SS | <= 1.000 ns | 1.000 ns | 1.000 ns | sign-off goals, run 35 |
 | Setup at SS, every mode | slack >= 0 | +0.065 ns (1.2: +0.127 at 1.176 ns) | +0.018 ns (1.2: +0.049) | sign-off, run 35 |
 | Hold at SS and FF, every mode | slack >= 0 | +0.013 ns at FF | +0.013 ns at FF | sign-off, run 35 |
-| Endpoints within 50 ps of the worst setup, SS | report | 118 (1.2: 40) | 125 (1.2: 101) | `make report-classes-fast`, run 35 |
+| Endpoints within 50 ps of the worst setup, SS | report | 118 (1.2: 40) | 125 (1.2: 101) | `make report-classes-fast`, run 35 (1.2: `make report-classes-gated` at 1.176 ns, run 33) |
 | Step interval | <= 42 cycles | . | 42 | sign-off goals, run 35 |
 | Workload problem time | <= 187,841 ns (87% of 1.2) | . | 183,597 ns (85.0%) | sign-off goals, run 35 |
 | Power at the workload, 1 GHz | slice <= 16 mW, top <= 140 mW | 14.54 mW | 128.48 mW | sign-off goals, run 35 |
