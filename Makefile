@@ -268,8 +268,9 @@ early-top: $(TOP_EARLY)
 # Benches and sign-off
 # ------------------------------------------------------------------------------
 
-# The benches of both levels, of the 1.1 top and of both 1.2 and 1.3 levels,
-# whose patched sources come first, all run, and the target fails if any does
+# The benches of both levels, of the 1.1 top and of both levels of 1.2, 1.3
+# and 1.4, whose patched sources come first, all run, and the target fails if
+# any does
 test:
 	status=0; \
 	signoff run -j $(NUM_CORES) signoff/svd_slice.toml --only lock,design,bench \
@@ -289,6 +290,11 @@ test:
 	    --out build/signoff/svd_slice_fast_bench || status=1; \
 	signoff run -j $(NUM_CORES) signoff/ulithi_svd_fast.toml --only lock,design,bench \
 	    --out build/signoff/ulithi_svd_fast_bench || status=1; \
+	$(MAKE) --no-print-directory spare-sources || status=1; \
+	signoff run -j $(NUM_CORES) signoff/svd_slice_spare.toml --only lock,design,bench \
+	    --out build/signoff/svd_slice_spare_bench || status=1; \
+	signoff run -j $(NUM_CORES) signoff/ulithi_svd_spare.toml --only lock,design,bench \
+	    --out build/signoff/ulithi_svd_spare_bench || status=1; \
 	$(MAKE) --no-print-directory test-units || status=1; \
 	exit $$status
 
@@ -332,41 +338,92 @@ test-units: fast-sources
 	    { echo "FAIL sram_write_edge accepts write_gate_fall"; status=1; }; \
 	exit $$status
 
-# Both levels from RTL to GDS and views, the 1.1 top by its ECO and both 1.2
-# and 1.3 levels from synthesis, with the released layouts compared byte for
-# byte. Then the sign-off of each level in three lanes side by side, every
-# slice before the top that holds it, and every check of the project's own
-# on each top. The 1.0 lane holds two tops, so the 1.2 and 1.3 checks run
-# while its second sign-off does; no two make steps run at once, since they
-# share stamps. Three top sign-offs at once took 45 of the 47 GB. Each step
-# runs to the end with its own log, so one failure never hides a later
-# one, and the target fails if any step does.
+# Sign-off of the newest release. Both 1.4 levels are laid out from RTL to
+# GDS and views, and every earlier release's GDS is built again and compared
+# byte for byte with its released checksum. The 1.4 levels then get their
+# equivalence proofs, floorplan check and sign-off, the slice before the top
+# that holds it, and every check of the project's own with the top's flat
+# timing. No two make steps run at once, since they share stamps. Each step
+# runs to the end with its own log, so one failure never hides a later one,
+# and the target fails if any step does.
 SIGNOFF_LOGS  := build/signoff/logs
 SIGNOFF_JOBS  := 8
 
 define signoff_step
 start=$$SECONDS; \
 if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 < /dev/null; then \
-    printf 'PASS  %-16s %5d s\n' $(1) $$((SECONDS - start)) | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+    printf 'PASS  %-18s %5d s\n' $(1) $$((SECONDS - start)) | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 else \
-    printf 'FAIL  %-16s %5d s  (%s)\n' $(1) $$((SECONDS - start)) $(SIGNOFF_LOGS)/$(1).log \
+    printf 'FAIL  %-18s %5d s  (%s)\n' $(1) $$((SECONDS - start)) $(SIGNOFF_LOGS)/$(1).log \
         | tee -a $(SIGNOFF_LOGS)/summary.txt; \
     status=1; \
 fi;
 endef
 
+define signoff_header
+@rm -rf $(SIGNOFF_LOGS)
+@mkdir -p $(SIGNOFF_LOGS)
+@echo "$(1) of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo +modified)," \
+    "$(NUM_CORES) layout threads, $(SIGNOFF_JOBS) sign-off jobs" | tee $(SIGNOFF_LOGS)/summary.txt
+endef
+
+# Verdicts, own checks and flat timing of configurations $(1), check steps
+# $(2) and flat timing results $(3), then the overall line
+define signoff_summary
+for level in $(1); do \
+    grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$level.log || echo "SIGNOFF $$level: no verdict"; \
+done | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+for level in $(2); do \
+    grep -h -E '^(PASS|FAIL) ' $(SIGNOFF_LOGS)/$$level.log | sed "s/^/  $$level: /"; \
+done | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+for results in $(3); do \
+    grep -h -E '^    \S+ +\S+ +(setup|hold) .*judged|^Result:' $$results 2>/dev/null \
+        | sed -E "s|^ +||; s|^|  flat timing ($${results%/*}): |"; \
+done | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+if [ $$status -eq 0 ]; then echo "make $@: every step passed"; \
+else echo "make $@: FAILED, see $(SIGNOFF_LOGS)/summary.txt"; fi | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+exit $$status
+endef
+
+RELEASED_LAYOUTS := gds-slice views-slice gds-top views-top gds-irq views-irq \
+                    gds-slice-gated views-slice-gated gds-top-gated views-top-gated \
+                    gds-slice-fast views-slice-fast gds-top-fast views-top-fast
+
+.PHONY: signoff-all
+
 signoff:
-	@rm -rf $(SIGNOFF_LOGS)
-	@mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_header,Sign-off)
 	@status=0; \
-	echo "Sign-off of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo +modified)," \
-	    "$(NUM_CORES) layout threads, $(SIGNOFF_JOBS) sign-off jobs" | tee $(SIGNOFF_LOGS)/summary.txt; \
+	$(call signoff_step,layout_released,$(MAKE) --no-print-directory $(RELEASED_LAYOUTS)) \
+	$(call signoff_step,released,$(MAKE) --no-print-directory check-released) \
+	$(call signoff_step,layout_spare,$(MAKE) --no-print-directory gds-slice-spare views-slice-spare \
+	    gds-top-spare views-top-spare) \
+	$(call signoff_step,equiv_slice_spare,$(MAKE) --no-print-directory equiv-slice-spare) \
+	$(call signoff_step,equiv_top_spare,$(MAKE) --no-print-directory equiv-top-spare) \
+	$(call signoff_step,floorplan_spare,$(MAKE) --no-print-directory check-floorplan-spare) \
+	$(call signoff_step,svd_slice_spare,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_spare.toml --out $(SSLICE_SIGNOFF)) \
+	$(call signoff_step,ulithi_svd_spare,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_spare.toml --out $(SPTOP_SIGNOFF)) \
+	$(call signoff_step,checks_spare,$(MAKE) --no-print-directory checks-spare) \
+	$(call signoff_step,flat_timing_spare,$(MAKE) --no-print-directory flat-timing-spare) \
+	$(call signoff_summary,svd_slice_spare ulithi_svd_spare,checks_spare,$(SPARE_CHECKS)/flat_timing_final.txt)
+
+# Every release in full: the layouts of 1.0 to 1.4, the released GDS, every
+# equivalence proof and floorplan check, the sign-off of all nine
+# configurations in three lanes side by side, and every own check and flat
+# timing of each top. The 1.0 lane holds two tops, so the other lanes' checks
+# run while its second sign-off does, and the 1.4 lane follows the 1.2 lane.
+# Three top sign-offs at once took 45 of the 47 GB.
+signoff-all:
+	$(call signoff_header,Sign-off of every release)
+	@status=0; \
 	$(call signoff_step,layout,$(MAKE) --no-print-directory gds-slice views-slice gds-top views-top) \
 	$(call signoff_step,layout_irq,$(MAKE) --no-print-directory gds-irq views-irq) \
 	$(call signoff_step,layout_gated,$(MAKE) --no-print-directory gds-slice-gated views-slice-gated \
 	    gds-top-gated views-top-gated) \
 	$(call signoff_step,layout_fast,$(MAKE) --no-print-directory gds-slice-fast views-slice-fast \
 	    gds-top-fast views-top-fast) \
+	$(call signoff_step,layout_spare,$(MAKE) --no-print-directory gds-slice-spare views-slice-spare \
+	    gds-top-spare views-top-spare) \
 	$(call signoff_step,released,$(MAKE) --no-print-directory check-released) \
 	$(call signoff_step,equiv_slice,$(MAKE) --no-print-directory equiv-slice) \
 	$(call signoff_step,equiv_irq,$(MAKE) --no-print-directory equiv-irq) \
@@ -374,9 +431,12 @@ signoff:
 	$(call signoff_step,equiv_top_gated,$(MAKE) --no-print-directory equiv-top-gated) \
 	$(call signoff_step,equiv_slice_fast,$(MAKE) --no-print-directory equiv-slice-fast) \
 	$(call signoff_step,equiv_top_fast,$(MAKE) --no-print-directory equiv-top-fast) \
+	$(call signoff_step,equiv_slice_spare,$(MAKE) --no-print-directory equiv-slice-spare) \
+	$(call signoff_step,equiv_top_spare,$(MAKE) --no-print-directory equiv-top-spare) \
 	$(call signoff_step,floorplan,$(MAKE) --no-print-directory check-floorplan) \
 	$(call signoff_step,floorplan_gated,$(MAKE) --no-print-directory check-floorplan-gated) \
 	$(call signoff_step,floorplan_fast,$(MAKE) --no-print-directory check-floorplan-fast) \
+	$(call signoff_step,floorplan_spare,$(MAKE) --no-print-directory check-floorplan-spare) \
 	( status=0; \
 	  $(call signoff_step,svd_slice,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice.toml --out build/signoff/svd_slice) \
 	  $(call signoff_step,ulithi_svd,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd.toml --out build/signoff/ulithi_svd) \
@@ -385,46 +445,42 @@ signoff:
 	( status=0; \
 	  $(call signoff_step,svd_slice_gated,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_gated.toml --out $(GSLICE_SIGNOFF)) \
 	  $(call signoff_step,ulithi_svd_gated,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_gated.toml --out $(GTOP_SIGNOFF)) \
+	  $(call signoff_step,svd_slice_spare,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_spare.toml --out $(SSLICE_SIGNOFF)) \
+	  $(call signoff_step,ulithi_svd_spare,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_spare.toml --out $(SPTOP_SIGNOFF)) \
 	  exit $$status ) & lane_gated=$$!; \
 	( status=0; \
 	  $(call signoff_step,svd_slice_fast,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_fast.toml --out $(FSLICE_SIGNOFF)) \
 	  $(call signoff_step,ulithi_svd_fast,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_fast.toml --out $(FTOP_SIGNOFF)) \
 	  exit $$status ) & lane_fast=$$!; \
-	wait $$lane_gated || status=1; \
 	wait $$lane_fast || status=1; \
-	$(call signoff_step,checks_gated,$(MAKE) --no-print-directory checks-gated) \
 	$(call signoff_step,checks_fast,$(MAKE) --no-print-directory checks-fast) \
-	$(call signoff_step,flat_timing_gated,$(MAKE) --no-print-directory flat-timing-gated) \
 	$(call signoff_step,flat_timing_fast,$(MAKE) --no-print-directory flat-timing-fast) \
 	wait $$lane_released || status=1; \
 	$(call signoff_step,checks,$(MAKE) --no-print-directory checks) \
 	$(call signoff_step,checks_irq,$(MAKE) --no-print-directory checks-irq) \
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final) \
 	$(call signoff_step,flat_timing_irq,$(MAKE) --no-print-directory flat-timing-irq) \
-	for level in svd_slice ulithi_svd ulithi_svd_irq svd_slice_gated ulithi_svd_gated svd_slice_fast \
-	             ulithi_svd_fast; do \
-	    grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$level.log || echo "SIGNOFF $$level: no verdict"; \
-	done | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	for level in checks checks_irq checks_gated checks_fast; do \
-	    grep -h -E '^(PASS|FAIL) ' $(SIGNOFF_LOGS)/$$level.log | sed "s/^/  $$level: /"; \
-	done | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	for results in $(CHECKS)/flat_timing_final.txt $(IRQ_CHECKS)/flat_timing_final.txt \
-	               $(GATED_CHECKS)/flat_timing_final.txt $(FAST_CHECKS)/flat_timing_final.txt; do \
-	    grep -h -E '^    \S+ +\S+ +(setup|hold) .*judged|^Result:' $$results 2>/dev/null \
-	        | sed -E "s|^ +||; s|^|  flat timing ($${results%/*}): |"; \
-	done | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	if [ $$status -eq 0 ]; then echo "make signoff: every step passed"; \
-	else echo "make signoff: FAILED, see $(SIGNOFF_LOGS)/summary.txt"; fi | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	exit $$status
+	wait $$lane_gated || status=1; \
+	$(call signoff_step,checks_gated,$(MAKE) --no-print-directory checks-gated) \
+	$(call signoff_step,flat_timing_gated,$(MAKE) --no-print-directory flat-timing-gated) \
+	$(call signoff_step,checks_spare,$(MAKE) --no-print-directory checks-spare) \
+	$(call signoff_step,flat_timing_spare,$(MAKE) --no-print-directory flat-timing-spare) \
+	$(call signoff_summary,svd_slice ulithi_svd ulithi_svd_irq svd_slice_gated ulithi_svd_gated svd_slice_fast \
+	    ulithi_svd_fast svd_slice_spare ulithi_svd_spare,checks checks_irq checks_gated checks_fast checks_spare,\
+	    $(CHECKS)/flat_timing_final.txt $(IRQ_CHECKS)/flat_timing_final.txt $(GATED_CHECKS)/flat_timing_final.txt \
+	    $(FAST_CHECKS)/flat_timing_final.txt $(SPARE_CHECKS)/flat_timing_final.txt)
 
 clean:
 	rm -rf build/svd_slice build/ulithi_svd build/ulithi_svd_irq build/gated build/svd_slice_gated \
-	    build/ulithi_svd_gated build/fast build/svd_slice_fast build/ulithi_svd_fast build/flow
+	    build/ulithi_svd_gated build/fast build/svd_slice_fast build/ulithi_svd_fast build/spare \
+	    build/svd_slice_spare build/ulithi_svd_spare build/flow
 
 include flow/ulithi_svd_irq/flow.mk
 include flow/svd_slice_gated/flow.mk
 include flow/ulithi_svd_gated/flow.mk
 include flow/svd_slice_fast/flow.mk
 include flow/ulithi_svd_fast/flow.mk
+include flow/svd_slice_spare/flow.mk
+include flow/ulithi_svd_spare/flow.mk
 include flow/timing_classes.mk
 include flow/handoff.mk

@@ -3,14 +3,16 @@
 # Floorplan picture of the merged top layout
 # ------------------------------------------------------------------------------
 
-# Run as klayout -zz -rd gds=GDS -rd image=PNG -rd lefs="LEF ..." -r image.py
+# Run as klayout -zz -rd gds=GDS -rd image=PNG -rd lefs="LEF ..." -r image.py,
+# with -rd marks=DEF to mark the spare and revision tie cells that the DEF
+# places (their sizes come from the abstracts in lefs)
 
 import re
 import sys
 
 import pya
 
-WIDTH_PX = 1200
+WIDTH_PX = int(width) if "width" in globals() else 1200
 MARGIN_PX = 6
 OVERSAMPLING = 2
 OUTLINE = pya.LayerInfo(235, 0)
@@ -72,6 +74,37 @@ for cell in layout.each_cell():
         cell.shapes(logic_layer).insert(cell.bbox())
         logic_cells += 1
 
+# Spare and revision tie cells, each drawn 1 um larger all round so that a
+# cluster shows at the picture's scale
+MARKED = re.compile(r"^(spare_|.*u_metal_revision)")
+mark_layer = layout.layer(pya.LayerInfo("mark"))
+marked = 0
+if "marks" in globals():
+    with open(marks) as stream:
+        text = stream.read()
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    section = re.search(r"^COMPONENTS\b.*?^END COMPONENTS", text, re.M | re.S)
+    if not units or not section:
+        fail(f"{marks} has no units or components")
+    scale_def = float(units.group(1))
+    placed_cell = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                             re.M | re.S)
+    for component in section.group(0).split(";"):
+        found = placed_cell.match(component)
+        if not found or not MARKED.match(found.group(1).replace("\\", "")):
+            continue
+        name, master, x, y, orient = found.groups()
+        if master not in sizes:
+            fail(f"no abstract gives the size of {master}")
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x0, y0 = int(x) / scale_def, int(y) / scale_def
+        top.shapes(mark_layer).insert(pya.DBox(x0 - 1, y0 - 1, x0 + width + 1, y0 + height + 1))
+        marked += 1
+    if marked == 0:
+        fail(f"{marks} places no spare or revision tie cell")
+
 if macros == 0:
     fail(f"{gds} has no empty macro cells to draw")
 if logic_cells == 0:
@@ -89,6 +122,7 @@ styles = [
     (block_layer,   0x1c232b, 0xd8dee4),
     (logic_layer,   0x3a9ad9, 0x3a9ad9),
     (macro_layer,   0xe8912d, 0x5c3208),
+    (mark_layer,    0xff2e6e, 0xff2e6e),
 ]
 for index, fill, frame in styles:
     props = pya.LayerPropertiesNode()
@@ -121,4 +155,5 @@ for name, index in (("macro", macro_layer), ("block", block_layer)):
         placed[name] += 1
         shapes.next()
 print(f"image: {image}, {WIDTH_PX} x {height} px, die {box.width():.3f} x {box.height():.3f} um, "
-      f"{placed['block']} blocks, {placed['macro']} register files, {logic_cells} logic cell types")
+      f"{placed['block']} blocks, {placed['macro']} register files, {logic_cells} logic cell types"
+      + (f", {marked} spare and revision tie cells marked" if marked else ""))

@@ -185,7 +185,7 @@ doc/img/ulithi_svd_gated.png: $(GTOP_FINAL)/ulithi_svd.gds $(call content,gtop_i
 # Floorplan and released layouts
 # ------------------------------------------------------------------------------
 
-.PHONY: check-floorplan-gated check-released
+.PHONY: check-floorplan-gated
 
 # Both 1.2 levels against the floorplan and scan targets, with the 1.0
 # settings that their own include
@@ -194,12 +194,6 @@ check-floorplan-gated: $(GSLICE_DEF) $(GTOP_DEF)
 	    --settings flow/svd_slice/config.mk
 	openroad -python -exit scripts/check_floorplan.py ulithi_svd --def $(GTOP_DEF) \
 	    --settings flow/ulithi_svd/config.mk --slice-lef $(GSLICE_VIEWS)/svd_slice.lef
-
-# The 1.0 GDS of both levels, the 1.1 top's and the 1.2 GDS of both levels,
-# byte for byte as released
-check-released: $(SLICE_FINAL)/svd_slice.gds $(TOP_FINAL)/ulithi_svd.gds $(IRQ_FINAL)/ulithi_svd.gds \
-                $(GSLICE_FINAL)/svd_slice.gds $(GTOP_FINAL)/ulithi_svd.gds
-	sha256sum -c flow/released_gds.sha256
 
 # ------------------------------------------------------------------------------
 # Register file clock gates
