@@ -40,13 +40,15 @@ endef
 # ------------------------------------------------------------------------------
 
 # The folder is emptied first, so the manifests list only what this run
-# copied. Release 1.1 changes only the top, and releases 1.2 and 1.3 both
-# levels, whose views stand in folders of their own beside those of 1.0. The
-# 1.2 and 1.3 typical views take the workload power that their sign-off
-# measured at TT, so those sign-off runs must have been made first.
+# copied. Release 1.1 changes only the top, and releases 1.2, 1.3 and 1.4
+# both levels, whose views stand in folders of their own beside those of
+# 1.0. The typical views of 1.2 and later take the workload power that their
+# sign-off measured at TT, so those sign-off runs must have been made first.
+# Each 1.4 level also gets its spare map, written from its final DEF.
 handoff: gds-slice views-slice gds-top views-top gds-irq views-irq \
          gds-slice-gated views-slice-gated gds-top-gated views-top-gated \
-         gds-slice-fast views-slice-fast gds-top-fast views-top-fast
+         gds-slice-fast views-slice-fast gds-top-fast views-top-fast \
+         gds-slice-spare views-slice-spare gds-top-spare views-top-spare
 	rm -rf $(HANDOFF)
 	$(call handoff_level,svd_slice,$(SLICE_FINAL),$(SLICE_VIEWS),constraints,$(HANDOFF))
 	$(call handoff_level,ulithi_svd,$(TOP_FINAL),$(TOP_VIEWS),constraints,$(HANDOFF))
@@ -71,3 +73,15 @@ handoff: gds-slice views-slice gds-top views-top gds-irq views-irq \
 	    $(FTOP_SIGNOFF)/report.json
 	python3 scripts/handoff_manifest.py $(HANDOFF)/release_1.3 --levels svd_slice ulithi_svd \
 	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+	$(call handoff_level,svd_slice,$(SSLICE_FINAL),$(SSLICE_VIEWS),$(SPARE_SRC)/constraints,$(HANDOFF)/release_1.4)
+	$(call handoff_level,ulithi_svd,$(SPTOP_FINAL),$(SPTOP_VIEWS),$(SPARE_SRC)/constraints,$(HANDOFF)/release_1.4)
+	python3 scripts/liberty_power.py $(HANDOFF)/release_1.4/svd_slice/svd_slice_typical.lib \
+	    $(SSLICE_SIGNOFF)/report.json
+	python3 scripts/liberty_power.py $(HANDOFF)/release_1.4/ulithi_svd/ulithi_svd_typical.lib \
+	    $(SPTOP_SIGNOFF)/report.json
+	openroad -python -exit scripts/spare_map.py svd_slice --def $(SSLICE_FINAL)/svd_slice.def \
+	    --out $(HANDOFF)/release_1.4/svd_slice/svd_slice_spares.csv
+	openroad -python -exit scripts/spare_map.py ulithi_svd --def $(SPTOP_FINAL)/ulithi_svd.def \
+	    --slice-lef $(SSLICE_VIEWS)/svd_slice.lef --out $(HANDOFF)/release_1.4/ulithi_svd/ulithi_svd_spares.csv
+	python3 scripts/handoff_manifest.py $(HANDOFF)/release_1.4 --levels svd_slice ulithi_svd \
+	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --spare-maps

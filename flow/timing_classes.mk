@@ -3,7 +3,7 @@
 # Endpoint slack by path class on signed-off layouts
 # ------------------------------------------------------------------------------
 
-.PHONY: report-classes-gated report-classes-fast
+.PHONY: report-classes-gated report-classes-fast report-classes-spare
 
 CLASSES_SCRIPT     := flow/timing_classes.tcl
 CLASSES_REPORT     := scripts/timing_classes.py
@@ -23,6 +23,10 @@ CLASSES_GATED_OUT  := build/timing_classes/gated
 # Release 1.3 layouts, once they are signed off
 CLASSES_FAST_SDC   := $(FAST_SRC)/constraints
 CLASSES_FAST_OUT   := build/timing_classes/fast
+
+# Release 1.4 layouts, once they are signed off
+CLASSES_SPARE_SDC  := $(SPARE_SRC)/constraints
+CLASSES_SPARE_OUT  := build/timing_classes/spare
 
 # ------------------------------------------------------------------------------
 # Inputs of one run
@@ -87,3 +91,4 @@ endef
 
 $(eval $(call classes_variant,report-classes-gated,$(CLASSES_GATED_OUT),$(GSLICE_SIGNOFF),$(GTOP_SIGNOFF),$(GSLICE_VIEWS),$(CLASSES_GATED_SDC)))
 $(eval $(call classes_variant,report-classes-fast,$(CLASSES_FAST_OUT),$(FSLICE_SIGNOFF),$(FTOP_SIGNOFF),$(FSLICE_VIEWS),$(CLASSES_FAST_SDC)))
+$(eval $(call classes_variant,report-classes-spare,$(CLASSES_SPARE_OUT),$(SSLICE_SIGNOFF),$(SPTOP_SIGNOFF),$(SSLICE_VIEWS),$(CLASSES_SPARE_SDC)))

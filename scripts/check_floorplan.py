@@ -18,10 +18,10 @@ from openroad import Design, Tech
 # ------------------------------------------------------------------------------
 
 # Starting utilization, from the netlist as placed (scan flops included) and
-# without the cells that placement adds (taps, port and repair buffers). The
-# core's width is rounded to the nearest column of the site and M5 grid (0.22
-# points at the slice's size), and placement's resizing adds a little more, so
-# the placed figure must lie within half a point of the target.
+# without the cells that placement adds (taps, port and repair buffers, spare
+# cells). The core's width is rounded to the nearest column of the site and M5
+# grid (0.22 points at the slice's size), and placement's resizing adds a
+# little more, so the placed figure must lie within half a point of the target.
 UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 0.5
 
@@ -31,7 +31,8 @@ CHAIN_MAX_FLOPS = 400
 REGISTER_MASTERS = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)")
 SCAN_MASTERS = re.compile(r"^SDF")
 PASS_THROUGH = {"BUF": ("A", "Y"), "INV": ("A", "Y"), "CKINV": ("A", "Y"), "HB": ("A", "Y")}
-SPARE_MASTERS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PHYSICAL_MASTERS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE_PREFIX = "spare_"
 
 LEVELS = {
     "svd_slice": {
@@ -174,6 +175,10 @@ def core_box(block):
             max(box[2] for box in boxes), max(box[3] for box in boxes))
 
 
+def is_spare(inst):
+    return inst.getName().replace("\\", "").startswith(SPARE_PREFIX)
+
+
 def microns(block, value):
     return value / block.getDbUnitsPerMicron()
 
@@ -192,15 +197,24 @@ def check_utilization(report, block, core_um=None):
     if core_um is not None:
         width, height = core_um
     used = 0
+    spares = 0
+    spare_area = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if SPARE_MASTERS.match(master.getName()) or inst.getSourceType() == "TIMING":
+        if PHYSICAL_MASTERS.match(master.getName()) or inst.getSourceType() == "TIMING":
             continue
-        used += microns(block, master.getWidth()) * microns(block, master.getHeight())
+        area = microns(block, master.getWidth()) * microns(block, master.getHeight())
+        if is_spare(inst):
+            spares += 1
+            spare_area += area
+            continue
+        used += area
     percent = 100.0 * used / (width * height)
-    report.result("utilization", abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                  f"{percent:.2f}% of the {width:.3f} x {height:.3f} um core in the netlist's cells and "
-                  f"macros as placed (plan {UTILIZATION_PCT:.0f}% within {UTILIZATION_TOLERANCE_PCT} points)")
+    detail = (f"{percent:.2f}% of the {width:.3f} x {height:.3f} um core in the netlist's cells and "
+              f"macros as placed (plan {UTILIZATION_PCT:.0f}% within {UTILIZATION_TOLERANCE_PCT} points)")
+    if spares:
+        detail += f", {spares} spare cells aside, which add {100.0 * spare_area / (width * height):.2f}% of the core"
+    report.result("utilization", abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, detail)
 
 
 def read_core(path):
@@ -379,7 +393,10 @@ def next_links(net):
 def check_scan(report, block):
     starts = sorted((bterm for bterm in block.getBTerms() if re.match(r"scan_in\[\d+\]$", bterm.getName())),
                     key=lambda bterm: int(re.search(r"\d+", bterm.getName()).group()))
-    scan_flops = {inst.getName() for inst in block.getInsts() if SCAN_MASTERS.match(inst.getMaster().getName())}
+    # Spare flops stay off the chains
+    flops = [inst for inst in block.getInsts() if SCAN_MASTERS.match(inst.getMaster().getName())]
+    spare_flops = {inst.getName() for inst in flops if is_spare(inst)}
+    scan_flops = {inst.getName() for inst in flops} - spare_flops
     plain = [inst.getName() for inst in block.getInsts()
              if REGISTER_MASTERS.match(inst.getMaster().getName())
              and not SCAN_MASTERS.match(inst.getMaster().getName())
@@ -415,9 +432,13 @@ def check_scan(report, block):
         problems.append(f"{len(plain)} registers without scan, e.g. {plain[0]}")
     if not lengths:
         problems.append("no chain holds a flop")
+    on_spares = sorted(on_chain & spare_flops)
+    if on_spares:
+        problems.append(f"{len(on_spares)} spare flops on a chain, e.g. {on_spares[0]}")
+    left_out = f", {len(spare_flops)} spare flops left out" if spare_flops else ""
     report.result("scan_chains", not problems,
-                  f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops (limit {CHAIN_MAX_FLOPS})"
-                  if not problems else "; ".join(problems[:6]))
+                  f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops (limit {CHAIN_MAX_FLOPS}){left_out}"
+                  if not problems else "; ".join(problems[:6]) + left_out)
 
 
 def check_layers(report, block, settings, top_layer):

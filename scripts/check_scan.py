@@ -23,6 +23,8 @@ TIMEOUT_S = 3600
 SHIFT_CLOCK = {"svd_slice": "core_clk", "ulithi_svd": "test_clk"}
 HELD_HIGH = ("test_mode", "scan_en", "core_rst_n", "apb_rst_n")
 
+SPARE_PREFIX = "spare_"
+
 
 # ------------------------------------------------------------------------------
 # Bench
@@ -159,6 +161,58 @@ def slice_of_chains(module, directions):
 
 
 # ------------------------------------------------------------------------------
+# Spare flops
+# ------------------------------------------------------------------------------
+
+def scan_successors(graph, net):
+    """Scan inputs that a net reaches through buffers and inverters, and the nets they continue on."""
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current in seen or current.startswith("1'b"):
+            continue
+        seen.add(current)
+        for inst, pin in graph.loads.get(current, []):
+            if inst == "":
+                if pin.startswith("scan_out"):
+                    found.append((pin, None))
+                continue
+            cell = graph.cells[inst]
+            if netlist.FLOP.match(cell) and pin == "SI":
+                found.append((inst, [output for _, output in graph.outputs(inst)]))
+            elif cell in netlist.BLOCKS and pin.startswith("scan_in"):
+                # A block's chain leaves at the scan_out bit of the same index
+                wanted = "scan_out" + pin[len("scan_in"):]
+                found.append((f"{inst}/{pin}", [output for name, output in graph.outputs(inst) if name == wanted]))
+            elif netlist.BUFFER.match(cell) or netlist.INVERTER.match(cell):
+                pending += [output for _, output in graph.outputs(inst)]
+    return found
+
+
+def spare_flops_on_chains(module, graph, spares):
+    """Spare flops that a chain passes, or whose output feeds a link of a chain."""
+    links = set()
+    pending = [graph.find(bit) for bit in module.port_bits("scan_in")]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for target, outputs in scan_successors(graph, net):
+            links.add(target)
+            pending += outputs or []
+    on_chain = set(spares) & links
+    for name in spares:
+        for _, output in graph.outputs(name):
+            if any(target in links for target, _ in scan_successors(graph, output)):
+                on_chain.add(name)
+    return sorted(on_chain)
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -176,12 +230,18 @@ def run(arguments):
         if SHIFT_CLOCK[level] not in module.ports:
             raise netlist.Unreadable(f"{level} has no port {SHIFT_CLOCK[level]}")
         mapping = {}
-        if arguments.block:
+        spares = {inst.name for inst in module.instances
+                  if inst.name.startswith(SPARE_PREFIX) and netlist.FLOP.match(inst.cell)}
+        spares_on_chains = []
+        if arguments.block or spares:
             directions = netlist.read_lef_directions(netlist.CELL_LEFS)
             for path in arguments.block:
                 for name, block in netlist.read_verilog(path).items():
                     directions[name] = netlist.module_directions(block)
+        if arguments.block:
             mapping = slice_of_chains(module, directions)
+        if spares:
+            spares_on_chains = spare_flops_on_chains(module, netlist.Graph(module, directions), spares)
     except netlist.Unreadable as error:
         print(f"ERROR {error}")
         return 2
@@ -211,6 +271,12 @@ def run(arguments):
 
     chains = []
     failures = 0
+    if spares:
+        # The spare flops are on no chain by design, so the chain lengths
+        # leave them out
+        print(f"{'FAIL' if spares_on_chains else 'PASS'} spare flops: {len(spares)} in {level}, "
+              + (f"{len(spares_on_chains)} on a chain: {', '.join(spares_on_chains[:6])}" if spares_on_chains
+                 else "none on a chain, left out of the chain lengths"))
     for chain in range(width):
         found = chain_length(inputs, outputs, chain)
         label = f"scan_in[{chain}]"
@@ -230,10 +296,16 @@ def run(arguments):
         chains.append({"chain": chain, "label": label, "flops": delay, "inverting": invert})
     result = {"level": level, "netlist": arguments.netlist, "chains": chains,
               "slices": {bit: list(target) for bit, target in mapping.items()}}
+    if spares:
+        result["spare_flops"] = len(spares)
+        result["spare_flops_on_chains"] = spares_on_chains
     with open(os.path.join(arguments.work, "result.json"), "w") as handle:
         json.dump(result, handle, indent=1)
-    print(f"check_scan: {level} {'passed' if failures == 0 else f'failed {failures} chains'}")
-    return 1 if failures else 0
+    verdict = "passed" if failures == 0 else f"failed {failures} chains"
+    if spares_on_chains:
+        verdict = ("failed" if failures == 0 else verdict) + f", {len(spares_on_chains)} spare flops on a chain"
+    print(f"check_scan: {level} {verdict}")
+    return 1 if failures or spares_on_chains else 0
 
 
 def summary(arguments):
@@ -270,6 +342,13 @@ def summary(arguments):
             lines.append(f"    {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, "
                          f"{sum(lengths)} flops in all")
             lines.append("")
+        if result.get("spare_flops"):
+            on_chains = result.get("spare_flops_on_chains", [])
+            lines.append(f"    {result['spare_flops']} spare flops, left out of the chains, "
+                         + (f"{len(on_chains)} found on a chain" if on_chains else "none on a chain"))
+            lines.append("")
+            if on_chains:
+                problems.append(f"{level} spare flops on a chain: {', '.join(on_chains[:6])}")
 
     # One slice netlist, so every instance must show the slice's own chains
     if "svd_slice" in results and "ulithi_svd" in results:

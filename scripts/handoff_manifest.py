@@ -27,10 +27,12 @@ class Report:
 # Expected views
 # ------------------------------------------------------------------------------
 
-def expected_views(levels, corners, modes):
+def expected_views(levels, corners, modes, spare_maps=False):
     """(relative path, kind, level) of every view that each level hands off."""
     views = []
     for level in levels:
+        if spare_maps:
+            views.append((f"{level}/{level}_spares.csv", "spare_map", level))
         views += [(f"{level}/{level}.gds", "gds", level),
                   (f"{level}/{level}.lef", "lef", level),
                   (f"{level}/{level}.v", "netlist", level)]
@@ -75,6 +77,12 @@ def content_problem(path, kind, level):
     elif kind == "netlist":
         if not re.search(rf"^\s*module\s+{name}\b", read_text(path), re.M):
             return f"no module {level}"
+    elif kind == "spare_map":
+        text = read_text(path)
+        if not re.search(rf"\b{name}\b", text.split("\n", 1)[0]):
+            return f"its first line does not name {level}"
+        if not re.search(r"^spare_c\d+_", text, re.M):
+            return "no spare cell listed"
     return None
 
 
@@ -228,6 +236,7 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--repo", default=".", help="checkout that the views were built from")
+    parser.add_argument("--spare-maps", action="store_true", help="each level also hands off its spare map")
     arguments = parser.parse_args()
 
     root = os.path.abspath(arguments.folder)
@@ -239,7 +248,7 @@ def main():
         return 2
 
     report = Report()
-    views = expected_views(arguments.levels, arguments.corners, arguments.modes)
+    views = expected_views(arguments.levels, arguments.corners, arguments.modes, arguments.spare_maps)
     for relative, kind, level in views:
         path = os.path.join(root, relative)
         if not os.path.isfile(path):

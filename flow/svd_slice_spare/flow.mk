@@ -159,9 +159,13 @@ $(SSLICE_VIEWS)/svd_slice.lef $(SSLICE_VIEWS)/svd_slice.v: $(SSLICE_VIEWS)/svd_s
 
 image-slice-spare: doc/img/svd_slice_spare.png
 
-doc/img/svd_slice_spare.png: $(SSLICE_FINAL)/svd_slice.gds $(call content,sslice_image,$(SLICE_FLOW)/image.tcl)
+# Drawn by KLayout from the merged GDS, as the top is, with the spare cells
+# that the final DEF places marked
+doc/img/svd_slice_spare.png: $(SSLICE_FINAL)/svd_slice.gds $(call content,sslice_image,$(TOP_FLOW)/image.py)
 	mkdir -p $(@D)
 	rm -f $@
-	QT_QPA_PLATFORM=offscreen SLICE_DEF=$(SSLICE_FINAL)/svd_slice.def SLICE_IMAGE=$(CURDIR)/$@ \
-	    openroad -no_init -exit $(SLICE_FLOW)/image.tcl > $(SSLICE_WORK)/image.log 2>&1
+	klayout -zz -rd gds=$(SSLICE_FINAL)/svd_slice.gds -rd image=$@ -rd width=300 \
+	    -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
+	    -rd marks=$(SSLICE_FINAL)/svd_slice.def -r $(TOP_FLOW)/image.py > $(SSLICE_WORK)/image.log 2>&1
 	test -s $@
+	test $$(stat -c %s $@) -lt 307200

@@ -169,7 +169,23 @@ SPARE_CHECK_ARGS = CHECKS=$(SPARE_CHECKS) \
                    FLAT_SDC_DIR=$(SPARE_SRC)/constraints CHECK_BIST_ARGS="--period 1.000"
 
 checks-spare: $(SPARE_SRC)/applied
-	$(MAKE) --no-print-directory checks $(SPARE_CHECK_ARGS)
+	$(MAKE) --no-print-directory checks $(SPARE_CHECK_ARGS) CHECK_TARGETS="$(CHECK_TARGETS) checks-spares"
+
+# The spare cells and revision tie pairs of both 1.4 levels on their final
+# layouts, then the spare check on bad copies of them, each of which it must
+# reject
+.PHONY: checks-spares
+
+checks-spares:
+	@mkdir -p $(CHECKS)
+	status=0; \
+	openroad -python -exit scripts/check_spares.py svd_slice --def $(SSLICE_FINAL)/svd_slice.def \
+	    || status=1; \
+	openroad -python -exit scripts/check_spares.py ulithi_svd --def $(SPTOP_FINAL)/ulithi_svd.def \
+	    --slice-lef $(SSLICE_VIEWS)/svd_slice.lef || status=1; \
+	SLICE_LEF=$(SSLICE_VIEWS)/svd_slice.lef scripts/test_spare_checks.sh $(SSLICE_FINAL)/svd_slice.def \
+	    $(SPTOP_FINAL)/ulithi_svd.def $(CHECKS)/spares_bad || status=1; \
+	exit $$status
 
 flat-timing-spare: $(SPARE_SRC)/applied
 	$(MAKE) --no-print-directory flat-timing FLAT_STAGE=final $(SPARE_CHECK_ARGS)
@@ -182,15 +198,16 @@ results-spare: $(SPARE_SRC)/applied
 # Pictures
 # ------------------------------------------------------------------------------
 
-# Drawn by KLayout in batch mode from the merged GDS, as for 1.0
+# Drawn by KLayout in batch mode from the merged GDS, as for 1.0, with the
+# spare and revision tie cells that the final DEF places marked
 image-top-spare: doc/img/ulithi_svd_spare.png
 
 doc/img/ulithi_svd_spare.png: $(SPTOP_FINAL)/ulithi_svd.gds $(call content,sptop_image,$(TOP_FLOW)/image.py)
 	mkdir -p $(@D)
 	rm -f $@
 	klayout -zz -rd gds=$(SPTOP_FINAL)/ulithi_svd.gds -rd image=$@ \
-	    -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef" \
-	    -r $(TOP_FLOW)/image.py > $(SPTOP_WORK)/image.log 2>&1
+	    -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
+	    -rd marks=$(SPTOP_FINAL)/ulithi_svd.def -r $(TOP_FLOW)/image.py > $(SPTOP_WORK)/image.log 2>&1
 	test -s $@
 	test $$(stat -c %s $@) -lt 307200
 
