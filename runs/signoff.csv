@@ -41,6 +41,20 @@ svd_slice_gated,setup_slack_ns,0.126517
 svd_slice_gated,synth_cells,10995
 svd_slice_gated,timed_endpoints,16486
 svd_slice_gated,wire_length_um,94749.1
+svd_slice_spare,bench_bist_cycles,2564
+svd_slice_spare,bench_pass_cycles,2
+svd_slice_spare,cell_area_um2,2009.93
+svd_slice_spare,core_area_um2,6531.84
+svd_slice_spare,die_area_um2,6914.42
+svd_slice_spare,excepted_endpoints,0
+svd_slice_spare,exceptions,5
+svd_slice_spare,hold_slack_ns,0.012945
+svd_slice_spare,period_ns,1
+svd_slice_spare,power_mw,14.4847
+svd_slice_spare,setup_slack_ns,0.071551
+svd_slice_spare,synth_cells,11011
+svd_slice_spare,timed_endpoints,16486
+svd_slice_spare,wire_length_um,97669.6
 ulithi_svd,bench_bist_cycles,2398
 ulithi_svd,bench_cycles,183597
 ulithi_svd,bench_step_cycles,42
@@ -110,3 +124,21 @@ ulithi_svd_irq,setup_slack_ns,0.076284
 ulithi_svd_irq,synth_cells,27756
 ulithi_svd_irq,timed_endpoints,56081
 ulithi_svd_irq,wire_length_um,302749
+ulithi_svd_spare,bench_bist_cycles,2360
+ulithi_svd_spare,bench_cycles,183597
+ulithi_svd_spare,bench_step_cycles,42
+ulithi_svd_spare,bench_sweeps,102
+ulithi_svd_spare,cell_area_um2,6638.84
+ulithi_svd_spare,core_area_um2,81336.7
+ulithi_svd_spare,die_area_um2,90276.7
+ulithi_svd_spare,excepted_endpoints,530
+ulithi_svd_spare,exceptions,14
+ulithi_svd_spare,hold_slack_ns,0.013095
+ulithi_svd_spare,max_delays_ns,2.176
+ulithi_svd_spare,period_ns,1
+ulithi_svd_spare,power_mw,128.252
+ulithi_svd_spare,setup_slack_ns,0.018088
+ulithi_svd_spare,synth_cells,28285
+ulithi_svd_spare,timed_endpoints,56089
+ulithi_svd_spare,wire_length_um,315973
+ulithi_svd_spare,workload_time_ns,183597
