@@ -27,6 +27,7 @@ Target                Reads                                     Limit
 ``checks-readpath``   Netlists of both levels                   3 cells
 ``checks-vt``         Netlists of both levels                   28% of cells in SLVT
 ``checks-bist``       Top testbench runs on the RTL             20,000 core cycles
+``checks-spares``     Final DEFs of both 1.4 levels             Section 2.6 (1.4 only)
 ``flat-timing``       Netlists and parasitics of both levels    Setup at SS, hold at SS and FF
 ====================  ========================================  ===============================
 
@@ -118,7 +119,25 @@ repeaters on ``rdata_out[47]``, fails the check with five cells.
 Standard cells are counted by flavour in each level's netlist, without taps,
 fill and decap cells, macros and slice instances.
 
-2.6 BIST (check_bist.py)
+2.6 Spare cells (check_spares.py)
+----------------------------------
+
+Release 1.4 places spare clusters in both levels and revision tie pairs at
+the top (Ulithi-SVD block specification, section 14). ``make checks-spare``
+adds the target ``checks-spares``, which reads the final DEF of each 1.4
+level and judges seven items: complete clusters, with every cell within
+3 um of its cluster's centroid; the spares' share of the level's standard
+cells, fill, taps and decaps aside (1 to 3%); the farthest register from
+the centroid of a complete cluster (20 um in the slice, 30 um at the top,
+Manhattan); no spare flop in a channel; every spare flop's inputs on its
+cluster's tie net and its output open, so that it is on no chain and no
+clock; every spare input on a tie-driven net and every spare output open;
+and each metal revision bit's tie-low cell loaded and abutted in its row by
+an open tie-high cell. The floorplan check leaves the spares out of the
+slice's starting utilization and reports their share beside it, and both
+it and the scan check leave the spare flops out of the chains.
+
+2.7 BIST (check_bist.py)
 ------------------------
 
 The top testbench runs its ``bist`` test once and its ``bist_fault`` test 97
@@ -132,7 +151,7 @@ every log and needs a passing run for every fault. For a speed grade it
 takes the grade's period (``--period``), which every run passes to the
 testbench as ``+period_ns``; the 1.3 checks run at 1.000 ns.
 
-2.7 Flat timing (flat_timing.py)
+2.8 Flat timing (flat_timing.py)
 --------------------------------
 
 Both netlists are read into OpenSTA and linked flat. The top's parasitics are
@@ -198,6 +217,22 @@ outside ``make checks-bad``, since it needs both final netlists: with the
 slice's parasitics given as the top's, every session ended ``FAIL ... 44280
 loaded drivers without parasitics`` (of 45,777 drivers not or partly
 annotated, 1,404 had no load and 93 were tie cells).
+
+The spare check is seen to reject six bad copies of the 1.4 final DEFs on
+every ``make checks-spare``: ``scripts/test_spare_checks.sh`` writes them
+and requires the named item to fail, as listed below. Both good DEFs must
+pass.
+
+=============================================  ============================================
+Bad copy                                       Items that fail
+=============================================  ============================================
+A spare flop moved into a channel              ``clusters``, ``flop_channels``
+A cluster's ``xor2`` removed                   ``clusters``, ``reach``
+A cluster's buffer moved 10 um east            ``clusters``, ``reach``
+Revision bit 0's tie-high moved 5 um east      ``revision``
+A spare input moved onto a design net          ``clusters``, ``reach``, ``tie_inputs``
+A slice cluster removed                        ``reach``, a register at 29.17 um
+=============================================  ============================================
 
 The unit benches of ``make test-units`` (section 6) are seen to reject
 three wrong copies of the 1.3 sources on every ``make test``: the held

@@ -654,3 +654,165 @@ check that covers it.
        integration notes give the 1.3 slice's insertion delays and the
        top's clock latencies.
      - Reading of the specifications
+
+9 Release 1.4 spare cell review
+===============================
+
+The plan and specification of release 1.4 (Ulithi-SVD block specification,
+section 14, interface specification, section 13, and integration notes,
+section 14) were given to a reviewer who had no part in them, with the RTL
+patch, the spare and revision scripts and the 1.4 slice as laid out in the
+working build. The 1.4 top was not yet laid out, so its figures come from the
+spare script applied to a copy of the 1.3 top's global placement and
+legalized there. Sign-off checks of the slice were run on a copy of its final
+layout. Each finding below came with its failing case and a fix, and the last
+column names the run or check that covers it. Runs 37 (the working build)
+and 38 (the release run from a fresh clone) laid out the fixed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - Each cluster's tie cell and its net are both named
+       ``spare_cNNN_tie``, which Verilog does not allow in one module.
+       Sign-off cannot read the 1.4 slice's final netlist (``Cannot add
+       cell `\spare_c000_tie' because a signal with the same name was
+       already created``), so ``rtl``, ``equiv``, ``structure``,
+       ``crossings``, ``gatesim`` and ``power`` fail, and the hand-off
+       netlist holds the clash 15 times. With the nets renamed in a copy of
+       the final DEF, all six passed.
+     - high
+     - The spare script names the net ``spare_cNNN_low``, and the spare
+       check, the spare map and block specification, section 14.3, follow.
+       The slice is laid out again.
+     - Sign-off of both 1.4 levels in runs 37 and 38 (``rtl``,
+       ``equiv``, ``structure``, ``crossings``, ``gatesim``, ``power``,
+       ``parasitics`` all pass), with the nets named ``spare_cNNN_low``
+   * - 40
+     - On the 1.3 top's global placement the spare script makes 29
+       clusters of 377 cells, 1.06% of the top's cells as placed. The 1.3
+       top's final layout holds 44,656 standard cells with its clock and
+       hold buffers, and on the final DEF, which the spare check reads, the
+       share is 0.84%. Section 14.4 says neither at which stage the 1 to 3%
+       is counted nor whether the slices' cells count at the top (with
+       them it is about 1.3%).
+     - high
+     - Section 14.4 counts the share on the level's own standard cells in
+       the final layout, and the top gets enough clusters for 1% there
+       (35 or more at the 1.3 cell count), by a shorter reach or a floor on
+       the number of clusters.
+     - Own spare check (``scripts/check_spares.py``, share) on the final
+       layouts of run 38: the top's reach is 18 um, with 49 clusters and
+       637 cells, 1.35% of its 47,156 cells (slice 1.45%)
+   * - 41
+     - Every cell of the two least paths of the 1.3 top (``core_rst_n``
+       through the stream gate to ``s_axis_tready``, and ``s4_result``
+       through ``rot_quant`` into ``cosine_hold``) lies within 20 um of a
+       complete cluster. Their sign-off slack is 17.6 and 22.4 ps, and one
+       spare in series costs 29 to 43 ps at SS (AND2x2, AO21x1 and BUFx2 on
+       the same paths) before a detour of up to 40 um. The paths are
+       driven by BUFx6f and BUFx12f cells, many of them SLVT, so LVT is not
+       the threshold voltage of the design's repairs there (1,311 of 6,674
+       ``rebuffer`` cells are SLVT). A missing term or an extra gate on
+       ``cosine_hold``'s enable cannot be made in metal.
+     - medium
+     - Section 14.3 names the paths with less than 50 ps of setup and
+       states that a metal fix on them must win back its delay by
+       rewiring. A spare buffer can take side loads off a critical net
+       (``rebuffer4506`` and ``rebuffer7105`` drive 22 and 23 pins), and
+       the stream gate can be fed from the ``core_rst_n`` net ahead of the
+       hold buffer ``hold18487`` (53.4 ps). Any other fix there needs base
+       layers.
+     - Block specification, sections 14.3 and 14.8, with the 1.4 top's
+       classes (``make report-classes-spare``, run 37 layout: 18.1 ps into
+       ``table_m``, 33.8 ps into ``cosine_hold``). In 1.4 the stream gate
+       is fed ahead of the hold cell by the reset tap stage (77 ps)
+   * - 42
+     - A metal ECO that moves bit 0 to its tie-high cell leaves the RTL
+       taking the bit from the tie-low cell. Sign-off's ``rtl`` and
+       ``equiv`` then compare the changed netlist with that RTL and its
+       netlist and fail on ``prdata_q[8]``, and a bench that expects
+       0x0000_0014 fails. The
+       steps of the integration notes, section 14.4, leave the RTL as it
+       is.
+     - medium
+     - Each metal ECO also changes ``metal_revision`` to take the bit from
+       ``u_metal<i>_hi`` and the bench's expected value with it, and the
+       netlist is compared with the new RTL. A fault that moves bit 0 in
+       the RTL alone must fail the 1.4 bench.
+     - Integration notes, section 14.4, steps 6 and 7; the 1.4 top's
+       sign-off fault ``metal_revision_bit_set``, caught by the bench in
+       runs 37 and 38
+   * - 43
+     - The patch changes ``apb_regs`` and adds ``metal_revision`` but holds
+       no testbench file, although section 14 says it does, and no run of
+       the bench accesses 0x0FC. Nothing shows the read without wait
+       states, the write error, the read during a core reset, the value
+       after each reset or the refusal at 0x0F8, 0x0FD and 0x1FC. The
+       decode itself holds. A transfer to 0x0FC loads the held core select
+       with the ``CTRL`` select, as in 1.0 to 1.3, but raises no request,
+       and in the synthesized top the next value of ``prdata_q[11:8]`` on
+       a read of 0x0FC equals the tie outputs for either value.
+     - medium
+     - The patch adds the bench file with these runs, and the bench runs
+       them on the RTL and on both netlists.
+     - The 1.4 patch's ``ulithi_svd_revision_tests.svh``, called from the
+       ``small`` (registers), ``core_reset`` and ``apb_reset`` runs, in
+       ``bench`` and ``gatesim`` of the 1.4 top's sign-off (runs 37 and
+       38); it rejects ten wrong copies of the RTL that the 1.3 bench
+       accepts
+   * - 44
+     - Section 14.2 says that setting a bit changes only the pin stub on
+       M1 to M3 within about 2 um and nothing on M4 or above. The router's
+       incremental routing also moves neighbouring wires and clock trunks,
+       and neither FIXED wires nor dont-touch holds them, so the flow
+       cannot show this.
+     - medium
+     - The revision ECO routes only the bit's net with every other net
+       held, and its sign-off keeps ``base_layers`` and the layers from M4
+       up under ``[frozen]``. Section 14.2 states this as a rule and names
+       the check.
+     - Block specification, section 14.2, and integration notes, section
+       14.4. Not covered by a run: no trial revision ECO was made, which
+       the README lists as open
+   * - 45
+     - The limit covers registers only, and lattice points that serve no
+       register are dropped. With the 1.4 lattice on the 1.3 top's
+       placement, 36 cells lie more than 30 um from every cluster, among
+       them chain hop buffers in the channels (up to 42 um) and the
+       ``m_axis_tdata`` output buffers at the east edge (40 um). A fix on a
+       hop or an output port has no spare within the limit.
+     - low
+     - Section 14.4 states that the limit serves registers and which cells
+       lie beyond it, or the spare script keeps a lattice point for any
+       cell within R.
+     - Block specification, section 14.4, and integration notes, section
+       14.5; the spare check judges registers only
+   * - 46
+     - The spare check measures a cluster only at its centroid, so a
+       cluster that legalization spreads over distant rows still passes.
+       No cell lay more than 1.9 um from its centroid in the 1.4 slice or
+       the top trial, but nothing bounds it.
+     - low
+     - The spare check also requires every cell of a cluster within 3 um
+       of its centroid, and its bad-input script shows that case failing.
+     - Own spare check (``clusters``, at most 1.83 um in run 38) and its
+       bad copy ``cell_strayed`` in ``scripts/test_spare_checks.sh``
+   * - 47
+     - ``SPARE_PITCH_UM`` (18 and 40 um) is set in both 1.4 configurations
+       and read by nothing, while the spare script spaces its points 2R
+       apart (32 and 48 um). The script also goes on without an error when
+       it finds no revision tie cell by name, which at the top leaves the
+       pairs to legalization until the final spare check.
+     - low
+     - ``SPARE_PITCH_UM`` is removed, and the spare script stops at the top
+       unless it has placed four pairs.
+     - ``SPARE_PITCH_UM`` removed; the spare script stops unless it
+       places ``SPARE_REVISION_PAIRS`` (4 at the top, 0 in the slice);
+       placement of run 38 (``4 revision tie pairs``) and the spare check

@@ -783,3 +783,152 @@ slice.
   transfers that overlap the sequence, so it leaves out about 250 ns that
   are fixed in nanoseconds. The core's own sequence is unchanged.
 * The APB registers of 1.1, the interrupt and its rules (section 11).
+
+14 Release 1.4
+==============
+
+Release 1.4 is release 1.3 prepared for metal-only ECOs (Ulithi-SVD block
+specification, section 14). It adds the read-only ``REVISION`` register and
+spare cells in both levels, and changes nothing at the pins or in the
+abstracts. Both levels are synthesized and laid out again on the 1.0
+floorplan at ``core_clk`` = 1.000 ns. Its views are a separate set beside
+those of 1.3 in the hand-off, in ``build/handoff/release_1.4/``, with one
+folder for each level and a manifest, in the same form as the 1.3 views
+(section 13). The views of 1.3 and the 850 MHz grades stay as they were.
+
+14.1 What changes
+-----------------
+
+The following table lists what differs between 1.3 and 1.4.
+
+==============================  =============================  ================================
+Item                            1.3                            1.4
+==============================  =============================  ================================
+APB offset 0x0FC                Unmapped, an access ends with  ``REVISION``, reads 0x0000_0014
+                                ``apb_pslverr``
+Spare cells                     None                           Clusters of 13 cells spread over
+                                                               both levels
+Revision tie cells              None                           Four pairs in the top's APB
+                                                               register block
+Leakage power                   That of the 1.3 layout         Adds the spares' leakage
+Timing, power and layout views  From the 1.3 layout            From the 1.4 layout, with the
+                                                               outline and pins of 1.3
+Spare map                       None                           One CSV file for each level
+==============================  =============================  ================================
+
+``REVISION`` at 0x0FC is an APB-domain register (Ulithi-SVD interface
+specification, section 13). Bits 7:0 hold the all-layer revision, 0x14 in
+1.4, and bits 11:8 the metal revision, 0 in 1.4. ``ID`` stays 0x55535644,
+and software tells builds apart by ``REVISION``. A read completes without
+wait states, also while the core is in reset, and a write ends with
+``apb_pslverr``. A read of 0x0FC that ends with ``apb_pslverr`` comes from
+a release before 1.4.
+
+The spares are ordinary placed cells inside each level's outline, and the
+timing, power and layout views include them. Every spare input is tied
+low, and every output is open. The spare flops are on no scan chain and
+on no clock tree, so the scan chains and the scan test of section 7 are
+unchanged. Power is taken as in section 9, with the spares in, and must
+stay within 16 mW for the slice and 140 mW for the top at the workload.
+The spares do not switch, so they add their leakage only.
+
+14.2 What does not change
+-------------------------
+
+The following are those of release 1.3, and the 1.4 sign-off holds the
+outline and every pin's shape and order to the signed-off 1.1 top and 1.0
+slice.
+
+* The outlines (slice 56.160 x 123.120 um, top 543.672 x 166.050 um), the
+  ports, their pins and places, ``apb_irq`` included (sections 3 and
+  11.1), and so the abstracts' outline and pins.
+* The slices' places and channels, the 49 macros' places and orientations
+  (section 4), the supply grid and the bump plan of section 9.
+* The modes, ``core_clk`` at 1.000 ns, ``apb_clk`` and ``test_clk`` at
+  10 ns, the resets and their sequences (sections 5 and 6).
+* The port budgets and bounds of 1.3 (section 13.1), with the stream
+  budgets of 0.47 ns, the APB budgets of 5.5 ns and the scan budgets in
+  shift.
+* Every cycle count: the step interval of 42 cycles (38 with zero shift),
+  pass-through 2 and read to write-back 6.
+* The scan ports, the chain count and the limit of 400 flops a chain
+  (section 7).
+* The BIST procedure, sequence, cycle count and fault reports (section 8).
+* The APB registers of 1.1, the interrupt and its rules (section 11).
+* The 1.3 views in ``build/handoff/release_1.3/``.
+
+14.3 Hand-off views and spare map
+---------------------------------
+
+Each level's folder under ``build/handoff/release_1.4/`` holds the GDS,
+the LEF abstract, the Liberty views at SS, TT and FF, the netlist, the
+SPEF and the SDC of every mode, named as in section 1. It also holds a
+spare map of the level, one CSV file that ``scripts/spare_map.py`` writes
+from the final DEF. The map has one row for every spare cell and every
+revision tie cell, with the columns of the following table.
+
+===============  =====================================================
+Column           Contents
+===============  =====================================================
+``instance``     ``spare_cNNN_<kind>``, ``spare_cNNN_tie``, or
+                 ``u_apb_regs.u_metal_revision.u_metal<i>_lo`` and
+                 ``_hi``
+``cell``         Kit cell
+``x_um, y_um``   Origin in the level's own coordinates, in um
+``orientation``  Orientation as the DEF gives it (``N``, ``FS``)
+``pins``         Each pin with its net and the tie cell that drives it
+                 (``A=spare_c000_low by spare_c000_tie``), or ``open``
+===============  =====================================================
+
+The first line names the generator and the DEF that it read. Release 1.4
+has 195 rows in the slice's map and 645 in the top's (run 38).
+
+The slice's map gives places in slice coordinates. The slices stand
+unflipped in the top (Ulithi-SVD block specification, section 9), so a
+slice spare lies at its map place plus the origin of each of the eight
+slice instances. A change in the slice is made in all eight instances at
+once, since they are one hardened block.
+
+14.4 Metal-only ECO
+-------------------
+
+A metal-only ECO may use the spares as follows.
+
+1. Choose spares near the logic to be changed from the level's spare map.
+2. Reconnect each spare's inputs from its tie net to the design nets, and
+   its output to the load, on metal and vias only. Inputs that the fix
+   does not use stay on the tie net.
+3. Keep every base layer. No cell is added, moved or resized.
+4. Set the metal revision to its next value by moving the nets of its
+   bits between their tie pairs (Ulithi-SVD block specification, section
+   14.2). The field is in the top, and an ECO of the slice sets it too.
+5. Route the changed nets with every other net held as it is, since the
+   router's incremental mode also moves neighbouring wires.
+6. Change the RTL to match: the fix itself, and ``metal_revision`` taking
+   each set bit from its ``u_metal<i>_hi`` cell, with the bench's expected
+   ``REVISION`` value. Sign-off compares the netlist with this RTL, and
+   holds the base layers under ``[frozen]`` against the 1.4 layout.
+7. Rerun the sign-off and the project's checks on the changed level and
+   on the top. The spare check then lists the spares that the fix used as
+   open items (``signoff/pending``), with the fix as their reason.
+
+14.5 Limits
+-----------
+
+The spares have the following limits.
+
+* A spare flop has its clock pin on the tie net. A fix that uses it must
+  bring a clock by metal from the nearest clock net, and that wire adds to
+  the flop's clock arrival, so its setup and hold are timed again.
+* A flop added so is on no scan chain unless it is also stitched into
+  one. Until then the scan test neither shifts nor tests it.
+* The distance limit serves registers. Cells far from any register, such
+  as the chain hop buffers in the top's channels and the output buffers of
+  ``m_axis_tdata`` at the east edge, can lie more than 30 um from a
+  cluster.
+* On paths with little setup slack a spare in series costs 29 to 43 ps at
+  SS, more than those paths have (Ulithi-SVD block specification, section
+  14.8). A metal fix there must win its delay back by rewiring, or needs
+  base layers.
+* The number of spares in each level comes from the release run and is
+  given in that run's record and in the README.

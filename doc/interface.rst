@@ -20,7 +20,7 @@ the table.
 ============================  =====  ===========  =====  ==============================================
 Port                          Dir    Clock        Edge   Description
 ============================  =====  ===========  =====  ==============================================
-``core_clk``                  in     .            S      Core clock, 850 MHz (1 GHz in 1.3)
+``core_clk``                  in     .            S      Core clock, 850 MHz (1 GHz from 1.3)
 ``core_rst_n``                in     async        S      Core reset, active low
 ``apb_clk``                   in     .            S      APB clock, 100 MHz, asynchronous to core_clk
 ``apb_rst_n``                 in     async        S      APB reset, active low
@@ -147,6 +147,7 @@ Offset  Name                Access  Domain  Reset         Contents
 0x038   ``CYCLES``          RO      core    0             Core cycles of the last problem
 0x040   ``IRQ_ENABLE``      RW      apb     0             Interrupt enables, from release 1.1 (section 12)
 0x044   ``IRQ_PENDING``     RW1C    apb     0             Pending interrupts, from release 1.1 (section 12)
+0x0FC   ``REVISION``        RO      apb     0x00000014    Build revision, from release 1.4 (section 13)
 ======  ==================  ======  ======  ============  ================================================
 
 The ``CTRL`` bits are commands. A write with more than one bit set ends with
@@ -470,3 +471,33 @@ after the pin rises, as the table above gives.
 
 *Core reset.* ``IRQ_ENABLE``, ``IRQ_PENDING`` and ``apb_irq`` keep their
 values. The ``STATUS`` bits return to zero without raising events.
+
+13 Revision
+===========
+
+Release 1.4 adds the read-only register ``REVISION`` at 0x0FC, so that
+software can tell builds apart. ``ID`` stays 0x55535644 in every release.
+Releases 1.0 to 1.3 do not map 0x0FC, and a read there ends with
+``apb_pslverr`` and returns zero, which marks a release before 1.4.
+
+The fields of ``REVISION`` are listed in the following table.
+
+=====  ==================  =====  ==============================================
+Bits   Field               1.4    Meaning
+=====  ==================  =====  ==============================================
+7:0    All-layer revision  0x14   Set in the RTL of each release
+11:8   Metal revision      0      Set by a metal-only ECO, 1 for the first, up
+                                  to 15
+31:12  .                   0      Zero
+=====  ==================  =====  ==============================================
+
+A read in 1.4 returns 0x0000_0014. A build laid out from the RTL reads 0 in
+the metal revision, and each metal-only ECO that changes the design's
+function raises it by one.
+
+``REVISION`` is an APB-domain register. A read completes without wait
+states, whatever the core's state, so it can be made while the core is in
+reset. A write ends with ``apb_pslverr`` and has no effect, as for any
+read-only register. The register has no storage, so neither reset changes
+its value. A transfer that an APB reset holds completes after the reset,
+as section 9 gives.

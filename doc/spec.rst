@@ -1201,8 +1201,9 @@ Register          Write accepted when
 ================  ==========================================================
 
 In release 1.0 an address above 0x038, in bits 11:6, or not word aligned
-is unmapped. Release 1.1 also maps 0x040 and 0x044 (section 11).
-Writes to ``ID`` and to the read-only core registers are refused. A read
+is unmapped. Release 1.1 also maps 0x040 and 0x044 (section 11), and
+release 1.4 maps 0x0FC (section 14.1). Writes to ``ID``, to ``REVISION``
+and to the read-only core registers are refused. A read
 of ``CTRL`` returns zero through the core path, and a ``CTRL`` write of
 zero has no effect. The refusals that depend on core state (a second
 commit, ``COMMIT`` with ``bist_mode`` high, ``BIST_START`` with
@@ -1347,7 +1348,7 @@ The block has three clocks.
 ============  ============  ===========  =============================================
 Clock         Source        Period       Clocks
 ============  ============  ===========  =============================================
-``core_clk``  pin           1.176 ns     Top core logic and every slice (1.000 ns in 1.3)
+``core_clk``  pin           1.176 ns     Top core logic and every slice (1.000 ns from 1.3)
 ``apb_clk``   pin           10 ns        APB registers and the BIST status pins
 ``test_clk``  pin           10 ns        Every flop in scan shift, through a clock mux
 ============  ============  ===========  =============================================
@@ -1986,3 +1987,295 @@ SLVT cells at most 28% of the cells, scan chains of at most 400 flops that
 are the same in every slice, BIST, a memory read cycle of the macro's
 access, its wire and at most three gates, and the coverage and mutant
 scores.
+
+14 Release 1.4: spare cells and revision register
+=================================================
+
+Release 1.4 prepares the 1 GHz grade for metal-only ECOs. It is the 1.3
+engine at ``core_clk`` = 1.000 ns, with spare cells placed in both levels
+and a ``REVISION`` register whose metal field can be set by a change of
+metal alone, so that the next fix can be made without new base layers.
+Every port, clock, mode and cycle count of 1.3 stays. The shifted step
+takes 42 cycles and the zero-shift step 38, the slice pass-through 2 and
+the read to write-back 6. The BIST cycle count and fault reports are those
+of 1.3, and no target is eased.
+
+The 1.4 sources are the 1.3 sources with one more patch, which the build
+applies to a copy. The patch adds ``REVISION`` to ``apb_regs``, the wrapper
+module ``metal_revision`` with its tie cells, and a new testbench file. Its
+tests read ``REVISION``, check the error of a write, and read the value
+again after a core reset and after an APB reset. Both levels are
+synthesized and laid out again on the 1.0 floorplan at 1.000 ns, so chip
+integration sees the 1.3 abstracts.
+
+14.1 Revision register
+----------------------
+
+``REVISION`` is a read-only register in the APB domain at offset 0x0FC.
+Bits 7:0 hold the all-layer revision, which the RTL sets, and bits 11:8
+the metal revision (Ulithi-SVD interface specification, section 13).
+
+The 1.0 to 1.3 map and its testbench tests expect an error at 0x03C,
+0x042, 0x045, 0x048, 0x04C, 0x050, 0x060, 0x07C, 0x0C0, 0x0C4, 0x400, 0x440
+and 0x844. The offset 0x0FC is none of these, so every one of them is
+still refused in 1.4. Every other register and every access rule of
+sections 5.5 and 11.1 stays as it is.
+
+The register is decoded on the whole address, as the 1.1 registers are,
+and the decode takes the transfer off the core path. A read completes in
+the first access cycle without wait states, so it can be made while the
+core is in reset. A write ends with ``apb_pslverr`` and has no effect, as
+for any read-only register. The register has no storage, and neither reset
+changes its value. Bits 7:0 are constants of the read data multiplexer.
+Bits 11:8 come from the tie cells of section 14.2 and reach the
+``apb_prdata`` register through ordinary gates.
+
+14.2 Metal revision bits
+------------------------
+
+Metal revision bit i (register bit 8 + i) is driven by its own tie-low
+cell ``TIELOx1_ASAP7_75t_L``, ``u_apb_regs.u_metal_revision.u_metal<i>_lo``.
+A tie-high cell ``TIEHIx1_ASAP7_75t_L``, ``u_metal<i>_hi``, stands abutted
+beside it in the same row with its output open. The four pairs are in the
+top, in the APB register block.
+
+Both cells of a pair carry the ``dont_touch`` attribute in the RTL.
+Synthesis cannot see through the cell, so it keeps both and does not fold
+the constant into the read logic. The layout marks both cells and the
+bit's net dont-touch before its tie fanout repair. That repair would
+otherwise replace every tie cell with new ones beside their loads and
+remove the open tie-high cells. After global placement each pair is placed
+firm and abutted, so that no later repair or legalization moves or resizes
+it.
+
+Setting a bit to 1 moves its net from the ``L`` pin of ``u_metal<i>_lo``
+to the ``H`` pin of ``u_metal<i>_hi``. Only the pin stub changes, on M1, V1
+and M2, and on V2 and M3 where the existing route reaches the pin from
+above, within about 2 um of the pair. No cell, no base layer and nothing on
+M4 or above changes. The router's incremental mode also moves neighbouring
+wires, so the revision ECO routes the bit's net alone with every other net
+held as it is, and its sign-off holds the base layers and the layers from
+M4 up under ``[frozen]``. The same ECO changes ``metal_revision`` to take
+the bit from ``u_metal<i>_hi``, and the bench's expected value with it, so
+that the netlist is still compared with its RTL. A sign-off fault of the
+1.4 top moves bit 0 in the RTL alone and must fail the bench.
+
+Each later metal-only ECO that changes the design's function also sets the
+metal revision, to 1 for the first, then 2, and so on up to 15. An ECO of
+the slice sets it too, because only the top holds the field.
+
+14.3 Spare cells
+----------------
+
+A spare cluster holds 12 kit cells and one tie cell, as the following
+table lists. Every cell is at LVT. The design's own repairs take LVT and
+SLVT cells, and SLVT is left out of the spares for its leakage.
+
+========================  =======================  =====  ======================================
+Kind                      Cell                     Count  Function
+========================  =======================  =====  ======================================
+``nand2_0``, ``nand2_1``  ``NAND2x1_ASAP7_75t_L``  2      Two-input gate, inverting
+``nor2_0``, ``nor2_1``    ``NOR2x1_ASAP7_75t_L``   2      Two-input gate, inverting
+``and2``                  ``AND2x2_ASAP7_75t_L``   1      Two-input gate, non-inverting
+``or2``                   ``OR2x2_ASAP7_75t_L``    1      Two-input gate, non-inverting
+``ao21``                  ``AO21x1_ASAP7_75t_L``   1      And-or
+``xor2``                  ``XOR2x1_ASAP7_75t_L``   1      Exclusive-or
+``inv_0``, ``inv_1``      ``INVx2_ASAP7_75t_L``    2      Inverter
+``buf``                   ``BUFx2_ASAP7_75t_L``    1      Buffer
+``sdf``                   ``SDFHx1_ASAP7_75t_L``   1      Scan flop
+``tie``                   ``TIELOx1_ASAP7_75t_L``  1      Tie-low for every input of the cluster
+========================  =======================  =====  ======================================
+
+A typical fix is a missing term, a wrong polarity, an extra gate on an
+enable or a register stage. It needs one or two two-input gates, a complex
+gate or an exclusive-or, an inverter or a buffer, and sometimes a register.
+Two of each of the most used gates leave room for a fix that needs a gate
+and its complement. The kit has no two-input multiplexer at this size set.
+The AO21 builds one with an inverter on the select and the AND2. The flop
+is a scan flop, so that a register added by a fix can also be put on a
+chain by metal.
+
+Every input of a cluster, the flop's ``D``, ``SI``, ``SE`` and ``CLK``
+included, is tied low through the cluster's own ``TIELOx1``. Every output
+is open. The cells are named ``spare_cNNN_<kind>``, the tie cell
+``spare_cNNN_tie`` and its net ``spare_cNNN_low``, where NNN is the
+cluster's number, so that scripts find
+every spare by the one prefix ``spare_``. The gates and the tie cells are
+dont-touch. The spare flop is not, because the clock tree builder stops on
+a dont-touch flop. Its clock pin is on the tie net, so it is no clock sink
+and the tree builder leaves it alone. It is added after the scan chains are
+stitched, and it is on no chain.
+
+14.4 Spread of the clusters
+---------------------------
+
+Every register must have a complete cluster within a Manhattan distance
+limit, measured from the register's centre to the centroid of the
+cluster's cells. The layout places the cluster centres on a lattice of
+reach R. Its points lie 2R apart in rows that are R apart, and each row is
+shifted by R against the row below. Manhattan circles of radius R around
+these points tile the core, so every point of the core lies within R of a
+lattice point.
+
+Points that serve no register are dropped. A point that falls into a
+macro or a channel, with a halo, is moved to the nearest allowed spot. The
+halo is 1 um in the slice and 3 um at the top, which keeps cluster centres
+clear of the top's channels. A further cluster is added at any register
+that is still out of reach. Legalization then moves the cells away from
+their centre, and the difference between the limit and R is left for it,
+as the following table lists.
+
+=======  ======  ======  =====================
+Level    R       Limit   Left for legalization
+=======  ======  ======  =====================
+slice    16 um   20 um   4 um
+top      18 um   30 um   12 um
+=======  ======  ======  =====================
+
+The top's reach is shorter than its limit needs, because the share below
+sets it. With R = 24 um the lattice gave the top 30 clusters, 0.9% of its
+cells in the final layout. Every cell of a cluster must also lie within
+3 um of the cluster's centroid, so that legalization cannot split it.
+
+The spares must make up 1 to 3% of the level's own standard cells in the
+final layout, clock tree and repair buffers included and fill, tap and
+decap cells aside. At the top the slices' cells are not counted. No spare
+flop lies in a channel, on a scan chain or on the clock tree. The limit
+serves registers. Cells that lie far from any register can lie beyond it,
+such as the chain hop buffers in the channels and the output buffers of
+``m_axis_tdata`` at the east edge, and a fix there takes a spare from
+farther away.
+
+14.5 Spares in the flow
+-----------------------
+
+The spares enter the layout in a hook at the end of global placement. They
+are added as placed cells at their cluster centre, and detailed placement
+legalizes them together with the design's cells, before the clock tree,
+repair and routing. The same hook places the revision tie pairs
+(section 14.2), and it stops unless it has placed four pairs at the top
+and none in the slice.
+
+The routed top takes one more scripted ECO stage after the three rounds of
+1.0. The shift round's hold repair delays ``core_rst_n`` for the reset
+synchronizer and its scan bypass, which ``test_clk`` times, and in the 1.4
+layout it put a 73 ps hold cell on the branch that the stream gate of
+``s_axis_tready`` shares. The gate's path from the pin is bounded at
+1.176 ns in func and mbist and has no hold check in any mode, so the stage
+moves each stream gate that lies behind a hold cell onto the net of the
+pin's input buffer, ahead of every hold cell.
+
+The spares affect the flow's checks and figures as the following table
+lists.
+
+=========================  ==================================================
+Check or figure            Effect of the spares
+=========================  ==================================================
+Slice utilization          Judged on the netlist as it enters placement, by
+                           the floorplan check's 53% within 0.5 points. The
+                           spares' share is reported beside it
+Leakage power              Rises by the spares' leakage. Their inputs are
+                           low, so they do not switch
+DRC, routing, sign-off     The spares are ordinary cells
+Scan check                 Spare flops are left out of the chains and
+                           reported
+Equivalence                The proofs see cells whose outputs reach nothing
+=========================  ==================================================
+
+The project's own spare check (``scripts/check_spares.py``) judges the
+following on each level:
+
+- the count of each cell type, and complete clusters,
+- the spares' share of the level's cells,
+- the largest distance from a register to a cluster,
+- no spare flop in a channel, on a scan chain or on a clock,
+- every spare input tied and every spare output open,
+- the tie pair of each metal revision bit.
+
+``scripts/test_spare_checks.sh`` feeds it bad inputs and shows that it
+fails on each.
+
+14.6 Counts
+-----------
+
+The release layout (run 38, the same as run 37) has the spares listed in
+the following table. Each cluster holds the 13 cells of section 14.3.
+
+=====================================  ================  ================
+Figure                                 Slice             Top
+=====================================  ================  ================
+Reach R, halo                          16 um, 1 um       18 um, 3 um
+Clusters (on the lattice, added)       15 (12, 3)        49 (29, 20)
+Spare cells                            195               637
+Share of the level's cells             1.45% of 13,440   1.35% of 47,156
+Farthest register from a cluster       15.99 um          18.21 um
+Farthest cell from its centroid        1.78 um           1.83 um
+Spare flops on a chain or in channels  none              none
+Revision tie pairs                     .                 4, abutted
+Slice start utilization                53.40%            .
+Spares' share of the slice core        0.32%             .
+=====================================  ================  ================
+
+The clusters added beyond the lattice serve registers near macros and at
+the core's edge, where the nearest lattice point was moved or dropped.
+
+14.7 Layout and targets
+-----------------------
+
+Both levels keep the 1.0 floorplan, as 1.3 does (section 13.4). The
+outlines (slice 56.160 x 123.120 um, top 543.672 x 166.050 um), the
+channels, the macro places, the pin places of 1.1 with ``apb_irq``, and
+the supply grid are unchanged, so chip integration sees the 1.3 abstracts.
+The period of ``core_clk`` is 1.000 ns in the func and mbist constraints
+of both levels.
+
+Each level has a sign-off configuration of its own for 1.4, which includes
+the locked limits unchanged. Its targets are listed in the following
+table.
+
+================================================  ==============  ==============
+Target                                            Slice           Top
+================================================  ==============  ==============
+``core_clk`` period at SS                         1.000 ns        1.000 ns
+Longest step interval in the top bench            .               42 cycles
+Workload problem time (bench cycles x period)     .               187,841 ns
+Power at the workload, TT, spares included        16 mW           140 mW
+================================================  ==============  ==============
+
+Each bound is a maximum. The sign-off holds the outline, the pins and the
+pin order to the signed-off 1.0 slice and 1.1 top. The spare targets of
+section 14.4 apply at both levels.
+
+Every 1.0 target also holds at both 1.4 levels, as in 1.3: setup and hold
+in every mode at SS and FF, the flat timing of the top in every mode with
+extracted parasitics, the slice's utilization of 53% within 0.5 points,
+the channels, the IR-drop shares, SLVT cells at most 28% of the cells, scan
+chains of at most 400 flops that are the same in every slice, BIST, a
+memory read cycle of the macro's access, its wire and at most three gates,
+and the coverage and mutant scores.
+
+14.8 Metal fixes on the least paths
+-----------------------------------
+
+A spare put in series on a path costs 29 to 43 ps at SS (AND2x2, AO21x1 or
+BUFx2, with the wire to it; Ulithi-SVD design review, finding 41), more
+than the least paths of 1.4 have. The following table lists the worst
+setup slack at SS of the top's classes that lie within 50 ps of the
+period, from the 1.4 layout (run 37, ``make report-classes-spare``).
+
+==============================  ==========  ==================================================
+Class                           Worst (ps)  Worst path
+==============================  ==========  ==================================================
+Exponent unit and table         18.1        ``u_chase.tag_dst`` into ``u_chase.u_regs.table_m``
+Rotator and update              33.8        ``u_chase.u_fma.s4_result`` through ``rot_quant``
+                                            into ``u_chase.cosine_hold``
+FMA stage 2                     36.2        ``s1_mant_b`` into ``s2_product_low``
+FMA stage 3                     44.7        ``s2_product_as_sticky`` into ``s3_leading``
+==============================  ==========  ==================================================
+
+In all, 104 endpoints of the top and 142 of the slice lie within 50 ps of
+their level's worst. A metal fix on these paths can add no gate in series.
+It must win its delay back by rewiring, for example by moving side loads
+of a critical net onto a spare buffer, or it needs base layers. The reset
+pin's path to ``s_axis_tready``, the least path of 1.3, has 77 ps in 1.4
+after the reset tap stage of section 14.5.
