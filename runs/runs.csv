@@ -53,3 +53,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 35_release_1_3_signed_off,2026-12-24,svd_slice_fast,signoff,0.065,0.000,0.013,,0,1998,11011,264cd1c,make signoff from a fresh clone (122.6 min): every step passed; SIGNOFF PASS on all seven configurations; 1.3 GDS as runs 33 and 34
 35_release_1_3_signed_off,2026-12-24,ulithi_svd_fast,signoff,0.018,0.000,0.013,,0,6447,27927,264cd1c,make signoff from a fresh clone: SIGNOFF PASS (32 passed); checks-fast and flat-timing-fast pass (flat setup +0.022 ns; hops +0.548 ns); 125 endpoints within 50 ps; figures recorded with --record
 36_release_1_3_results,2026-12-24,ulithi_svd_fast,analysis,0.022,0.000,0.013,,,,,e980b62,make results-fast on run 35's layouts: scan shift; BIST and flat timing of the 1.3 levels into results/release_1.3
+37_release_1_4_layout,2026-12-24,svd_slice_spare,signoff,0.072,0.000,0.013,,0,2010,11011,25f4963,working build: 15 spare clusters (195 cells; 1.45%); net renamed spare_cNNN_low after sign-off could not read the netlist; SIGNOFF PASS (30; record written); 14.48 mW
+37_release_1_4_layout,2026-12-24,ulithi_svd_spare,signoff,0.018,0.000,0.013,,0,6639,28285,25f4963,working build: reach 24 um gave 0.9% spares so 18 um (49 clusters; 637 cells; 1.35%); reset tap ECO took core_rst_n to s_axis_tready from -7.9 to +83 ps at route; SIGNOFF PASS (31; record written); 128.25 mW
+38_release_1_4_signed_off,2026-12-24,svd_slice_spare,signoff,0.072,0.000,0.013,,0,2010,11011,25f4963,make signoff from a fresh clone (68.1 min): every step passed; 1.0 to 1.3 GDS as released; SIGNOFF PASS (31); 1.4 GDS as run 37
+38_release_1_4_signed_off,2026-12-24,ulithi_svd_spare,signoff,0.018,0.000,0.013,,0,6639,28285,25f4963,make signoff from a fresh clone: SIGNOFF PASS (32); checks-spare and flat-timing-spare pass (flat setup +0.018 ns; hops +0.555 ns); 104 endpoints within 50 ps; 637 spares (1.35%)
