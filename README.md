@@ -14,7 +14,9 @@ pending register, made as a functional ECO on the routed release 1.0 top.
 Release 1.2 clocks each register file port only in the cycles that access
 it, which takes the workload power from 331.9 to 120.7 mW with the same
 outline and pins. Release 1.3 is the same engine at 1 GHz, a drop-in for
-1.2 with the same outline, pins and cycle counts.
+1.2 with the same outline, pins and cycle counts. Release 1.4 is the 1 GHz
+engine made ready for metal-only ECOs: spare cells in both levels and a
+`REVISION` register whose metal field a change of metal alone can set.
 
 ![Ulithi-SVD top, routed](doc/img/ulithi_svd.png)
 
@@ -29,7 +31,10 @@ among the 1.0 cells around the APB logic, and the new pin (yellow).
 `doc/img/ulithi_svd_gated.png` and `doc/img/svd_slice_gated.png` show the
 routed 1.2 top and slice of run 30, and `doc/img/ulithi_svd_fast.png` and
 `doc/img/svd_slice_fast.png` the 1.3 top and slice of run 33, on the same
-floorplan.
+floorplan. `doc/img/ulithi_svd_spare.png` and `doc/img/svd_slice_spare.png`
+show the 1.4 top and slice of run 37, the layout that run 38 signed off,
+with each level's spare clusters and, at the top, the revision tie pairs
+marked (pink).
 
 ## Targets
 
@@ -104,6 +109,16 @@ top 32, the 1.3 slice 31 and the 1.3 top 32), then every project check and
 the flat timing of all four tops. The 1.0, 1.1 and 1.2 GDS came out byte
 for byte as released, and the 1.3 GDS as in runs 33 and 34.
 `signoff/pending` is empty.
+
+Release 1.4 is signed off too. From a fresh clone with an empty `build/`,
+`make signoff` of commit 25f4963 ended with every step passing (run 38,
+68.1 minutes): the 1.0, 1.1, 1.2 and 1.3 GDS came out byte for byte as
+released, both 1.4 netlists were proved equal to the 1.4 RTL, the
+floorplan check passed both 1.4 levels, SIGNOFF PASS on the 1.4 slice (31
+checks) and the 1.4 top (32), and every own check of 1.4, the
+spare check included, and its flat timing passed. `signoff/pending` is
+empty. The whole sign-off of every release, `make signoff-all`, last ran
+for 1.0 to 1.3 as run 35 at commit 264cd1c; it was not run with 1.4.
 
 ## Release 1.0
 
@@ -327,9 +342,87 @@ pin bound that 1.3 keeps) and between registers on the FMA result through
 `rot_quant` into `cosine_hold` (22.4 ps), and hold at FF at both levels
 (13 ps).
 
+## Release 1.4
+
+Release 1.4 is commit 25f4963, with no tag kept, signed off as a whole by
+run 38 (`make signoff` from a fresh clone, every step passing); later
+commits change only documents, run records, CI and `results/`.
+
+Release 1.4 is the 1.3 engine at 1.000 ns made ready for metal-only ECOs
+(block specification, section 14). Every port, clock, mode and cycle count
+of 1.3 stays, and no target is eased.
+
+* The change is one patch, `eco/ulithi_svd_spare.patch`, which make applies
+  to a copy of the 1.3 sources in `build/spare/src/` (`make
+  spare-sources`). It adds `REVISION` at 0x0FC to the APB register block
+  (read-only, 0x0000_0014 in 1.4: bits 7:0 the all-layer revision 0x14,
+  bits 11:8 the metal revision), the wrapper `metal_revision` with one
+  kept tie-low cell for each metal bit and a tie-high cell beside it, and
+  the bench file `ulithi_svd_revision_tests.svh`, which checks the read,
+  the write error, the unmapped neighbours and the value through both
+  resets. A sign-off fault that moves metal bit 0 to its tie-high cell in
+  the RTL must fail the bench, and does.
+* Both levels are synthesized and laid out again on the 1.0 floorplan
+  (`flow/svd_slice_spare/`, `flow/ulithi_svd_spare/`). After global
+  placement `flow/spares.tcl` adds spare clusters of 12 LVT cells (two
+  NAND2, two NOR2, AND2, OR2, AO21, XOR2, two INV, BUF and a scan flop)
+  and a tie cell each, inputs tied low and outputs open, on a lattice
+  whose Manhattan circles tile the core, and places the four revision tie
+  pairs firm and abutted. A last ECO stage on the routed top feeds the
+  `s_axis_tready` stream gate from the reset pin ahead of the shift
+  round's hold cell (run 37).
+* `signoff/svd_slice_spare.toml` and `signoff/ulithi_svd_spare.toml`
+  include the locked limits unchanged, hold outline and pins to the 1.0
+  slice and 1.1 top, and set the goals of 1.3.
+* `make equiv-slice-spare` and `make equiv-top-spare` prove both 1.4
+  netlists equal to the 1.4 RTL. `make checks-spare` runs the own checks
+  of 1.0 and the spare check (`scripts/check_spares.py`, with its six bad
+  inputs), and `make flat-timing-spare` the flat timing.
+* `make handoff` writes the 1.4 views with a spare map of each level
+  (`scripts/spare_map.py`) into `build/handoff/release_1.4/`
+  (`doc/integration.rst`, section 14).
+
+The 1.4 targets against run 38 are given in the following table, with 1.3
+(run 35) beside them; `runs/37_release_1_4_layout.rst` and
+`runs/38_release_1_4_signed_off.rst` have the before-and-after tables.
+
+| Target | Limit | Slice 1.4 | Top 1.4 | Source |
+| --- | --- | --- | --- | --- |
+| Period at SS | <= 1.000 ns | 1.000 ns | 1.000 ns | sign-off goals, run 38 |
+| Setup at SS, every mode | slack >= 0 | +0.072 ns (1.3: +0.065) | +0.018 ns (1.3: +0.018) | sign-off, run 38 |
+| Hold at SS and FF, every mode | slack >= 0 | +0.013 ns at FF | +0.013 ns at FF | sign-off, run 38 |
+| Endpoints within 50 ps of the worst setup, SS | report | 142 (1.3: 118) | 104 (1.3: 125) | `make report-classes-spare`, run 37 layout |
+| Step interval | <= 42 cycles | . | 42 | sign-off goals, run 38 |
+| Workload problem time | <= 187,841 ns | . | 183,597 ns | sign-off goals, run 38 |
+| Power at the workload, 1 GHz, spares in | slice <= 16 mW, top <= 140 mW | 14.48 mW | 128.25 mW | sign-off goals, run 38 |
+| Outline and pins | as 1.0 and 1.1 | unchanged | unchanged | sign-off frozen, run 38 |
+| Slice start utilization | 53% +- 0.5 | 53.40%, spares add 0.32% beside it | . | floorplan check, run 38 |
+| Spares | 1 to 3% of the level's cells | 15 clusters, 195 cells, 1.45% | 49 clusters, 637 cells, 1.35% | spare check, run 38 |
+| Farthest register from a complete cluster | slice 20 um, top 30 um | 15.99 um | 18.21 um | spare check, run 38 |
+| Spare flops in a channel, on a chain or clock | none | none | none | spare check, run 38 |
+| Revision bits beside their opposite tie | 4 pairs abutted | . | 4 | spare check, run 38 |
+| Memory read cycle | macro + wire + 3 cells | 1 cell | 1 cell | `make checks-spare`, run 38 |
+| SLVT share | <= 28% | 0.5% | 13.2% | `make checks-spare`, run 38 |
+| Scan chains | <= 400 flops, every chain shifts | 8 of 242 to 246 flops | 88 of 179 to 322 flops, slices' included | `make checks-spare`, run 38 |
+| BIST at 1.000 ns, 49 macros | each fault on its own macro | . | 2,360 cycles, pass | `make checks-spare`, run 38 |
+| Equal to the 1.4 RTL | proved | EQUIVALENT | EQUIVALENT | `make equiv-*-spare`, run 38 |
+| Flat timing, every mode | slack >= 0 | . | setup +0.018 ns, hold +0.013 ns at FF, hops +0.555 ns | `make flat-timing-spare`, run 38 |
+
+The least margins of 1.4 are the top's setup at SS between registers,
+18.1 ps from `u_chase.tag_dst` into the exponent table's `table_m`, then
+33.8 ps on the FMA result through `rot_quant` into `cosine_hold`, and hold
+at FF at both levels (13 ps). The reset pin's path to `s_axis_tready`,
+1.3's least, has 77 ps after the reset tap stage. A spare in series costs
+more than these paths have, so a metal fix there must rewire rather than
+add a gate (block specification, section 14.8).
+
 ## Closed and open
 
-Closed: release 1.3, with SIGNOFF PASS on all seven configurations and
+Closed: release 1.4, with SIGNOFF PASS on both 1.4 levels, every own
+check (the spare check included), the flat timing and both equivalence
+proofs passing, and the 1.0 to 1.3 GDS equal to their releases, from one
+`make signoff` on a fresh clone (run 38, commit 25f4963); the spare map
+and 1.4 views of the hand-off; release 1.3, with SIGNOFF PASS on all seven configurations and
 every own check and flat timing passing from one `make signoff` on a fresh
 clone (run 35, commit 264cd1c: period 1.000 ns, 42-cycle step, workload
 problem 85.0% of 1.2's time, 14.54 and 128.48 mW), both 1.3 netlists
@@ -349,6 +442,27 @@ bench (run 24), and the BIST pins' return after an APB reset, now given as
 three `apb_clk` cycles in both specifications.
 
 Open, each with its reason:
+
+* No metal-only ECO was tried on the 1.4 layout. That setting a revision
+  bit changes only M1 to M3 beside its pair, and that a spare can be wired
+  in on metal alone, rests on the placement and on the rule of block
+  specification section 14.2 (the ECO holds every other net, and its
+  sign-off holds the base layers and M4 up under `[frozen]`), not on a
+  run. After such an ECO the spare check fails on the spares it used,
+  which then stand in `signoff/pending` with the fix as their reason.
+* The 1.4 top's least setup margin is 18.1 ps between registers (into the
+  exponent table's `table_m`), and 104 endpoints lie within 50 ps of it. A
+  spare in series costs 29 to 43 ps, so a metal fix on those paths must
+  rewire rather than add a gate (block specification, section 14.8).
+* The spares' distance limit serves registers. The chain hop buffers in
+  the channels and the `m_axis_tdata` output buffers can lie more than
+  30 um from a cluster (design review, finding 45).
+* Synthesis's own estimate of the 1.4 top reads the period missed by
+  60 ps on the path from `test_mode` through the instantiated reset bypass
+  cells, which the tie cells' presence brings about (`tools/README.rst`);
+  the layout meets the period and sign-off judges it.
+* `make signoff-all`, every release in full, was not run with 1.4; it
+  last ran for 1.0 to 1.3 as run 35 at commit 264cd1c (122.6 minutes).
 
 * The 1.3 top's setup margin at SS is 17.6 ps (`core_rst_n` through the
   stream gate to `s_axis_tready`) and 22.4 ps between registers, the least
@@ -406,7 +520,7 @@ Open, each with its reason:
   is written from the RTL change, not derived. The proof of the 1.1
   netlist against the patched RTL would fail if it missed one, and it
   passed.
-* Releases 1.2 and 1.3 have no tag; each is named by its commit.
+* Releases 1.2, 1.3 and 1.4 have no tag; each is named by its commit.
 * Release 1.2 gates only the register file clocks. Run 29 found the other
   parts that a further fix could reach: the top's own registers not behind
   a gate (4.1 mW, 3,475 of them mostly holding) and the slice's (0.38 mW).
@@ -427,20 +541,20 @@ Open, each with its reason:
 
 | Document | Contents |
 | --- | --- |
-| `doc/spec.rst` | Block specification: function, units, arithmetic, cycle budgets, clocks, test, floorplan, releases 1.1, 1.2 and 1.3 |
+| `doc/spec.rst` | Block specification: function, units, arithmetic, cycle budgets, clocks, test, floorplan, releases 1.1 to 1.4 |
 | `doc/interface.rst` | Ports, streams, APB registers, chain beats, meeting requests, resets, BIST |
-| `doc/design_review.rst` | Review findings with their fixes and covering runs, those of the 1.1 interrupt, the 1.2 clock gating and the 1.3 grade included |
+| `doc/design_review.rst` | Review findings with their fixes and covering runs, those of the 1.1 interrupt, the 1.2 clock gating, the 1.3 grade and the 1.4 spare cells included |
 | `doc/checks.rst` | The project's own checks of targets that sign-off does not measure |
 | `runs/` | Table of runs (`runs.csv`) and a record of each run that decided something |
-| `results/` | Hand-off results: scan shift and BIST simulations, flat timing of 1.0 (generated by `make results`) and of 1.3 in `release_1.3/` (`make results-fast`) |
-| `eco/` | Release 1.1: the patch on the 1.0 sources and the list of 1.0 registers whose logic it changes; release 1.2: the patch on the 1.1 sources; release 1.3: the patch on the 1.2 sources |
+| `results/` | Hand-off results: scan shift and BIST simulations, flat timing of 1.0 (generated by `make results`), of 1.3 in `release_1.3/` (`make results-fast`) and of 1.4 in `release_1.4/` (`make results-spare`, run 38) |
+| `eco/` | Release 1.1: the patch on the 1.0 sources and the list of 1.0 registers whose logic it changes; release 1.2: the patch on the 1.1 sources; release 1.3: the patch on the 1.2 sources; release 1.4: the patch on the 1.3 sources |
 | `tests/unit/` | Unit benches of `bd_ram`'s write order and the macro wrappers' write edge, and their runner (`make test-units`) |
 | `tools/README.rst` | Tool versions and which tool runs each step |
 
 ## Building and testing
 
 The test command is `make test`. It runs the benches of both levels, of
-the 1.1 top and of both 1.2 and 1.3 levels, on their patched sources,
+the 1.1 top and of both levels of 1.2, 1.3 and 1.4, on their patched sources,
 through the sign-off command, and `make test-units`: two unit benches
 (`tests/unit/`) on the 1.0 and 1.3 sources, one that watches `bd_ram`'s
 macro pins for the held write of block specification section 3.7 and one
@@ -448,41 +562,54 @@ that checks that both macro wrappers write at the clock's rising edge, and
 the same benches on three wrong copies of the 1.3 sources, which they must
 reject (`doc/checks.rst`, section 6).
 
-`make signoff` is the whole sign-off of all four releases. It builds both
-levels of 1.0 from RTL to GDS and hand-off views (`gds-slice`,
-`views-slice`, `gds-top`, `views-top`), the 1.1 top by its ECO on the 1.0
-top (`gds-irq`, `views-irq`), and both 1.2 and both 1.3 levels from
-synthesis (`gds-slice-gated`, `gds-top-gated`, `gds-slice-fast`,
-`gds-top-fast` and their views). It compares the 1.0, 1.1 and 1.2 GDS with
-the released checksums (`check-released`), proves the six netlists equal
-to their RTL (`equiv-*`), checks the floorplans of 1.0, 1.2 and 1.3
-(`check-floorplan*`), and runs the sign-off command on all seven
-configurations in three lanes side by side (1.0 and 1.1, 1.2, 1.3), each
-slice before its top. Then it runs the project's own checks on every top
-(`make checks`, `checks-irq`, `checks-gated`, `checks-fast`: scan shift
-through every chain, four-state reset, latency, memory read cycle, SLVT
-share and BIST) and the flat timing of each top with its eight slices in
-every mode at SS and FF with extracted parasitics (`make flat-timing`,
-`flat-timing-irq`, `flat-timing-gated`, `flat-timing-fast`). Each step
-runs with its own log in `build/signoff/logs/`, a failed step never stops
-the later ones, and the target fails if any step fails. It ends with a
-summary that names the commit, the seven sign-off verdicts and each
-check's result (`build/signoff/logs/summary.txt`). From an empty `build/`
-it took 122.6 minutes on 4 layout threads and 8 sign-off jobs (run 35),
-most of it the three top sign-offs side by side (50 to 53 minutes each).
+`make signoff` signs off the newest release, 1.4, in full and checks that
+every earlier release still builds as released. It builds both levels of
+1.0 from RTL to GDS and hand-off views (`gds-slice`, `views-slice`,
+`gds-top`, `views-top`), the 1.1 top by its ECO on the 1.0 top
+(`gds-irq`, `views-irq`), both 1.2 and both 1.3 levels from synthesis, and
+compares the 1.0, 1.1, 1.2 and 1.3 GDS with the released checksums in
+`flow/released_gds.sha256` (`check-released`). It then builds both 1.4
+levels (`gds-slice-spare`, `views-slice-spare`, `gds-top-spare`,
+`views-top-spare`), proves both 1.4 netlists equal to the 1.4 RTL, checks
+their floorplans, runs the sign-off command on the 1.4 slice and then the
+1.4 top, and runs the project's own checks of 1.4 (`make checks-spare`:
+scan shift through every chain, four-state reset, latency, memory read
+cycle, SLVT share, BIST and the spare check) and the top's flat timing
+with its eight slices in every mode at SS and FF with extracted parasitics
+(`make flat-timing-spare`). Each step runs with its own log in
+`build/signoff/logs/`, a failed step never stops the later ones, and the
+target fails if any step fails. It ends with a summary that names the
+commit, both verdicts and each check's result
+(`build/signoff/logs/summary.txt`). From an empty `build/` it took
+68.1 minutes on 4 layout threads and 8 sign-off jobs (run 38), of
+which the layouts of 1.0 to 1.3 took 16.3 minutes and the 1.4 top's
+sign-off 32.0.
+
+`make signoff-all` is the whole sign-off of every release: all layouts and
+released GDS, all eight equivalence proofs and four floorplan checks, the
+sign-off of all nine configurations in three lanes side by side (1.0 and
+1.1; 1.2 then 1.4; 1.3), each slice before its top, and every top's own
+checks and flat timing (`make checks`, `checks-irq`, `checks-gated`,
+`checks-fast`, `checks-spare` and the matching `flat-timing*`). It last
+ran for 1.0 to 1.3, before 1.4 was added, as run 35 at commit 264cd1c
+(122.6 minutes, three top sign-offs side by side at up to 45 of 47 GB).
+With 1.4 it has not run; its lane adds the 1.4 slice and top sign-offs
+(5.2 and 32.0 minutes in run 38) after the 1.2 lane.
 
 `make handoff` gathers the views for chip integration into
 `build/handoff/` with a manifest (`doc/integration.rst`, section 1), the 1.1
 top's in `build/handoff/release_1.1/` (section 11), both 1.2 levels' in
 `build/handoff/release_1.2/` (section 12), both 1.3 levels' in
-`build/handoff/release_1.3/` (section 13), and
+`build/handoff/release_1.3/` (section 13), both 1.4 levels' with their
+spare maps in `build/handoff/release_1.4/` (section 14), and
 `make results RESULTS_RUN=N` writes the hand-off results into `results/`
-(`make results-fast` those of 1.3 into `results/release_1.3/`).
+(`make results-fast` and `make results-spare` those of 1.3 and 1.4 into
+`results/release_1.3/` and `results/release_1.4/`).
 `make place-slice` and `make place-top` take each level from RTL to
 placement. Results go to `build/`, which may be a link to a cache folder; a
 stage is redone when the content of its inputs changes, not their dates.
 
-CI (`.ci/run`) checks that the 1.1, 1.2 and 1.3 patches apply, runs the
+CI (`.ci/run`) checks that the 1.1, 1.2, 1.3 and 1.4 patches apply, runs the
 benches of every release and the unit benches (`make test`),
 the slice's coverage and mutant checks, both levels to placement with the
 slice's proof and the early sign-off checks, and the project's checks on
@@ -498,14 +625,15 @@ Both levels' GDS and views are built by `make signoff` alone.
 The project needs these installed tools:
 
 * `signoff`, the sign-off command, which judges both levels, the 1.1
-  top and both 1.2 and 1.3 levels (`signoff/svd_slice.toml`,
+  top and both levels of 1.2, 1.3 and 1.4 (`signoff/svd_slice.toml`,
   `signoff/ulithi_svd.toml`, `signoff/ulithi_svd_irq.toml`,
   `signoff/svd_slice_gated.toml`, `signoff/ulithi_svd_gated.toml`,
-  `signoff/svd_slice_fast.toml`, `signoff/ulithi_svd_fast.toml`). Only its
+  `signoff/svd_slice_fast.toml`, `signoff/ulithi_svd_fast.toml`,
+  `signoff/svd_slice_spare.toml`, `signoff/ulithi_svd_spare.toml`). Only its
   SIGNOFF PASS counts as signed off.
 * OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
   Yosys, Verilator and KLayout.
 * The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`. Only `tools/` names them.
 * Python 3 with NumPy for the model (`model/`), and `patch`, which applies
-  the 1.1, 1.2 and 1.3 patches.
+  the 1.1, 1.2, 1.3 and 1.4 patches.
