@@ -619,7 +619,10 @@ minutes at commit 995e0e8, beside a top sign-off. Without them, CI at
 commit 264cd1c passed in 791 s (13.2 minutes), inside the aim of 20, and
 `.ci/run` in a clean clone of commit 29044f4 with an empty `HOME`, the
 `bd_ram` write-order bench included, passed 17 of 17 steps in 771 s (12.9
-minutes) on an otherwise idle machine.
+minutes) on an otherwise idle machine. With the 1.4 patch and benches,
+`.ci/run` in a clean clone of commit 4faa0ca with an empty `HOME` passed
+18 of 18 steps in 777 s (13.0 minutes; `make test` 273 s), inside the aim
+of 20.
 Both levels' GDS and views are built by `make signoff` alone.
 
 The project needs these installed tools:
