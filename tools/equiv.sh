@@ -46,8 +46,10 @@ for library in "${liberty[@]}"; do
 done
 gatesyn ref --top "$top" "${library_flags[@]}" -I "$include" "${boxes[@]}" \
     --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@"
-perl -0pe 's/,\n\s*scan_out\);/);/; s/output (\[\d+:0\]) scan_out;/wire $1 scan_out;/' \
-    "$netlist" > "$work/in/net.v"
+no_scan_out() {
+    perl -0pe "s/(module $top\\s*\\([^;]*?),\\s*scan_out\\b/\\1/; s/output (\\[\\d+:0\\]) scan_out;/wire \\1 scan_out;/" "$1"
+}
+no_scan_out "$netlist" > "$work/in/net.v"
 
 # Synthesis's inner stages of the same RTL, where EQUIV_HINTS names them,
 # guide the search; the top needs them to finish
@@ -58,32 +60,58 @@ if [ -n "${EQUIV_HINTS:-}" ]; then
     hints=("hints: ['in/stages']")
 fi
 
-# The checker refuses links and inputs in its own folder, so it runs in the
-# real folder with the inputs one below
-{
-    echo "input_paths:"
-    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-    echo "  - ['in/net.v', 'in/ref.v.boxes']"
-    echo "verilog_design1_top: '$top'"
-    echo "verilog_design2_top: '$top'"
-    echo "liberty_files: [$(printf "'%s', " "${liberty[@]}" | sed 's/, $//')]"
-    echo "mode: replace"
-    echo "golden_x: free"
-    echo "coarse_cells: true"
-    echo "clock: [$clocks]"
-    for rule in "${rules[@]}"; do
-        echo "$rule"
-    done
-    echo "constants: {$constants}"
-    for hint in "${hints[@]}"; do
-        echo "$hint"
-    done
-    echo "ignored_cells: [TAPCELL_ASAP7_75t_L]"
-    echo "threads: ${NUM_CORES:-4}"
-    echo "budget_wall_s: 1800"
-    echo "report_json: 'report.json'"
-    echo "log_file: 'equiv.log'"
-} > "$work/job.yaml"
+# One job: $1 its folder, $2 and $3 the golden and candidate inputs, $4 the
+# golden's cell form, then any further lines. The checker refuses links and
+# inputs in its own folder, so each job runs in a real folder with its
+# inputs one below.
+write_job() {
+    local folder=$1 golden=$2 candidate=$3 coarse=$4
+    shift 4
+    mkdir -p "$folder"
+    {
+        echo "input_paths:"
+        echo "  - ['$golden', 'in/ref.v.boxes']"
+        echo "  - ['$candidate', 'in/ref.v.boxes']"
+        echo "verilog_design1_top: '$top'"
+        echo "verilog_design2_top: '$top'"
+        echo "liberty_files: [$(printf "'%s', " "${liberty[@]}" | sed 's/, $//')]"
+        echo "mode: replace"
+        echo "golden_x: free"
+        echo "coarse_cells: $coarse"
+        echo "clock: [$clocks]"
+        for rule in "${rules[@]}"; do
+            echo "$rule"
+        done
+        echo "constants: {$constants}"
+        for line in "$@"; do
+            echo "$line"
+        done
+        echo "ignored_cells: [TAPCELL_ASAP7_75t_L]"
+        echo "threads: ${NUM_CORES:-4}"
+        echo "budget_wall_s: 1800"
+        echo "report_json: 'report.json'"
+        echo "log_file: 'equiv.log'"
+    } > "$folder/job.yaml"
+}
+
+# A metal-only ECO's netlist comes from no synthesis, and the checker finds
+# no relation between it and the RTL, even with the hints (INCONCLUSIVE).
+# EQUIV_VIA then names a synthesis of the same RTL: the RTL is proved equal
+# to it with the hints, and it to the netlist, register for register, and
+# both proofs must pass.
+if [ -n "${EQUIV_VIA:-}" ]; then
+    no_scan_out "$EQUIV_VIA" > "$work/in/via.v"
+    write_job "$work" in/ref.v in/via.v true "${hints[@]}"
+    mkdir -p "$work/netlist/in"
+    cp "$work/in/ref.v.boxes" "$work/in/via.v" "$work/in/net.v" "$work/netlist/in/"
+    write_job "$work/netlist" in/via.v in/net.v false
+    cd "$work"
+    eqcheck --config job.yaml
+    cd "$work/netlist"
+    exec eqcheck --config job.yaml
+fi
+
+write_job "$work" in/ref.v in/net.v true "${hints[@]}"
 
 cd "$work"
 eqcheck --config job.yaml

@@ -17,3 +17,7 @@ EQCHECK        ?= eqcheck
 
 # Equivalence of a placed netlist, run as $(EQUIV) TOP NETLIST WORK RTL_FILES
 EQUIV          := tools/equiv.sh
+
+# Routing layers of the changed nets of a metal-only ECO, a hook of the
+# layout tool's own
+export ECO_LAYERS_TCL := $(abspath tools/eco_layers.tcl)
