@@ -3,7 +3,10 @@
 # Whole-block model from input beats to output beats
 # ------------------------------------------------------------------------------
 
+import sys
+
 import chase
+import fp32
 import slice_arith
 
 COUNT_LIMIT = 0xFFFF
@@ -12,6 +15,16 @@ COUNT_LIMIT = 0xFFFF
 def signed24(code):
     code &= 0xFFFFFF
     return code - (1 << 24) if code & 0x800000 else code
+
+
+def nonfinite(b_words, n):
+    """STATUS.INVALID: an infinity or NaN in any d_i or in e_i below n - 1."""
+    for index, word in enumerate(b_words[:n]):
+        if fp32.field_of(word) == 0xFF:
+            return True
+        if index < n - 1 and fp32.field_of(word >> 32) == 0xFF:
+            return True
+    return False
 
 
 # ------------------------------------------------------------------------------
@@ -54,6 +67,7 @@ class Problem:
         n = self.n
         m = self.m
         b_words = [beats[i][1] for i in range(n)]
+        invalid = nonfinite(b_words, n)
         position = n
         store = {0: [], 1: []}
         for is_v, count in ((0, m), (1, n)):
@@ -126,7 +140,7 @@ class Problem:
 
         corrected = min(corrected, COUNT_LIMIT)
         uncorrectable = min(uncorrectable, COUNT_LIMIT)
-        status = (1 if result["limit_hit"] else 0) | (2 if uncorrectable else 0)
+        status = (1 if result["limit_hit"] else 0) | (2 if uncorrectable else 0) | (4 if invalid else 0)
         return {
             "beats": out,
             "status": status,
@@ -136,3 +150,38 @@ class Problem:
             "u": final[0],
             "v": final[1],
         }
+
+
+# ------------------------------------------------------------------------------
+# Self-check
+# ------------------------------------------------------------------------------
+
+def self_check():
+    """INVALID, status bit 2, on small problems with special B entries."""
+    one = fp32.ONE
+    half = fp32.HALF
+    cases = (
+        ("+inf in d_0", [0x7F800000, one, one, one], [half, half, half, 0], True),
+        ("-inf in d_3", [one, one, one, 0xFF800000], [half, half, half, 0], True),
+        ("NaN in e_1", [one, one, one, one], [half, 0x7FC00000, half, 0], True),
+        ("NaN 7f800001 in e_2", [one, one, one, one], [half, half, 0x7F800001, 0], True),
+        ("+inf in e_3 = e_(n-1)", [one, one, one, one], [0, 0, 0, 0x7F800000], False),
+        ("NaN in e_3 = e_(n-1)", [one, one, one, one], [0, 0, 0, 0x7FC00000], False),
+        ("largest finite in d and e", [0x7F7FFFFF, one, 0xFF7FFFFF, one], [0x7F7FFFFF, half, 0xFF7FFFFF, 0], False),
+        ("subnormals in d and e", [0x00000001, one, 0x007FFFFF, one], [0x00000001, 0x807FFFFF, half, 0], False),
+    )
+    identity = [[0x400000 if row == column else 0 for column in range(4)] for row in range(4)]
+    failures = 0
+    for name, d, e, expected in cases:
+        problem = Problem(4, 4, 2, 0x35000000)
+        words = [(e[index] << 32) | d[index] for index in range(4)]
+        outcome = problem.run(problem.input_beats(words, identity, identity))
+        flag = bool(outcome["status"] & 4)
+        verdict = "ok" if flag == expected and nonfinite(words, 4) == expected else "FAIL"
+        failures += verdict != "ok"
+        print(f"{verdict:4s} {name:28s} INVALID {int(flag)}, status {outcome['status']}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(self_check())
