@@ -268,9 +268,9 @@ early-top: $(TOP_EARLY)
 # Benches and sign-off
 # ------------------------------------------------------------------------------
 
-# The benches of both levels, of the 1.1 top and of both levels of 1.2, 1.3
-# and 1.4, whose patched sources come first, all run, and the target fails if
-# any does
+# The benches of both levels, of the 1.1 top, of both levels of 1.2, 1.3
+# and 1.4 and of the 1.4.1 top, whose patched sources come first, all run,
+# and the target fails if any does
 test:
 	status=0; \
 	signoff run -j $(NUM_CORES) signoff/svd_slice.toml --only lock,design,bench \
@@ -295,6 +295,9 @@ test:
 	    --out build/signoff/svd_slice_spare_bench || status=1; \
 	signoff run -j $(NUM_CORES) signoff/ulithi_svd_spare.toml --only lock,design,bench \
 	    --out build/signoff/ulithi_svd_spare_bench || status=1; \
+	$(MAKE) --no-print-directory metal-sources || status=1; \
+	signoff run -j $(NUM_CORES) signoff/ulithi_svd_metal.toml --only lock,design,bench \
+	    --out build/signoff/ulithi_svd_metal_bench || status=1; \
 	$(MAKE) --no-print-directory test-units || status=1; \
 	exit $$status
 
@@ -338,9 +341,11 @@ test-units: fast-sources
 	    { echo "FAIL sram_write_edge accepts write_gate_fall"; status=1; }; \
 	exit $$status
 
-# Sign-off of the newest release. Both 1.4 levels are laid out from RTL to
-# GDS and views, and every earlier release's GDS is built again and compared
-# byte for byte with its released checksum. The 1.4 levels then get their
+# Sign-off of the newest release, 1.4.1: the 1.4 slice and the 1.4.1 top.
+# Every earlier release's GDS, 1.4's included, is built again and compared
+# byte for byte with its released checksum. The 1.4.1 top is then made from
+# the 1.4 top's final database by its two scripted stages, the revision
+# stage judged alone on its held layers first. Both levels get their
 # equivalence proofs, floorplan check and sign-off, the slice before the top
 # that holds it, and every check of the project's own with the top's flat
 # timing. No two make steps run at once, since they share stamps. Each step
@@ -387,7 +392,8 @@ endef
 
 RELEASED_LAYOUTS := gds-slice views-slice gds-top views-top gds-irq views-irq \
                     gds-slice-gated views-slice-gated gds-top-gated views-top-gated \
-                    gds-slice-fast views-slice-fast gds-top-fast views-top-fast
+                    gds-slice-fast views-slice-fast gds-top-fast views-top-fast \
+                    gds-slice-spare views-slice-spare gds-top-spare views-top-spare
 
 .PHONY: signoff-all
 
@@ -396,23 +402,25 @@ signoff:
 	@status=0; \
 	$(call signoff_step,layout_released,$(MAKE) --no-print-directory $(RELEASED_LAYOUTS)) \
 	$(call signoff_step,released,$(MAKE) --no-print-directory check-released) \
-	$(call signoff_step,layout_spare,$(MAKE) --no-print-directory gds-slice-spare views-slice-spare \
-	    gds-top-spare views-top-spare) \
+	$(call signoff_step,revision_metal,$(MAKE) --no-print-directory check-revision-metal) \
+	$(call signoff_step,layout_metal,$(MAKE) --no-print-directory gds-top-metal views-top-metal) \
 	$(call signoff_step,equiv_slice_spare,$(MAKE) --no-print-directory equiv-slice-spare) \
-	$(call signoff_step,equiv_top_spare,$(MAKE) --no-print-directory equiv-top-spare) \
+	$(call signoff_step,equiv_top_metal,$(MAKE) --no-print-directory equiv-top-metal) \
 	$(call signoff_step,floorplan_spare,$(MAKE) --no-print-directory check-floorplan-spare) \
 	$(call signoff_step,svd_slice_spare,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_spare.toml --out $(SSLICE_SIGNOFF)) \
-	$(call signoff_step,ulithi_svd_spare,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_spare.toml --out $(SPTOP_SIGNOFF)) \
-	$(call signoff_step,checks_spare,$(MAKE) --no-print-directory checks-spare) \
-	$(call signoff_step,flat_timing_spare,$(MAKE) --no-print-directory flat-timing-spare) \
-	$(call signoff_summary,svd_slice_spare ulithi_svd_spare,checks_spare,$(SPARE_CHECKS)/flat_timing_final.txt)
+	$(call signoff_step,ulithi_svd_metal,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_metal.toml --out $(MTOP_SIGNOFF)) \
+	$(call signoff_step,checks_metal,$(MAKE) --no-print-directory checks-metal) \
+	$(call signoff_step,flat_timing_metal,$(MAKE) --no-print-directory flat-timing-metal) \
+	$(call signoff_summary,svd_slice_spare ulithi_svd_metal,checks_metal,$(METAL_CHECKS)/flat_timing_final.txt)
 
-# Every release in full: the layouts of 1.0 to 1.4, the released GDS, every
-# equivalence proof and floorplan check, the sign-off of all nine
+# Every release in full: the layouts of 1.0 to 1.4.1, the released GDS,
+# every equivalence proof and floorplan check, the sign-off of all ten
 # configurations in three lanes side by side, and every own check and flat
 # timing of each top. The 1.0 lane holds two tops, so the other lanes' checks
-# run while its second sign-off does, and the 1.4 lane follows the 1.2 lane.
-# Three top sign-offs at once took 45 of the 47 GB.
+# run while its second sign-off does. The 1.4 slice, whose power both later
+# tops take, is signed off before the lanes start; the 1.4 top follows the
+# 1.2 lane and the 1.4.1 top the 1.3 lane. Three top sign-offs at once took
+# 45 of the 47 GB.
 signoff-all:
 	$(call signoff_header,Sign-off of every release)
 	@status=0; \
@@ -425,6 +433,8 @@ signoff-all:
 	$(call signoff_step,layout_spare,$(MAKE) --no-print-directory gds-slice-spare views-slice-spare \
 	    gds-top-spare views-top-spare) \
 	$(call signoff_step,released,$(MAKE) --no-print-directory check-released) \
+	$(call signoff_step,revision_metal,$(MAKE) --no-print-directory check-revision-metal) \
+	$(call signoff_step,layout_metal,$(MAKE) --no-print-directory gds-top-metal views-top-metal) \
 	$(call signoff_step,equiv_slice,$(MAKE) --no-print-directory equiv-slice) \
 	$(call signoff_step,equiv_irq,$(MAKE) --no-print-directory equiv-irq) \
 	$(call signoff_step,equiv_slice_gated,$(MAKE) --no-print-directory equiv-slice-gated) \
@@ -433,10 +443,12 @@ signoff-all:
 	$(call signoff_step,equiv_top_fast,$(MAKE) --no-print-directory equiv-top-fast) \
 	$(call signoff_step,equiv_slice_spare,$(MAKE) --no-print-directory equiv-slice-spare) \
 	$(call signoff_step,equiv_top_spare,$(MAKE) --no-print-directory equiv-top-spare) \
+	$(call signoff_step,equiv_top_metal,$(MAKE) --no-print-directory equiv-top-metal) \
 	$(call signoff_step,floorplan,$(MAKE) --no-print-directory check-floorplan) \
 	$(call signoff_step,floorplan_gated,$(MAKE) --no-print-directory check-floorplan-gated) \
 	$(call signoff_step,floorplan_fast,$(MAKE) --no-print-directory check-floorplan-fast) \
 	$(call signoff_step,floorplan_spare,$(MAKE) --no-print-directory check-floorplan-spare) \
+	$(call signoff_step,svd_slice_spare,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_spare.toml --out $(SSLICE_SIGNOFF)) \
 	( status=0; \
 	  $(call signoff_step,svd_slice,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice.toml --out build/signoff/svd_slice) \
 	  $(call signoff_step,ulithi_svd,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd.toml --out build/signoff/ulithi_svd) \
@@ -445,12 +457,12 @@ signoff-all:
 	( status=0; \
 	  $(call signoff_step,svd_slice_gated,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_gated.toml --out $(GSLICE_SIGNOFF)) \
 	  $(call signoff_step,ulithi_svd_gated,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_gated.toml --out $(GTOP_SIGNOFF)) \
-	  $(call signoff_step,svd_slice_spare,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_spare.toml --out $(SSLICE_SIGNOFF)) \
 	  $(call signoff_step,ulithi_svd_spare,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_spare.toml --out $(SPTOP_SIGNOFF)) \
 	  exit $$status ) & lane_gated=$$!; \
 	( status=0; \
 	  $(call signoff_step,svd_slice_fast,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_fast.toml --out $(FSLICE_SIGNOFF)) \
 	  $(call signoff_step,ulithi_svd_fast,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_fast.toml --out $(FTOP_SIGNOFF)) \
+	  $(call signoff_step,ulithi_svd_metal,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_metal.toml --out $(MTOP_SIGNOFF)) \
 	  exit $$status ) & lane_fast=$$!; \
 	wait $$lane_fast || status=1; \
 	$(call signoff_step,checks_fast,$(MAKE) --no-print-directory checks-fast) \
@@ -465,15 +477,19 @@ signoff-all:
 	$(call signoff_step,flat_timing_gated,$(MAKE) --no-print-directory flat-timing-gated) \
 	$(call signoff_step,checks_spare,$(MAKE) --no-print-directory checks-spare) \
 	$(call signoff_step,flat_timing_spare,$(MAKE) --no-print-directory flat-timing-spare) \
+	$(call signoff_step,checks_metal,$(MAKE) --no-print-directory checks-metal) \
+	$(call signoff_step,flat_timing_metal,$(MAKE) --no-print-directory flat-timing-metal) \
 	$(call signoff_summary,svd_slice ulithi_svd ulithi_svd_irq svd_slice_gated ulithi_svd_gated svd_slice_fast \
-	    ulithi_svd_fast svd_slice_spare ulithi_svd_spare,checks checks_irq checks_gated checks_fast checks_spare,\
+	    ulithi_svd_fast svd_slice_spare ulithi_svd_spare ulithi_svd_metal,\
+	    checks checks_irq checks_gated checks_fast checks_spare checks_metal,\
 	    $(CHECKS)/flat_timing_final.txt $(IRQ_CHECKS)/flat_timing_final.txt $(GATED_CHECKS)/flat_timing_final.txt \
-	    $(FAST_CHECKS)/flat_timing_final.txt $(SPARE_CHECKS)/flat_timing_final.txt)
+	    $(FAST_CHECKS)/flat_timing_final.txt $(SPARE_CHECKS)/flat_timing_final.txt \
+	    $(METAL_CHECKS)/flat_timing_final.txt)
 
 clean:
 	rm -rf build/svd_slice build/ulithi_svd build/ulithi_svd_irq build/gated build/svd_slice_gated \
 	    build/ulithi_svd_gated build/fast build/svd_slice_fast build/ulithi_svd_fast build/spare \
-	    build/svd_slice_spare build/ulithi_svd_spare build/flow
+	    build/svd_slice_spare build/ulithi_svd_spare build/metal build/ulithi_svd_metal build/flow
 
 include flow/ulithi_svd_irq/flow.mk
 include flow/svd_slice_gated/flow.mk
@@ -482,5 +498,6 @@ include flow/svd_slice_fast/flow.mk
 include flow/ulithi_svd_fast/flow.mk
 include flow/svd_slice_spare/flow.mk
 include flow/ulithi_svd_spare/flow.mk
+include flow/ulithi_svd_metal/flow.mk
 include flow/timing_classes.mk
 include flow/handoff.mk

@@ -3,7 +3,7 @@
 # Endpoint slack by path class on signed-off layouts
 # ------------------------------------------------------------------------------
 
-.PHONY: report-classes-gated report-classes-fast report-classes-spare
+.PHONY: report-classes-gated report-classes-fast report-classes-spare report-classes-metal
 
 CLASSES_SCRIPT     := flow/timing_classes.tcl
 CLASSES_REPORT     := scripts/timing_classes.py
@@ -27,6 +27,10 @@ CLASSES_FAST_OUT   := build/timing_classes/fast
 # Release 1.4 layouts, once they are signed off
 CLASSES_SPARE_SDC  := $(SPARE_SRC)/constraints
 CLASSES_SPARE_OUT  := build/timing_classes/spare
+
+# The 1.4 slice and the 1.4.1 top, once they are signed off
+CLASSES_METAL_SDC  := $(METAL_SRC)/constraints
+CLASSES_METAL_OUT  := build/timing_classes/metal
 
 # ------------------------------------------------------------------------------
 # Inputs of one run
@@ -92,3 +96,4 @@ endef
 $(eval $(call classes_variant,report-classes-gated,$(CLASSES_GATED_OUT),$(GSLICE_SIGNOFF),$(GTOP_SIGNOFF),$(GSLICE_VIEWS),$(CLASSES_GATED_SDC)))
 $(eval $(call classes_variant,report-classes-fast,$(CLASSES_FAST_OUT),$(FSLICE_SIGNOFF),$(FTOP_SIGNOFF),$(FSLICE_VIEWS),$(CLASSES_FAST_SDC)))
 $(eval $(call classes_variant,report-classes-spare,$(CLASSES_SPARE_OUT),$(SSLICE_SIGNOFF),$(SPTOP_SIGNOFF),$(SSLICE_VIEWS),$(CLASSES_SPARE_SDC)))
+$(eval $(call classes_variant,report-classes-metal,$(CLASSES_METAL_OUT),$(SSLICE_SIGNOFF),$(MTOP_SIGNOFF),$(SSLICE_VIEWS),$(CLASSES_METAL_SDC)))

@@ -5,7 +5,8 @@
 
 # Run as klayout -zz -rd gds=GDS -rd image=PNG -rd lefs="LEF ..." -r image.py,
 # with -rd marks=DEF to mark the spare and revision tie cells that the DEF
-# places (their sizes come from the abstracts in lefs)
+# places (their sizes come from the abstracts in lefs), and -rd used=LIST to
+# mark apart the spares that an ECO pin list names
 
 import re
 import sys
@@ -78,7 +79,18 @@ for cell in layout.each_cell():
 # cluster shows at the picture's scale
 MARKED = re.compile(r"^(spare_|.*u_metal_revision)")
 mark_layer = layout.layer(pya.LayerInfo("mark"))
+used_layer = layout.layer(pya.LayerInfo("used"))
 marked = 0
+used_cells = set()
+if "used" in globals():
+    with open(used) as stream:
+        for line in stream:
+            fields = line.split()
+            if len(fields) == 4 and not line.startswith("#") and fields[1].startswith("spare_"):
+                used_cells.add(fields[1])
+    if not used_cells:
+        fail(f"{used} names no spare cell")
+used_marked = 0
 if "marks" in globals():
     with open(marks) as stream:
         text = stream.read()
@@ -100,10 +112,16 @@ if "marks" in globals():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         x0, y0 = int(x) / scale_def, int(y) / scale_def
-        top.shapes(mark_layer).insert(pya.DBox(x0 - 1, y0 - 1, x0 + width + 1, y0 + height + 1))
+        if name in used_cells:
+            top.shapes(used_layer).insert(pya.DBox(x0 - 2, y0 - 2, x0 + width + 2, y0 + height + 2))
+            used_marked += 1
+        else:
+            top.shapes(mark_layer).insert(pya.DBox(x0 - 1, y0 - 1, x0 + width + 1, y0 + height + 1))
         marked += 1
     if marked == 0:
         fail(f"{marks} places no spare or revision tie cell")
+    if used_marked != len(used_cells):
+        fail(f"{marks} places {used_marked} of the {len(used_cells)} spares that {used} names")
 
 if macros == 0:
     fail(f"{gds} has no empty macro cells to draw")
@@ -123,6 +141,7 @@ styles = [
     (logic_layer,   0x3a9ad9, 0x3a9ad9),
     (macro_layer,   0xe8912d, 0x5c3208),
     (mark_layer,    0xff2e6e, 0xff2e6e),
+    (used_layer,    0xffe14d, 0xffe14d),
 ]
 for index, fill, frame in styles:
     props = pya.LayerPropertiesNode()
@@ -156,4 +175,5 @@ for name, index in (("macro", macro_layer), ("block", block_layer)):
         shapes.next()
 print(f"image: {image}, {WIDTH_PX} x {height} px, die {box.width():.3f} x {box.height():.3f} um, "
       f"{placed['block']} blocks, {placed['macro']} register files, {logic_cells} logic cell types"
-      + (f", {marked} spare and revision tie cells marked" if marked else ""))
+      + (f", {marked} spare and revision tie cells marked" if marked else "")
+      + (f", {used_marked} of them used by the ECO" if used_cells else ""))

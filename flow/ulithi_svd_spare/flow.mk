@@ -226,10 +226,11 @@ check-floorplan-spare: $(SSLICE_DEF) $(SPTOP_DEF)
 	    --settings flow/ulithi_svd/config.mk --slice-lef $(SSLICE_VIEWS)/svd_slice.lef
 
 # The GDS of every earlier release, byte for byte as released: both 1.0
-# levels, the 1.1 top and both levels of 1.2 and 1.3
+# levels, the 1.1 top and both levels of 1.2, 1.3 and 1.4
 RELEASED_GDS := $(SLICE_FINAL)/svd_slice.gds $(TOP_FINAL)/ulithi_svd.gds $(IRQ_FINAL)/ulithi_svd.gds \
                 $(GSLICE_FINAL)/svd_slice.gds $(GTOP_FINAL)/ulithi_svd.gds \
-                $(FSLICE_FINAL)/svd_slice.gds $(FTOP_FINAL)/ulithi_svd.gds
+                $(FSLICE_FINAL)/svd_slice.gds $(FTOP_FINAL)/ulithi_svd.gds \
+                $(SSLICE_FINAL)/svd_slice.gds $(SPTOP_FINAL)/ulithi_svd.gds
 
 check-released: $(RELEASED_GDS)
 	sha256sum -c flow/released_gds.sha256
