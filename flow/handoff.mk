@@ -40,15 +40,21 @@ endef
 # ------------------------------------------------------------------------------
 
 # The folder is emptied first, so the manifests list only what this run
-# copied. Release 1.1 changes only the top, and releases 1.2, 1.3 and 1.4
-# both levels, whose views stand in folders of their own beside those of
-# 1.0. The typical views of 1.2 and later take the workload power that their
-# sign-off measured at TT, so those sign-off runs must have been made first.
-# Each 1.4 level also gets its spare map, written from its final DEF.
+# copied. Releases 1.1 and 1.4.1 change only the top, and releases 1.2, 1.3
+# and 1.4 both levels, whose views stand in folders of their own beside those
+# of 1.0. The typical views of 1.2 and later take the workload power that
+# their sign-off measured at TT: the 1.4 slice and the 1.4.1 top from this
+# checkout's make signoff, the released tops and slices before them from
+# the figures of their release runs, committed in results/. Each 1.4 level
+# and the 1.4.1 top also get their spare map, written from the final DEF,
+# and the 1.4.1 top its ECO record.
+HANDOFF_FIGURES   = results/release_$(1)/$(2)_signoff.json
+
 handoff: gds-slice views-slice gds-top views-top gds-irq views-irq \
          gds-slice-gated views-slice-gated gds-top-gated views-top-gated \
          gds-slice-fast views-slice-fast gds-top-fast views-top-fast \
-         gds-slice-spare views-slice-spare gds-top-spare views-top-spare
+         gds-slice-spare views-slice-spare gds-top-spare views-top-spare \
+         gds-top-metal views-top-metal eco-record-metal
 	rm -rf $(HANDOFF)
 	$(call handoff_level,svd_slice,$(SLICE_FINAL),$(SLICE_VIEWS),constraints,$(HANDOFF))
 	$(call handoff_level,ulithi_svd,$(TOP_FINAL),$(TOP_VIEWS),constraints,$(HANDOFF))
@@ -60,17 +66,17 @@ handoff: gds-slice views-slice gds-top views-top gds-irq views-irq \
 	$(call handoff_level,svd_slice,$(GSLICE_FINAL),$(GSLICE_VIEWS),$(GATED_SRC)/constraints,$(HANDOFF)/release_1.2)
 	$(call handoff_level,ulithi_svd,$(GTOP_FINAL),$(GTOP_VIEWS),$(GATED_SRC)/constraints,$(HANDOFF)/release_1.2)
 	python3 scripts/liberty_power.py $(HANDOFF)/release_1.2/svd_slice/svd_slice_typical.lib \
-	    $(GSLICE_SIGNOFF)/report.json
+	    $(call HANDOFF_FIGURES,1.2,svd_slice)
 	python3 scripts/liberty_power.py $(HANDOFF)/release_1.2/ulithi_svd/ulithi_svd_typical.lib \
-	    $(GTOP_SIGNOFF)/report.json
+	    $(call HANDOFF_FIGURES,1.2,ulithi_svd)
 	python3 scripts/handoff_manifest.py $(HANDOFF)/release_1.2 --levels svd_slice ulithi_svd \
 	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 	$(call handoff_level,svd_slice,$(FSLICE_FINAL),$(FSLICE_VIEWS),$(FAST_SRC)/constraints,$(HANDOFF)/release_1.3)
 	$(call handoff_level,ulithi_svd,$(FTOP_FINAL),$(FTOP_VIEWS),$(FAST_SRC)/constraints,$(HANDOFF)/release_1.3)
 	python3 scripts/liberty_power.py $(HANDOFF)/release_1.3/svd_slice/svd_slice_typical.lib \
-	    $(FSLICE_SIGNOFF)/report.json
+	    $(call HANDOFF_FIGURES,1.3,svd_slice)
 	python3 scripts/liberty_power.py $(HANDOFF)/release_1.3/ulithi_svd/ulithi_svd_typical.lib \
-	    $(FTOP_SIGNOFF)/report.json
+	    $(call HANDOFF_FIGURES,1.3,ulithi_svd)
 	python3 scripts/handoff_manifest.py $(HANDOFF)/release_1.3 --levels svd_slice ulithi_svd \
 	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 	$(call handoff_level,svd_slice,$(SSLICE_FINAL),$(SSLICE_VIEWS),$(SPARE_SRC)/constraints,$(HANDOFF)/release_1.4)
@@ -78,10 +84,18 @@ handoff: gds-slice views-slice gds-top views-top gds-irq views-irq \
 	python3 scripts/liberty_power.py $(HANDOFF)/release_1.4/svd_slice/svd_slice_typical.lib \
 	    $(SSLICE_SIGNOFF)/report.json
 	python3 scripts/liberty_power.py $(HANDOFF)/release_1.4/ulithi_svd/ulithi_svd_typical.lib \
-	    $(SPTOP_SIGNOFF)/report.json
+	    $(call HANDOFF_FIGURES,1.4,ulithi_svd)
 	openroad -python -exit scripts/spare_map.py svd_slice --def $(SSLICE_FINAL)/svd_slice.def \
 	    --out $(HANDOFF)/release_1.4/svd_slice/svd_slice_spares.csv
 	openroad -python -exit scripts/spare_map.py ulithi_svd --def $(SPTOP_FINAL)/ulithi_svd.def \
 	    --slice-lef $(SSLICE_VIEWS)/svd_slice.lef --out $(HANDOFF)/release_1.4/ulithi_svd/ulithi_svd_spares.csv
 	python3 scripts/handoff_manifest.py $(HANDOFF)/release_1.4 --levels svd_slice ulithi_svd \
 	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --spare-maps
+	$(call handoff_level,ulithi_svd,$(MTOP_FINAL),$(MTOP_VIEWS),$(METAL_SRC)/constraints,$(HANDOFF)/release_1.4.1)
+	python3 scripts/liberty_power.py $(HANDOFF)/release_1.4.1/ulithi_svd/ulithi_svd_typical.lib \
+	    $(MTOP_SIGNOFF)/report.json
+	openroad -python -exit scripts/spare_map.py ulithi_svd --def $(MTOP_FINAL)/ulithi_svd.def \
+	    --slice-lef $(SSLICE_VIEWS)/svd_slice.lef --out $(HANDOFF)/release_1.4.1/ulithi_svd/ulithi_svd_spares.csv
+	cp -r $(MTOP_WORK)/eco_record $(HANDOFF)/release_1.4.1/ulithi_svd/
+	python3 scripts/handoff_manifest.py $(HANDOFF)/release_1.4.1 --levels ulithi_svd \
+	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --spare-maps --eco-record

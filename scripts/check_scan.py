@@ -191,6 +191,21 @@ def scan_successors(graph, net):
     return found
 
 
+def eco_flops(path):
+    """Spare flops that an ECO pin list puts to use (instance in the second
+    column of a row)."""
+    flops = set()
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 4 and not line.startswith("#") and fields[1].startswith(SPARE_PREFIX) \
+                    and fields[1].endswith("_sdf"):
+                flops.add(fields[1])
+    if not flops:
+        raise netlist.Unreadable(f"{path} names no spare flop")
+    return flops
+
+
 def spare_flops_on_chains(module, graph, spares):
     """Spare flops that a chain passes, or whose output feeds a link of a chain."""
     links = set()
@@ -233,6 +248,9 @@ def run(arguments):
         spares = {inst.name for inst in module.instances
                   if inst.name.startswith(SPARE_PREFIX) and netlist.FLOP.match(inst.cell)}
         spares_on_chains = []
+        stitched = eco_flops(arguments.eco) if arguments.eco else set()
+        if stitched - spares:
+            raise netlist.Unreadable(f"{arguments.eco} names flops that {level} lacks: {sorted(stitched - spares)}")
         if arguments.block or spares:
             directions = netlist.read_lef_directions(netlist.CELL_LEFS)
             for path in arguments.block:
@@ -242,7 +260,7 @@ def run(arguments):
             mapping = slice_of_chains(module, directions)
         if spares:
             spares_on_chains = spare_flops_on_chains(module, netlist.Graph(module, directions), spares)
-    except netlist.Unreadable as error:
+    except (netlist.Unreadable, OSError) as error:
         print(f"ERROR {error}")
         return 2
 
@@ -271,10 +289,17 @@ def run(arguments):
 
     chains = []
     failures = 0
+    # A spare flop that an ECO put to use is stitched into a chain by metal
+    # and must be on one; every other spare flop is on no chain by design,
+    # so the chain lengths leave them out
+    missing = sorted(stitched - set(spares_on_chains))
+    if stitched:
+        print(f"{'FAIL' if missing else 'PASS'} stitched spare flops: {len(stitched)} named by {arguments.eco}, "
+              + (f"not on a chain: {', '.join(missing)}" if missing else "each on a chain"))
+        failures += len(missing)
+    spares_on_chains = sorted(set(spares_on_chains) - stitched)
     if spares:
-        # The spare flops are on no chain by design, so the chain lengths
-        # leave them out
-        print(f"{'FAIL' if spares_on_chains else 'PASS'} spare flops: {len(spares)} in {level}, "
+        print(f"{'FAIL' if spares_on_chains else 'PASS'} spare flops: {len(spares) - len(stitched)} unused in {level}, "
               + (f"{len(spares_on_chains)} on a chain: {', '.join(spares_on_chains[:6])}" if spares_on_chains
                  else "none on a chain, left out of the chain lengths"))
     for chain in range(width):
@@ -297,8 +322,10 @@ def run(arguments):
     result = {"level": level, "netlist": arguments.netlist, "chains": chains,
               "slices": {bit: list(target) for bit, target in mapping.items()}}
     if spares:
-        result["spare_flops"] = len(spares)
+        result["spare_flops"] = len(spares) - len(stitched)
         result["spare_flops_on_chains"] = spares_on_chains
+    if stitched:
+        result["spare_flops_stitched"] = sorted(stitched)
     with open(os.path.join(arguments.work, "result.json"), "w") as handle:
         json.dump(result, handle, indent=1)
     verdict = "passed" if failures == 0 else f"failed {failures} chains"
@@ -349,6 +376,10 @@ def summary(arguments):
             lines.append("")
             if on_chains:
                 problems.append(f"{level} spare flops on a chain: {', '.join(on_chains[:6])}")
+        if result.get("spare_flops_stitched"):
+            lines.append(f"    spare flops stitched into a chain by the ECO: "
+                         + ", ".join(result["spare_flops_stitched"]))
+            lines.append("")
 
     # One slice netlist, so every instance must show the slice's own chains
     if "svd_slice" in results and "ulithi_svd" in results:
@@ -385,6 +416,7 @@ def main():
     runner.add_argument("--work", required=True)
     runner.add_argument("--sim", required=True, help="simulator hook, run as HOOK TOP SEED FILES")
     runner.add_argument("--seed", type=int, default=1)
+    runner.add_argument("--eco", help="ECO pin list whose spare flops are stitched into chains")
     runner.add_argument("--block", action="append", default=[], help="netlist of a hardened block")
     runner.add_argument("--model", action="append", default=[], help="cell and macro models")
     collect = commands.add_parser("summary")

@@ -72,6 +72,28 @@ def read_pending(path):
     return pending
 
 
+def read_eco(path):
+    """Rows of a metal ECO's pin list as (instance, pin, net), in order."""
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        raise Unreadable(f"missing or empty pin list {path}")
+    rows = []
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if not fields or fields[0].startswith("#"):
+                    continue
+                if len(fields) != 4:
+                    raise Unreadable(f"{path} line {number} has {len(fields)} fields, not stage, instance, pin "
+                                     "and net")
+                rows.append((fields[1], fields[2], None if fields[3] == "-" else fields[3]))
+    except OSError as error:
+        raise Unreadable(f"pin list {path}: {error}")
+    if not rows:
+        raise Unreadable(f"{path} holds no rows")
+    return rows
+
+
 def read_layout(def_path, lef_paths):
     for path in [def_path] + lef_paths:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -173,10 +195,12 @@ def listing(items, count=6):
 # ------------------------------------------------------------------------------
 
 class Spares:
-    def __init__(self, block):
+    def __init__(self, block, used=()):
         self.block = block
         self.um = block.getDbUnitsPerMicron()
+        self.used = set(used)
         self.cells = []
+        self.by_name = {}
         self.clusters = {}
         self.strays = []
         for inst in block.getInsts():
@@ -184,6 +208,7 @@ class Spares:
             if not name.startswith("spare_"):
                 continue
             self.cells.append(inst)
+            self.by_name[name] = inst
             match = SPARE_NAME.match(name)
             if match is None or match.group(2) not in CLUSTER_CELLS:
                 self.strays.append(f"{name} has no cluster name")
@@ -196,7 +221,8 @@ class Spares:
             self.clusters.setdefault(f"spare_c{match.group(1)}", {})[kind] = inst
 
         self.faults = {name: self.cluster_faults(name, members) for name, members in self.clusters.items()}
-        self.complete = sorted(name for name, faults in self.faults.items() if not faults)
+        self.complete = sorted(name for name, faults in self.faults.items()
+                               if not faults and not self.used_in(self.clusters[name]))
         self.flops = [inst for inst in self.cells if REGISTER_MASTERS.match(inst.getMaster().getName())]
 
     def cluster_faults(self, name, members):
@@ -210,7 +236,7 @@ class Spares:
             if net is None or plain(net.getName()) != tie_net:
                 faults.append(f"{name}_tie does not drive {tie_net}")
         for kind, inst in sorted(members.items()):
-            if kind == "tie":
+            if kind == "tie" or plain(inst.getName()) in self.used:
                 continue
             for iterm in signal_pins(inst):
                 net = iterm.getNet()
@@ -223,6 +249,9 @@ class Spares:
             if distance > CLUSTER_SPREAD_UM:
                 faults.append(f"{plain(inst.getName())} lies {distance:.2f} um from its cluster's centroid")
         return faults
+
+    def used_in(self, members):
+        return [kind for kind, inst in members.items() if plain(inst.getName()) in self.used]
 
     def spread(self, name):
         """Each cell of a cluster with its distance from the cluster's centroid."""
@@ -267,6 +296,10 @@ class Report:
             print(f"FAIL {name:<16} {detail}")
             self.failures += 1
 
+    def note(self, name, detail):
+        self.names.add(name)
+        print(f"INFO {name:<16} {detail}")
+
     def run(self, name, check, *arguments):
         # A check that stops on an error fails, rather than ending the report
         try:
@@ -290,7 +323,7 @@ def check_clusters(report, spares):
     problems = list(spares.strays)
     for name in sorted(spares.faults):
         problems += spares.faults[name]
-    incomplete = len(spares.clusters) - len(spares.complete)
+    incomplete = sum(1 for faults in spares.faults.values() if faults)
     if not spares.clusters:
         problems.append("no spare cluster found")
     tally = ", ".join(f"{master} {count}" for master, count in sorted(counts.items()))
@@ -299,6 +332,9 @@ def check_clusters(report, spares):
               f"of their centroid (limit {CLUSTER_SPREAD_UM:.0f} um), {len(spares.cells)} spare cells")
     if tally:
         detail += f" ({tally})"
+    holding = [name for name in sorted(spares.clusters) if spares.used_in(spares.clusters[name])]
+    if holding:
+        detail += f", {len(holding)} clusters with used cells"
     if problems:
         detail += f"; {incomplete} incomplete, {len(spares.strays)} outside a cluster: " + listing(problems)
     report.result("clusters", not problems, detail)
@@ -322,15 +358,8 @@ def check_share(report, spares):
                   f"{len(spares.cells)} spare cells (limits {SHARE_MIN_PCT:.0f} to {SHARE_MAX_PCT:.0f}%)")
 
 
-def check_reach(report, spares, limit_um):
-    flops = {inst.getId() for inst in spares.flops}
-    registers = [inst for inst in spares.block.getInsts()
-                 if REGISTER_MASTERS.match(inst.getMaster().getName()) and inst.getId() not in flops]
-    centroids = [(name, spares.centroid(name)) for name in spares.complete]
-    if not registers or not centroids:
-        report.result("reach", False, f"{len(registers)} registers and {len(centroids)} complete clusters, "
-                      "so no distance can be measured")
-        return
+def farthest(spares, registers, centroids, limit_um):
+    """The register farthest from its nearest cluster, and how many lie beyond the limit."""
     worst = (-1.0, None, None)
     beyond = 0
     for inst in registers:
@@ -340,7 +369,19 @@ def check_reach(report, spares, limit_um):
         beyond += distance > limit_um
         if distance > worst[0]:
             worst = (distance, inst, nearest)
-    distance, inst, nearest = worst
+    return worst + (beyond,)
+
+
+def check_reach(report, spares, limit_um):
+    flops = {inst.getId() for inst in spares.flops}
+    registers = [inst for inst in spares.block.getInsts()
+                 if REGISTER_MASTERS.match(inst.getMaster().getName()) and inst.getId() not in flops]
+    centroids = [(name, spares.centroid(name)) for name in spares.complete]
+    if not registers or not centroids:
+        report.result("reach", False, f"{len(registers)} registers and {len(centroids)} complete clusters, "
+                      "so no distance can be measured")
+        return
+    distance, inst, nearest, beyond = farthest(spares, registers, centroids, limit_um)
     report.result("reach", beyond == 0,
                   f"{distance:.2f} um from {plain(inst.getName())} to the centroid of {nearest}, the farthest of "
                   f"{len(registers)} registers (limit {limit_um:.0f} um)"
@@ -374,7 +415,8 @@ def check_channels(report, spares, level):
 
 def check_flop_pins(report, spares):
     problems = []
-    for inst in spares.flops:
+    flops = [inst for inst in spares.flops if plain(inst.getName()) not in spares.used]
+    for inst in flops:
         name = plain(inst.getName())
         match = SPARE_NAME.match(name)
         tie_net = TIE_NET.format(cluster=f"spare_c{match.group(1)}") if match else None
@@ -385,10 +427,13 @@ def check_flop_pins(report, spares):
                     problems.append(f"{pin_name(iterm)} on {plain(net.getName()) if net else 'no net'}")
             elif not is_open(iterm):
                 problems.append(f"{pin_name(iterm)} drives {plain(net.getName())}")
-    report.result("flop_pins", bool(spares.flops) and not problems,
-                  f"{len(spares.flops)} spare flops with every input on their cluster's tie net and QN open, "
-                  "so on no scan chain or clock net" if not problems
-                  else "spare flop pins off their tie net: " + listing(problems))
+    used = len(spares.flops) - len(flops)
+    detail = (f"{len(flops)} {'unused ' if used else ''}spare flops with every input on their cluster's tie net "
+              "and QN open, so on no scan chain or clock net")
+    if used:
+        detail += f" ({used} used, judged with the listed pins)"
+    report.result("flop_pins", bool(flops) and not problems,
+                  detail if not problems else "spare flop pins off their tie net: " + listing(problems))
 
 
 def check_ties(report, spares):
@@ -439,7 +484,7 @@ def revision_cells(block):
     return found
 
 
-def check_revision(report, block, level):
+def check_revision(report, block, level, revision=None):
     found = revision_cells(block)
     bits = REVISION_BITS[level]
     if bits == 0:
@@ -479,21 +524,204 @@ def check_revision(report, block, level):
         elif not abutted:
             gap = max(high_box[0] - low_box[2], low_box[0] - high_box[2]) / block.getDbUnitsPerMicron()
             problems.append(f"bit {bit} tie cells {gap:.3f} um apart, not abutted")
-        output = low.findITerm("L")
+        # A set bit takes its net from the tie-high and leaves the tie-low open
+        if revision is not None and revision >> bit & 1:
+            driver, spare, driven, idle = high, low, "H", "L"
+        else:
+            driver, spare, driven, idle = low, high, "L", "H"
+        output = driver.findITerm(driven)
         net = output.getNet() if output else None
         if net is None or not loads(net):
-            problems.append(f"bit {bit} tie-low drives no load")
-        output = high.findITerm("H")
+            problems.append(f"bit {bit} tie-{'high' if driven == 'H' else 'low'} drives no load")
+        output = spare.findITerm(idle)
         if output is None or not is_open(output):
-            problems.append(f"bit {bit} tie-high output is not open")
-    report.result("revision", not problems,
-                  f"{bits} revision bits, each tie-low loaded and abutted in its row by an open tie-high"
+            problems.append(f"bit {bit} tie-{'high' if idle == 'H' else 'low'} output is not open")
+    if revision is None:
+        detail = f"{bits} revision bits, each tie-low loaded and abutted in its row by an open tie-high"
+    else:
+        sides = []
+        for value, text in ((1, "from a loaded tie-high with the tie-low open"),
+                            (0, "from a loaded tie-low with the tie-high open")):
+            chosen = [str(bit) for bit in range(bits) if revision >> bit & 1 == value]
+            if chosen:
+                names = chosen[0] if len(chosen) == 1 else ", ".join(chosen[:-1]) + " and " + chosen[-1]
+                sides.append(f"{'bit' if len(chosen) == 1 else 'bits'} {names} {text}")
+        detail = f"metal revision {revision} in {bits} bits, each pair abutted in its row, " + ", ".join(sides)
+    report.result("revision", not problems, detail if not problems else listing(problems))
+
+
+# ------------------------------------------------------------------------------
+# Checks of a metal ECO
+# ------------------------------------------------------------------------------
+
+def used_spares(rows):
+    return sorted({plain(instance) for instance, _, _ in rows if plain(instance).startswith("spare_")})
+
+
+def check_eco_pins(report, spares, rows):
+    # Rows run in order, so the last row of a pin gives its net
+    wanted = {}
+    for instance, pin, net_name in rows:
+        wanted[(plain(instance), pin)] = net_name
+    problems = []
+    missing = set()
+    listed = {"spare": 0, "other": 0}
+    for (instance, pin), net_name in wanted.items():
+        inst = spares.by_name.get(instance) or spares.block.findInst(instance)
+        if inst is None:
+            inst = next((item for item in spares.block.getInsts() if plain(item.getName()) == instance), None)
+        if inst is None:
+            if instance not in missing:
+                problems.append(f"{instance} is in the list but not in the layout")
+                missing.add(instance)
+            continue
+        iterm = inst.findITerm(pin)
+        if iterm is None:
+            problems.append(f"{instance} ({short(inst.getMaster().getName())}) has no pin {pin}")
+            continue
+        net = iterm.getNet()
+        if net_name is None:
+            if not is_open(iterm):
+                problems.append(f"{pin_name(iterm)} on {plain(net.getName())}, not open")
+                continue
+        elif net is None or plain(net.getName()) != plain(net_name):
+            problems.append(f"{pin_name(iterm)} on {plain(net.getName()) if net else 'no net'}, "
+                            f"not {plain(net_name)}")
+            continue
+        listed["spare" if instance.startswith("spare_") else "other"] += 1
+
+    # Used spares keep their cell, and the pins that no row names stay tied or open
+    unlisted = 0
+    for name in sorted(spares.used - missing):
+        inst = spares.by_name[name]
+        match = SPARE_NAME.match(name)
+        master = inst.getMaster().getName()
+        if match is None or match.group(2) not in CLUSTER_CELLS:
+            problems.append(f"{name} has no cluster name")
+            continue
+        if master != CLUSTER_CELLS[match.group(2)]:
+            problems.append(f"{name} is {short(master)}, not {short(CLUSTER_CELLS[match.group(2)])}")
+        tie_net = TIE_NET.format(cluster=f"spare_c{match.group(1)}")
+        for iterm in signal_pins(inst):
+            if (name, iterm.getMTerm().getName()) in wanted:
+                continue
+            unlisted += 1
+            net = iterm.getNet()
+            if is_input(iterm) and (net is None or plain(net.getName()) != tie_net):
+                problems.append(f"{pin_name(iterm)} is in no row and on {plain(net.getName()) if net else 'no net'}, "
+                                f"not {tie_net}")
+            elif not is_input(iterm) and net is not None and loads(net):
+                problems.append(f"{pin_name(iterm)} is in no row and drives {plain(net.getName())}")
+
+    clusters = sorted({SPARE_NAME.match(name).group(1) for name in spares.used if SPARE_NAME.match(name)})
+    report.result("eco_pins", bool(spares.used) and not problems,
+                  f"{len(spares.used)} spares used in {len(clusters)} clusters "
+                  f"({', '.join('spare_c' + number for number in clusters)}), {listed['spare']} of their pins and "
+                  f"{listed['other']} pins of other cells on the listed nets, and {unlisted} pins of used spares in "
+                  "no row, tied or open" if not problems else listing(problems))
+
+
+def check_unused(report, spares):
+    inputs = 0
+    outputs = 0
+    cells = 0
+    problems = []
+    for name, members in sorted(spares.clusters.items()):
+        tie = members.get("tie")
+        tie_net = TIE_NET.format(cluster=name)
+        for kind, inst in sorted(members.items()):
+            if kind == "tie" or plain(inst.getName()) in spares.used:
+                continue
+            cells += 1
+            for iterm in signal_pins(inst):
+                net = iterm.getNet()
+                if is_input(iterm):
+                    inputs += 1
+                    driver = tie_driver(net)
+                    if (net is None or plain(net.getName()) != tie_net or tie is None or driver is None
+                            or driver.getId() != tie.getId()):
+                        problems.append(f"{pin_name(iterm)} on {plain(net.getName()) if net else 'no net'}, "
+                                        f"not {tie_net} from {name}_tie")
+                else:
+                    outputs += 1
+                    if net is not None and loads(net):
+                        problems.append(f"{pin_name(iterm)} drives loads on {plain(net.getName())}")
+
+        # A cluster's tie net serves its own spares only
+        output = tie.findITerm("L") if tie else None
+        net = output.getNet() if output else None
+        if net is None:
+            continue
+        own = {inst.getId() for inst in members.values()}
+        others = [load for load in loads(net)
+                  if not isinstance(load, odb.dbITerm) or load.getInst().getId() not in own]
+        if others:
+            problems.append(f"{plain(net.getName())} of {name}_tie also drives {len(others)} pins outside its "
+                            "cluster")
+    report.result("tie_inputs", inputs > 0 and not problems,
+                  f"{cells} unused spare cells with their {inputs} inputs on their own cluster's tie net and its "
+                  f"TIELO, {outputs} outputs with no load, every tie net serving its own cluster only"
                   if not problems else listing(problems))
+
+
+def note_left(report, spares):
+    kinds = {}
+    cells = {}
+    for members in spares.clusters.values():
+        for kind, inst in members.items():
+            if kind == "tie":
+                continue
+            unused = plain(inst.getName()) not in spares.used
+            for counts, key in ((kinds, kind), (cells, short(inst.getMaster().getName()))):
+                left, total = counts.get(key, (0, 0))
+                counts[key] = (left + unused, total + 1)
+    left = sum(count for count, _ in cells.values())
+    total = sum(count for _, count in cells.values())
+    report.note("left", f"{left} of {total} spare cells unused, tie cells aside, by cell: "
+                + ", ".join(f"{cell} {count} of {whole}" for cell, (count, whole) in sorted(cells.items())))
+    report.note("left", "by kind: " + ", ".join(f"{kind} {kinds[kind][0]} of {kinds[kind][1]}"
+                                                for kind in CLUSTER_CELLS if kind in kinds))
+
+
+def note_reach(report, spares, limit_um):
+    # A used spare flop is a register of the design now
+    idle = {inst.getId() for inst in spares.flops if plain(inst.getName()) not in spares.used}
+    registers = [inst for inst in spares.block.getInsts()
+                 if REGISTER_MASTERS.match(inst.getMaster().getName()) and inst.getId() not in idle]
+    centroids = [(name, spares.centroid(name)) for name in spares.complete]
+    if not registers or not centroids:
+        report.result("reach", False, f"{len(registers)} registers and {len(centroids)} complete clusters, "
+                      "so no distance can be measured")
+        return
+    distance, inst, nearest, beyond = farthest(spares, registers, centroids, limit_um)
+    report.note("reach", f"{distance:.2f} um from {plain(inst.getName())} to the centroid of {nearest}, the "
+                f"farthest of {len(registers)} registers from the {len(centroids)} complete clusters; "
+                + (f"{beyond} registers lie beyond the 1.4 limit of {limit_um:.0f} um" if beyond
+                   else f"every register lies within the 1.4 limit of {limit_um:.0f} um"))
 
 
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
+
+def check_eco(report, spares, level, eco, rows, revision):
+    print(f"check_spares: metal ECO {eco} ({len(rows)} rows) at metal revision {revision}")
+    print("check_spares: judged are clusters, share, flop_channels, flop_pins, eco_pins, tie_inputs and "
+          "revision; left and reach are reported, not judged, because the ECO uses up clusters")
+    report.run("clusters", check_clusters, spares)
+    report.run("share", check_share, spares)
+    report.run("flop_channels", check_channels, spares, level)
+    report.run("flop_pins", check_flop_pins, spares)
+    report.run("eco_pins", check_eco_pins, spares, rows)
+    report.run("tie_inputs", check_unused, spares)
+    report.run("revision", check_revision, spares.block, level, revision)
+    report.run("left", note_left, spares)
+    report.run("reach", note_reach, spares, REACH_LIMIT_UM[level])
+
+    verdict = "passed" if report.failures == 0 else f"failed {report.failures} checks"
+    print(f"check_spares: {level} {verdict} against {eco} at metal revision {revision}")
+    return 1 if report.failures else 0
+
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a level's spare cells and revision tie cells to the plan.")
@@ -501,11 +729,23 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF of the level")
     parser.add_argument("--slice-lef", default="build/svd_slice_spare/views/svd_slice.lef",
                         help="the slice's abstract, for the top")
-    parser.add_argument("--pending", default="signoff/pending",
-                        help="open items; a listed miss (spares/LEVEL/CHECK) stays open")
+    parser.add_argument("--pending", help="open items, signoff/pending unless given; a listed miss "
+                        "(spares/LEVEL/CHECK) stays open")
+    parser.add_argument("--eco", metavar="LIST", help="pin list of a metal ECO; its layout is judged against it, "
+                        "and no open-items list is read")
+    parser.add_argument("--metal-revision", type=int, default=0, metavar="N",
+                        help="metal revision that the ECO sets (default 0)")
     arguments = parser.parse_args()
 
     level = arguments.level
+    eco = arguments.eco
+    revision = arguments.metal_revision
+    if eco is None and revision != 0:
+        parser.error("--metal-revision needs --eco")
+    if eco is not None and arguments.pending is not None:
+        parser.error("--pending cannot be given with --eco, whose results are never open items")
+    if not 0 <= revision < 2 ** REVISION_BITS[level]:
+        parser.error(f"{level} holds {REVISION_BITS[level]} metal revision bits, so no revision {revision}")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, name) for name in (
         "asap7_tech_1x_201209.lef",
@@ -519,7 +759,8 @@ def main():
 
     # The block lives only as long as its design, so both stay referenced
     try:
-        pending = read_pending(arguments.pending)
+        pending = {} if eco else read_pending(arguments.pending or "signoff/pending")
+        rows = read_eco(eco) if eco else []
         tech, design, block = read_layout(arguments.def_path, lefs)
     except Unreadable as error:
         print(f"ERROR {error}")
@@ -531,10 +772,12 @@ def main():
     print(f"check_spares: {level} from {arguments.def_path}, {len(block.getInsts())} instances")
     report = Report(level, pending)
     try:
-        spares = Spares(block)
+        spares = Spares(block, used_spares(rows))
     except Exception as error:
         print(f"ERROR collecting the spare cells: {error!r}")
         return 2
+    if eco:
+        return check_eco(report, spares, level, eco, rows, revision)
     report.run("clusters", check_clusters, spares)
     report.run("share", check_share, spares)
     report.run("reach", check_reach, spares, REACH_LIMIT_UM[level])

@@ -16,6 +16,7 @@ CHECK_INCLUDES  ?= -I rtl
 CHECK_TB        ?= tb/ulithi_svd_tb.sv
 CHECK_RESET_TB  ?= scripts/reset_tb.sv
 CHECK_BIST_ARGS ?=
+CHECK_SCAN_TOP_ARGS ?=
 FLAT_SDC_DIR    ?= constraints
 MACRO_MODELS    := tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v
 CELL_MODELS     := $(CHECKS)/cells/asap7_cells.v
@@ -65,7 +66,7 @@ checks-scan: $(CELL_MODELS)
 	    || status=1; \
 	python3 scripts/check_scan.py run ulithi_svd $(TOP_CHECK_V) --work $(CHECKS)/scan/ulithi_svd \
 	    --sim $(SIM_RUN) --seed $(CHECK_SEED) --block $(SLICE_CHECK_V) --model $(CELL_MODELS) \
-	    $(addprefix --model ,$(MACRO_MODELS)) || status=1; \
+	    $(addprefix --model ,$(MACRO_MODELS)) $(CHECK_SCAN_TOP_ARGS) || status=1; \
 	python3 scripts/check_scan.py summary $(CHECKS)/scan/svd_slice/result.json \
 	    $(CHECKS)/scan/ulithi_svd/result.json \
 	    --results $(CHECKS)/scan_results.txt || status=1; \

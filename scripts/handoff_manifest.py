@@ -27,12 +27,17 @@ class Report:
 # Expected views
 # ------------------------------------------------------------------------------
 
-def expected_views(levels, corners, modes, spare_maps=False):
+ECO_RECORD = ("spares_used.csv", "nets_rerouted.csv", "layers.csv", "summary.txt")
+
+
+def expected_views(levels, corners, modes, spare_maps=False, eco_record=False):
     """(relative path, kind, level) of every view that each level hands off."""
     views = []
     for level in levels:
         if spare_maps:
             views.append((f"{level}/{level}_spares.csv", "spare_map", level))
+        if eco_record:
+            views += [(f"{level}/eco_record/{name}", "eco_record", level) for name in ECO_RECORD]
         views += [(f"{level}/{level}.gds", "gds", level),
                   (f"{level}/{level}.lef", "lef", level),
                   (f"{level}/{level}.v", "netlist", level)]
@@ -83,6 +88,9 @@ def content_problem(path, kind, level):
             return f"its first line does not name {level}"
         if not re.search(r"^spare_c\d+_", text, re.M):
             return "no spare cell listed"
+    elif kind == "eco_record":
+        if "eco_record.py" not in read_text(path).split("\n", 1)[0]:
+            return "its first line does not name the script that wrote it"
     return None
 
 
@@ -237,6 +245,7 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--repo", default=".", help="checkout that the views were built from")
     parser.add_argument("--spare-maps", action="store_true", help="each level also hands off its spare map")
+    parser.add_argument("--eco-record", action="store_true", help="each level also hands off its ECO record")
     arguments = parser.parse_args()
 
     root = os.path.abspath(arguments.folder)
@@ -248,7 +257,8 @@ def main():
         return 2
 
     report = Report()
-    views = expected_views(arguments.levels, arguments.corners, arguments.modes, arguments.spare_maps)
+    views = expected_views(arguments.levels, arguments.corners, arguments.modes, arguments.spare_maps,
+                           arguments.eco_record)
     for relative, kind, level in views:
         path = os.path.join(root, relative)
         if not os.path.isfile(path):
