@@ -18,18 +18,19 @@ The checks, their make targets and their limits are listed below.
 ``make checks`` runs every target except ``flat-timing``, which needs the
 final layouts, and fails if any of them fails.
 
-====================  ========================================  ===============================
-Target                Reads                                     Limit
-====================  ========================================  ===============================
-``checks-scan``       Netlists of both levels                   400 flops a chain, equal slices
-``checks-reset``      Top RTL                                   No X or Z on a control output
-``checks-latency``    Slice netlist, latest top bench log       9 and 3 cycles
-``checks-readpath``   Netlists of both levels                   3 cells
-``checks-vt``         Netlists of both levels                   28% of cells in SLVT
-``checks-bist``       Top testbench runs on the RTL             20,000 core cycles
-``checks-spares``     Final DEFs of both 1.4 levels             Section 2.6 (1.4 only)
-``flat-timing``       Netlists and parasitics of both levels    Setup at SS, hold at SS and FF
-====================  ========================================  ===============================
+=========================  ========================================  ===============================
+Target                     Reads                                     Limit
+=========================  ========================================  ===============================
+``checks-scan``            Netlists of both levels                   400 flops a chain, equal slices
+``checks-reset``           Top RTL                                   No X or Z on a control output
+``checks-latency``         Slice netlist, latest top bench log       9 and 3 cycles
+``checks-readpath``        Netlists of both levels                   3 cells
+``checks-vt``              Netlists of both levels                   28% of cells in SLVT
+``checks-bist``            Top testbench runs on the RTL             20,000 core cycles
+``checks-spares``          Final DEFs of both 1.4 levels             Section 2.6 (1.4 only)
+``checks-spares-metal``    Final DEF of the 1.4.1 top, pin list      Section 2.7 (1.4.1 only)
+``flat-timing``            Netlists and parasitics of both levels    Setup at SS, hold at SS and FF
+=========================  ========================================  ===============================
 
 The final netlists are the ones that sign-off writes
 (``build/signoff/LEVEL/layout/final.v``). Until they exist the checks read
@@ -47,6 +48,13 @@ adds ``apb_irq`` to the outputs that must be known; it failed on a copy of
 the 1.1 RTL whose ``apb_irq`` register had no reset (``apb_irq x``). The
 1.1 netlist is proved equal to the patched RTL by ``make equiv-irq``
 (``tools/README.rst``, section 4).
+
+Releases 1.2 to 1.4 run them likewise, each into a folder of its own. The
+1.4.1 top runs them with ``make checks-metal`` and ``make
+flat-timing-metal``, into ``build/checks_metal/``, on the 1.4 slice and the
+1.4.1 top as their sign-off judged them, with the 1.4.1 sources. The scan
+check then takes the pin list of the change, and ``checks-spares-metal``
+replaces ``checks-spares``.
 
 2 Methods
 =========
@@ -137,7 +145,44 @@ an open tie-high cell. The floorplan check leaves the spares out of the
 slice's starting utilization and reports their share beside it, and both
 it and the scan check leave the spare flops out of the chains.
 
-2.7 BIST (check_bist.py)
+2.7 Spares after a metal-only change (check_spares.py, eco_record.py)
+---------------------------------------------------------------------
+
+Release 1.4.1 uses 24 spares of the top (Ulithi-SVD block specification,
+section 15.3). On a level changed in metal the spare check also reads the
+committed pin list of the change (``flow/ulithi_svd_metal/eco.tsv``) and the
+metal revision that the change sets. It names the spares that the fix used,
+and each pin that the list gives must be on the listed net (``eco_pins``).
+Every other spare must still be tied and open (``tie_inputs``), and each
+revision pair must drive its bit from the tie cell that the metal revision
+selects, with the other cell open. The cluster, share and spare flop items
+of section 2.6 are judged as in 1.4, with the used cells left out of the tie
+tests. The spares left of each type and the farthest register from a
+complete cluster are reported but not judged, because the fix uses up
+clusters. A used spare is no open item, so this mode reads no
+``signoff/pending``, which holds the sign-off command's items only.
+
+``eco_record.py`` writes the ECO record of the hand-off (Ulithi-SVD
+integration notes, section 15.3) from the final DEFs of the 1.4 and 1.4.1
+tops. It lists each used spare with its instance, cell, place and each
+pin's net before and after, the pins of other cells and the spare flop's
+clock and scan pins, the nets routed again and the layers changed. It is a
+record: it exits 1 only when a row of the pin list is not connected as
+listed.
+
+The scan check (section 2.1) takes the same pin list on the 1.4.1 top
+(``--eco``). Each spare flop that the list names must then be on a chain,
+and it is left out of the spare item, which still fails any other spare
+flop found on a chain. The flop lengthens the chain of ``scan_in[79]`` from
+322 to 323 flops and makes it invert.
+
+Each stage of the change compares its DEF with that of the stage before,
+net by net (``flow/ulithi_svd_metal/eco_def.py verify``). It fails unless
+every net that differs is one that the stage routed, or one removed that
+had no wire, and every routed net lies on the stage's layers (block
+specification, section 15.4).
+
+2.8 BIST (check_bist.py)
 ------------------------
 
 The top testbench runs its ``bist`` test once and its ``bist_fault`` test 97
@@ -151,7 +196,7 @@ every log and needs a passing run for every fault. For a speed grade it
 takes the grade's period (``--period``), which every run passes to the
 testbench as ``+period_ns``; the 1.3 checks run at 1.000 ns.
 
-2.8 Flat timing (flat_timing.py)
+2.9 Flat timing (flat_timing.py)
 --------------------------------
 
 Both netlists are read into OpenSTA and linked flat. The top's parasitics are
@@ -233,6 +278,30 @@ Revision bit 0's tie-high moved 5 um east      ``revision``
 A spare input moved onto a design net          ``clusters``, ``reach``, ``tie_inputs``
 A slice cluster removed                        ``reach``, a register at 29.17 um
 =============================================  ============================================
+
+Given the 1.4.1 top's final DEF, the same script also writes five bad
+copies of it, each of which the 1.4.1 spare check must reject at its item,
+as the following table lists, and it must pass the good DEF with the
+committed pin list.
+
+=============================================  ============================================
+Bad 1.4.1 copy                                 Rejected by
+=============================================  ============================================
+A used spare's input back on its tie net       ``eco_pins``
+An unused spare's input on a design net        ``clusters``, ``tie_inputs``
+An unused spare's output driving a design pin  ``tie_inputs``
+Metal revision bit 0 back on its tie-low cell  ``eco_pins``, ``revision``
+A used NAND2 spare resized to ``NAND2x1p5``    ``clusters``, ``eco_pins``
+=============================================  ============================================
+
+The scan check with the 1.4.1 pin list is seen to reject the 1.4 top's
+netlist (``not on a chain: spare_c009_sdf``). The stage comparison is seen
+to reject two bad copies of the stage ``invalid`` on every
+``make checks-metal`` (``flow/ulithi_svd_metal/test_eco_def.sh``): one in
+which a net that no row names moved by one database unit, and one in which
+a routed net reaches M5. The two-step equivalence proof of the 1.4.1 top
+refused a copy of its netlist with the flag inverted at the ``ao21`` spare
+(``INCONCLUSIVE``, exit 2, run 40).
 
 The unit benches of ``make test-units`` (section 6) are seen to reject
 three wrong copies of the 1.3 sources on every ``make test``: the held

@@ -816,3 +816,181 @@ and 38 (the release run from a fresh clone) laid out the fixed design.
      - ``SPARE_PITCH_UM`` removed; the spare script stops unless it
        places ``SPARE_REVISION_PAIRS`` (4 at the top, 0 in the slice);
        placement of run 38 (``4 revision tie pairs``) and the spare check
+
+10 Release 1.4.1 metal ECO review
+=================================
+
+The plan and specification of release 1.4.1 (Ulithi-SVD block
+specification, section 15, interface specification, sections 3, 5, 12 and
+13, integration notes, sections 14.4 and 15, and project checks, section
+2.7) were given to a reviewer who had no part in them, with the RTL patch,
+the pin list, the ECO scripts, both sign-off configurations and a trial
+build of the change. Each finding below came with its failing case and a
+fix, and the last column names the run or check that covers it. Run 40
+made the fixed change in the working build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 48
+     - The router moved two held nets in the trial stage ``invalid``.
+       ``net4098`` lost 0.096 um of an M5 segment and its VIA45 moved from
+       (185.196, 13.980) to (185.196, 14.076), and ``net14855`` got a new
+       M3 patch near (194.0, 15.2) um, both beside the finite term's new
+       wire. The trial had held them dont-touch. ``frozen`` of the trial
+       failed ``layer/V4`` and ``layer/M5``.
+     - high
+     - Each stage routes a copy of the rewired design in which every other
+       net's wires are FIXED, and takes the routed copy with those wires
+       back to ROUTED. It then compares its DEF with the stage before, net
+       by net, and stops unless only the nets that it routed changed, on
+       the stage's layers.
+     - Stage comparison of run 40 (``PASS 55 listed nets on M1,M2,M3,M4,
+       V1,V2,V3, every other net as before``), its bad copies in
+       ``flow/ulithi_svd_metal/test_eco_def.sh``, and ``frozen`` of the
+       1.4.1 sign-off (16 items, V4 and M5 unchanged)
+   * - 49
+     - Nothing failed on a change on M1 to M4 outside the pin list:
+       ``[frozen]`` holds V4 and up and the base layers, and the ECO record
+       listed the two moved nets with exit 0.
+     - medium
+     - The stage comparison of finding 48 fails on any net outside the
+       stage's list. The ECO record stays a record, and exits 1 only when a
+       row of the list is not connected as listed.
+     - The stage comparison's bad copy ``held_net_moved`` (a net moved by
+       one unit, rejected) in run 40
+   * - 50
+     - The equivalence checker did not pair ``u_core_regs.invalid_q`` with
+       ``spare_c009_sdf``. With the hints of a synthesis of the 1.4.1 RTL
+       the job ended ``INCONCLUSIVE`` (exit 2, ``registers without partner
+       ... candidate spare_c009_sdf``, ladder ``budget-exhausted``), and so
+       it did with the 1.4 hints and with none.
+     - high
+     - The 1.4.1 RTL is synthesized for the proof alone. The RTL is proved
+       equal to that netlist with its own hints, and that netlist to the
+       layout's netlist, register for register, where the checker pairs the
+       spare flop by its behaviour. Both proofs must pass.
+     - ``make equiv-top-metal`` in run 40: both ``EQUIVALENT`` (exit 0) in
+       31 s; a copy of the netlist with the flag inverted at
+       ``spare_c009_ao21/A1`` refused (``INCONCLUSIVE``, exit 2)
+   * - 51
+     - The 1.4.1 sign-off gives the final netlist as ``files.synth``, so its
+       ``equiv`` compares the netlist with itself, and only ``rtl``
+       compares it with the RTL, where undecided points rest on random
+       runs that rarely send a non-finite B beat.
+     - medium
+     - The project's own two-step proof of finding 50 is the proof of the
+       change. The sign-off's ``equiv`` is recorded as a comparison of the
+       netlist with itself, and ``rtl`` as run.
+     - ``make equiv-top-metal``, and ``rtl`` of the 1.4.1 sign-off in run
+       40: 60 of 23,629 points rest on random runs, all of them
+       ``u_chase.u_fma.s2_product_high`` bits as in 1.4, so ``invalid_q``
+       was proved
+   * - 52
+     - The scan check failed on the used spare flop: any ``spare_`` flop on
+       a chain failed its spare item, so ``make checks-metal`` failed.
+     - high
+     - The scan check takes the pin list (``--eco``), requires each spare
+       flop that the list names to be on a chain and leaves it out of the
+       spare item. The top's chain 79 then holds 323 flops (322 in 1.4) and
+       now inverts.
+     - Scan check of run 40 (``PASS stitched spare flops: 1``, chain 79 of
+       323 flops, inverting); the 1.4 netlist with the list is rejected
+       (``not on a chain: spare_c009_sdf``)
+   * - 53
+     - The patch held no ``INVALID`` test while the 1.4.1 description ran
+       ``+test=invalid``, so the bench ended with ``unknown test``, and the
+       fault ``invalid_never_set`` failed for that reason alone.
+     - high
+     - The patch adds ``tb/ulithi_svd_invalid_tests.svh``, run at the end
+       of ``+test=special`` (the design check allows 12 runs): infinities
+       and NaNs in d and e of the first, a middle and the last beats,
+       e_(n-1) not flagged, the largest finite value and subnormals not
+       flagged, 0xFF exponents in U and V beats not flagged, the clear by
+       the next problem's first beat, core resets, a misplaced and a
+       missing ``tlast`` with ``FRAME_ERR``, ``bist_mode`` high (a refused
+       commit and no beat taken) and no interrupt. The model computes the
+       flag.
+     - ``bench`` of the 1.4.1 sign-off, and the faults
+       ``invalid_never_set`` and ``metal_revision_bit_clear``
+   * - 54
+     - ``eco.tcl`` set the layer range with ``set_net_routing``, a command
+       of the layout tool's own, outside ``tools/``, and never checked the
+       layers that the nets got.
+     - medium
+     - The call stands in a hook in ``tools/`` (``eco_layers.tcl``).
+       OpenROAD's ``set_routing_layers`` bounds the whole design, and the
+       fixed nets' pins on M5 and above refused it (``GRT-0029``). The stage
+       comparison checks each routed net's layers.
+     - Stage comparison of run 40, and its bad copy ``listed_net_on_m5``
+   * - 55
+     - The sign-off DRC of the top runs the deck on sampled windows (187 of
+       935 in 1.4), drawn by wire density. The changed nets touch some 46
+       windows of 10 um along the row, so a miss there can pass.
+     - medium
+     - Not fixed. The router's own check (no violation in either stage) is
+       the only one sure to see every changed wire, and the README lists
+       the sampled DRC as open.
+     - Open item of the README
+   * - 56
+     - Antennas cannot be judged: the kit has no antenna rules, and each
+       leg of the finite term runs some 70 um into one gate input.
+     - low
+     - Block specification, section 15.4, says so. The ECO record gives each
+       new net's wire by layer.
+     - Not coverable on this kit; ``nets_rerouted.csv`` of the ECO record
+   * - 57
+     - After the fix 20 registers lie beyond 30 um of a complete cluster,
+       the farthest 34.36 um (``u_axis_rx.in_data[16]``), while the
+       specification kept the spare targets of section 14.4.
+     - medium
+     - Section 15.6 and the integration notes give the reach after 1.4.1
+       and say that it is reported, not judged, with the spares left by
+       type.
+     - Spare check of run 40 (``left`` and ``reach`` lines)
+   * - 58
+     - The stage routes every touched net anew, so the clock leaf
+       ``clknet_leaf_114__08164_`` and the nets that only gain a pin are
+       rerouted where one branch would do. In the trial the leaf's sinks
+       moved by 0.1 to 0.5 ps and the worst setup slack by 0.14 ps.
+     - low
+     - Kept. The ECO record lists each rerouted net with its wire by layer,
+       and the sign-off times every endpoint again.
+     - Setup and hold of the 1.4.1 sign-off against 1.4 in the run record
+   * - 59
+     - The set gate ``spare_c008_or2`` lies 25.1 um from
+       ``u_axis_rx.bd_valid_q``, while ``spare_c038`` is 9.9 um away.
+     - low
+     - Kept: the finite term runs along the row through ``spare_c008``, and
+       the wire to ``bd_valid_q`` costs ``in_part[0]/SI`` 37.6 ps of its
+       0.79 ns.
+     - Setup of the 1.4.1 sign-off
+   * - 60
+     - ``frozen`` reports ``cells_removed`` 1 for both 1.4.1 runs, for
+       ``u_metal0_lo``, whose only pin is now open, while the
+       specification says that no cell is removed.
+     - low
+     - The cell stays placed (``base_layers`` passes, and the ECO record
+       counts no cell removed), and the run record explains the figure.
+     - Run record of run 40
+   * - 61
+     - The revision sign-off configuration named ``7_2_revision.v``, which
+       the stage never wrote.
+     - low
+     - Each stage writes its netlist.
+     - ``make check-revision-metal``
+   * - 62
+     - The ECO record did not show the scan chain that gained the flop or
+       the clock leaf that gained a sink, and the interface specification
+       gave 0x00000014 as the reset value of ``REVISION`` in 1.4.1.
+     - low
+     - The record's summary lists the pins of other cells and the spare
+       flop's clock and scan pins with their nets before and after. The
+       interface specification gives both values.
+     - ``make eco-record-metal``, and the interface specification, section 5

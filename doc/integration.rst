@@ -909,8 +909,12 @@ A metal-only ECO may use the spares as follows.
    ``REVISION`` value. Sign-off compares the netlist with this RTL, and
    holds the base layers under ``[frozen]`` against the 1.4 layout.
 7. Rerun the sign-off and the project's checks on the changed level and
-   on the top. The spare check then lists the spares that the fix used as
-   open items (``signoff/pending``), with the fix as their reason.
+   on the top. The spare check of the changed level names the spares that
+   the fix used, from the committed pin list of the change, and finds
+   every other spare still tied and open. It reports the spares left of
+   each type and the farthest register from a complete cluster. Used
+   spares are no open items, and ``signoff/pending`` holds the sign-off
+   command's items only.
 
 14.5 Limits
 -----------
@@ -932,3 +936,107 @@ The spares have the following limits.
   base layers.
 * The number of spares in each level comes from the release run and is
   given in that run's record and in the README.
+
+15 Release 1.4.1
+================
+
+Release 1.4.1 is release 1.4 with one fix made in metal alone (Ulithi-SVD
+block specification, section 15). It adds ``STATUS.INVALID``, which flags
+an infinity or a NaN in B, and sets the metal revision to 1, so
+``REVISION`` reads 0x0000_0114. Only the top changes, on the layers M1 to
+M4 and the vias V1 to V3, and the 1.4 slice is used as built. The views of
+the top are a separate set beside those of 1.4 in the hand-off, in
+``build/handoff/release_1.4.1/``, with a manifest, in the same form as the
+1.4 views (section 14.3). The views of 1.4 and of the earlier releases stay
+as they were.
+
+15.1 What changes
+-----------------
+
+The following table lists what differs between 1.4 and 1.4.1.
+
+==================================  =======================  =====================================
+Item                                1.4                      1.4.1
+==================================  =======================  =====================================
+``STATUS`` bit 10                   Zero                     ``INVALID``, set by an infinity or a
+                                                             NaN in B
+``REVISION``                        0x0000_0014              0x0000_0114, metal revision 1
+Top layout                          The 1.4 layout           The 1.4 layout with metal and vias
+                                                             changed on M1 to M4 and V1 to V3
+Spare cells of the top              637, all tied and open   24 used in 8 clusters, the other
+                                                             613 tied and open
+Scan chain of                       As stitched in 1.4       One flop longer, with one more
+``u_core_regs.resp_rdata_q[10]``                             inversion
+Timing, power and layout views      From the 1.4 layout      From the 1.4.1 layout, with the
+of the top                                                   outline and pins of 1.4
+ECO record                          None                     One for the top (section 15.3)
+==================================  =======================  =====================================
+
+``INVALID`` is a core-domain ``STATUS`` bit (Ulithi-SVD interface
+specification, sections 3 and 5). A problem that sets it still runs to its
+end and returns every output beat, but its results are undefined, and
+software should discard them. The bit is no interrupt source, so the
+interrupt and its rules (section 11) are unchanged.
+
+The flop that holds ``INVALID`` is a spare scan flop. It is stitched into
+the core chain of ``u_core_regs.resp_rdata_q[10]``, just ahead of that
+flop, and shifts out inverted, so scan patterns must be generated from the
+1.4.1 netlist. The scan ports, the chain count and the limit of 400 flops a
+chain (section 7) stay. The used spares now switch, so their power is part
+of the top's figure at the workload, which must stay within 140 mW, taken
+as in section 9.
+
+15.2 What does not change
+-------------------------
+
+The following are those of release 1.4, and the 1.4.1 sign-off holds the
+base layers, the outline, the pins and the pin order to the 1.4 top's final
+layout.
+
+* Every port, its pin and place, the outline (top 543.672 x 166.050 um)
+  and so the LEF abstract.
+* Every base layer, every cell with its master and place, and the layers
+  from M5 up with the vias from V4 up.
+* The slice. Its layout and views are those of 1.4, in
+  ``build/handoff/release_1.4/svd_slice/``.
+* The modes, ``core_clk`` at 1.000 ns, ``apb_clk`` and ``test_clk`` at
+  10 ns, the resets and their sequences (sections 5 and 6).
+* The port budgets and bounds of 1.3 (section 13.1).
+* The supply grid and the bump plan of section 9.
+* Every cycle count, and the BIST procedure, sequence, cycle count and
+  fault reports (section 8).
+* Every other APB register and bit, and every access rule.
+
+15.3 Hand-off views and ECO record
+----------------------------------
+
+The top's folder under ``build/handoff/release_1.4.1/`` holds the GDS, the
+LEF abstract, the Liberty views at SS, TT and FF, the netlist, the SPEF and
+the SDC of every mode, named as in section 1, the spare map of the 1.4.1
+top, and the folder has its own manifest. The folder also holds an ECO
+record of the change in ``ulithi_svd/eco_record/``, which
+``scripts/eco_record.py`` writes from the final DEFs of the 1.4 and 1.4.1
+tops and the pin list. The record has the parts listed in the following
+table.
+
+=====================  ==========================================================
+File                   Contents
+=====================  ==========================================================
+``spares_used.csv``    Each spare that the fix used, with its instance, cell,
+                       place and orientation, and each pin's net in 1.4 and in
+                       1.4.1
+``nets_rerouted.csv``  Every net that differs, with its pins and its wire length
+                       on each layer in 1.4 and in 1.4.1
+``layers.csv``         Shapes added and removed on each routing and cut layer
+``summary.txt``        Cells added, removed, moved or resized (none), the pins
+                       of other cells and the spare flop's clock and scan pins
+                       with their nets before and after, and the layers changed
+=====================  ==========================================================
+
+The spare map of the 1.4.1 top lists every spare and its pins as they now
+are, so a later fix takes its spares from it. After 1.4.1, 564 of the 588
+spare gates and flops are unused (tie cells aside), in 41 complete
+clusters. The farthest register from a complete cluster is then 34.36 um
+away (``u_axis_rx.in_data[16]``), and 20 registers lie beyond the 30 um of
+section 14.5, all near the input stream, where the fix used four clusters
+(run 40, spare check). The reach is reported, not judged.

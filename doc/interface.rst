@@ -94,7 +94,8 @@ Beat i of part B holds d_i and e_i for i = 0 to n-1. e_(n-1) is ignored and
 taken as zero. U and V entries are 24-bit two's complement Q1.22 numbers
 (1.0 is 0x400000). Bits 63:48 of U and V beats are ignored, and so is the
 upper entry of a row's last beat when n is odd. FP32 inputs are read with
-subnormals flushed to zero. Infinities and NaNs in B give undefined results.
+subnormals flushed to zero. Infinities and NaNs in B give undefined results,
+and from release 1.4.1 they set ``STATUS.INVALID`` (section 5).
 
 4 Output stream
 ===============
@@ -127,9 +128,9 @@ states. An access to a *core* register while the core is in reset ends with
 range, a write to a read-only register and an access to an unmapped address
 end with ``apb_pslverr`` and have no effect.
 
-======  ==================  ======  ======  ============  ================================================
+======  ==================  ======  ======  ============  ====================================================
 Offset  Name                Access  Domain  Reset         Contents
-======  ==================  ======  ======  ============  ================================================
+======  ==================  ======  ======  ============  ====================================================
 0x000   ``ID``              RO      apb     0x55535644    Block identifier
 0x004   ``CTRL``            WO      core    .             Commands, see below
 0x008   ``M``               RW      apb     128           Rows of U, 1 to 128
@@ -147,8 +148,9 @@ Offset  Name                Access  Domain  Reset         Contents
 0x038   ``CYCLES``          RO      core    0             Core cycles of the last problem
 0x040   ``IRQ_ENABLE``      RW      apb     0             Interrupt enables, from release 1.1 (section 12)
 0x044   ``IRQ_PENDING``     RW1C    apb     0             Pending interrupts, from release 1.1 (section 12)
-0x0FC   ``REVISION``        RO      apb     0x00000014    Build revision, from release 1.4 (section 13)
-======  ==================  ======  ======  ============  ================================================
+0x0FC   ``REVISION``        RO      apb     See 13        Build revision, from release 1.4 (section 13),
+                                                          0x00000114 in 1.4.1
+======  ==================  ======  ======  ============  ====================================================
 
 The ``CTRL`` bits are commands. A write with more than one bit set ends with
 ``apb_pslverr``.
@@ -166,9 +168,9 @@ low or while a problem or BIST runs, end with ``apb_pslverr``.
 
 The ``STATUS`` bits are the following.
 
-===  ==================  =============================================================
+===  ==================  ======================================================================
 Bit  Name                Meaning
-===  ==================  =============================================================
+===  ==================  ======================================================================
 0    ``BUSY``            A problem is being received, solved or returned
 1    ``COMMIT_PENDING``  A commit waits for its problem's first beat
 2    ``DONE``            The last problem has been returned completely
@@ -179,7 +181,15 @@ Bit  Name                Meaning
 7    ``BIST_DONE``       BIST has finished since the last BIST_START
 8    ``BIST_FAIL``       At least one macro failed, or BIST timed out
 9    ``BIST_TIMEOUT``    BIST did not finish within 20,000 cycles
-===  ==================  =============================================================
+10   ``INVALID``         The last problem's B held an infinity or a NaN, from release 1.4.1
+===  ==================  ======================================================================
+
+``INVALID`` is set when the core takes a B beat with an exponent field of
+all ones in d_i (bits 30:23) or, for i below n-1, in e_i (bits 62:55). The
+first input beat of the next problem clears it, as it clears ``DONE``,
+``LIMIT``, ``UNCORR`` and ``FRAME_ERR``. Such a problem runs and ends as
+any other, with ``DONE`` and, if the sweep limit ends it, ``LIMIT``, and
+its results are undefined. ``INVALID`` is no interrupt source (section 12).
 
 ``INJECT0`` and ``INJECT1`` each name one word of U or V whose LOAD is
 corrupted on its way into the slice. The slice flips bit 0 (single) or bits
@@ -395,6 +405,9 @@ Bit  Source           Event
 7    ``BIST_DONE``    BIST has finished
 ===  ===============  ===================================================
 
+``STATUS.INVALID`` (bit 10, from release 1.4.1) raises no event and has no
+bit in either register.
+
 An event is the rising edge of the source's ``STATUS`` bit in the core. It
 reaches the APB side through a synchronizer, and the ``apb_clk`` edge at
 which it sets its ``IRQ_PENDING`` bit, whatever the enable, is its arrival.
@@ -482,18 +495,20 @@ Releases 1.0 to 1.3 do not map 0x0FC, and a read there ends with
 
 The fields of ``REVISION`` are listed in the following table.
 
-=====  ==================  =====  ==============================================
-Bits   Field               1.4    Meaning
-=====  ==================  =====  ==============================================
-7:0    All-layer revision  0x14   Set in the RTL of each release
-11:8   Metal revision      0      Set by a metal-only ECO, 1 for the first, up
-                                  to 15
-31:12  .                   0      Zero
-=====  ==================  =====  ==============================================
+=====  ==================  =====  =====  ==============================================
+Bits   Field               1.4    1.4.1  Meaning
+=====  ==================  =====  =====  ==============================================
+7:0    All-layer revision  0x14   0x14   Set in the RTL of each release
+11:8   Metal revision      0      1      Set by a metal-only ECO, 1 for the first, up
+                                         to 15
+31:12  .                   0      0      Zero
+=====  ==================  =====  =====  ==============================================
 
-A read in 1.4 returns 0x0000_0014. A build laid out from the RTL reads 0 in
-the metal revision, and each metal-only ECO that changes the design's
-function raises it by one.
+A read returns 0x0000_0014 in 1.4 and 0x0000_0114 in 1.4.1. A build laid
+out from the RTL reads 0 in the metal revision, and each metal-only ECO
+that changes the design's function raises it by one. Release 1.4.1 is the
+first such ECO. It adds ``STATUS.INVALID`` (section 5) and keeps the base
+layers of 1.4, and so its all-layer revision.
 
 ``REVISION`` is an APB-domain register. A read completes without wait
 states, whatever the core's state, so it can be made while the core is in

@@ -2279,3 +2279,248 @@ It must win its delay back by rewiring, for example by moving side loads
 of a critical net onto a spare buffer, or it needs base layers. The reset
 pin's path to ``s_axis_tready``, the least path of 1.3, has 77 ps in 1.4
 after the reset tap stage of section 14.5.
+
+15 Release 1.4.1: non-finite input flag
+=======================================
+
+From release 1.4.1 the top flags an infinity or a NaN in B with a new
+``STATUS`` bit, ``INVALID``, and ``REVISION`` reads 0x0000_0114. Release
+1.4.1 is the first metal-only ECO. It is made on the routed 1.4 top from
+the top's spare cells (section 14.3), every base layer of 1.4 is kept, and
+the 1.4 slice is used as built. The interface specification gives the new
+bit in its sections 3 and 5 and the revision in its section 13.
+
+15.1 The INVALID flag
+---------------------
+
+``INVALID`` is bit 10 of ``STATUS`` (0x020, core domain). It is set when
+the core takes a B beat whose d_i has an exponent field of all ones (beat
+bits 30:23), or whose e_i has one (beat bits 62:55) for i below n - 1.
+e_(n-1) is ignored and taken as zero, as in 1.4, so it never sets the flag.
+The first input beat of the next problem clears ``INVALID``, in the same
+cycle as ``FRAME_ERR``, and a core reset clears it.
+
+The flag reports the input and changes nothing else. The results of such a
+problem stay undefined, and the problem runs and ends as in 1.4, with
+``DONE``, or with ``LIMIT`` when the sweep limit ends it. ``INVALID`` is no
+interrupt source. The five sources, the layout of ``IRQ_ENABLE`` and
+``IRQ_PENDING`` and the behaviour of ``apb_irq`` are those of 1.4 (section
+11). Every other register, bit, access rule, port, mode and cycle count is
+as in 1.4.
+
+15.2 Metal revision 1
+---------------------
+
+``REVISION`` reads 0x0000_0114 in 1.4.1. The all-layer revision stays
+0x14, because no base layer changes, and the metal revision is 1. Register
+bit 8 is taken from the ``H`` pin of the tie-high cell
+``u_apb_regs.u_metal_revision.u_metal0_hi``, and the output of
+``u_metal0_lo`` is left open. Bits 9 to 11 stay on their tie-low cells.
+
+The revision change is made first and alone, as a stage of its own
+(section 15.4), before any spare is touched. Its result is judged on its
+own by the sign-off's ``[frozen]`` comparison with the 1.4 top, with the
+base layers and every layer from V3 and M4 up held. This tests the claim of
+section 14.2 that setting a bit changes the pin stub alone, on M1 to M3
+near the pair. The fix of section 15.3 is then made on that result.
+
+15.3 The change on the spares
+-----------------------------
+
+The fix takes 24 spare cells from 8 of the top's 49 clusters, as the
+following table lists. The place is the cluster's position in the top's
+coordinates, in um and rounded to 1 um. The flops of the B word register
+``u_axis_rx.bd_data_q`` have a QN output only, so the gates take the
+complements of the exponent bits.
+
+==============  =======  ===============================  ==============================================
+Cluster         Place    Cells used                       Function
+==============  =======  ===============================  ==============================================
+``spare_c015``  32, 32   ``nor2_0``, ``nor2_1``,          e exponent bits 55, 57, 60 and 62 all ones
+                         ``nand2_0``
+``spare_c001``  50, 14   ``nor2_0``, ``nor2_1``,          e exponent bits 56, 58, 59 and 61 all ones,
+                         ``nand2_0``, ``or2``             and the e exponent not all ones
+``spare_c016``  67, 32   ``nor2_0``, ``nor2_1``,          d exponent bits 24, 25, 26 and 28 all ones
+                         ``nand2_0``
+``spare_c002``  86, 14   ``nor2_0``, ``nor2_1``,          d exponent bits 23, 27, 29 and 30 all ones,
+                         ``nand2_0``, ``or2``, ``and2``   the d exponent not all ones, and the finite
+                                                          term (neither exponent all ones)
+``spare_c004``  157, 14  ``buf``                          Repeater for the finite term
+``spare_c006``  229, 15  ``buf``                          Repeater for the finite term
+``spare_c008``  301, 15  ``or2``                          Set term, low while the B word register holds
+                                                          a word with a non-finite exponent
+``spare_c009``  337, 14  ``nand2_0``, ``and2``, ``sdf``,  Flag register with its hold and clear, and its
+                         ``inv_0``, ``inv_1``, ``ao21``   read into bit 10 of the read data
+==============  =======  ===============================  ==============================================
+
+The four clusters at the west end lie beside ``bd_data_q``. The two
+buffers carry the finite term about 250 um east to the set gate and the
+flag register, which stand beside ``u_core_regs.resp_rdata_q[10]``, the
+read data register of bit 10. The set gate ORs the finite term with the QN
+output of ``u_axis_rx.bd_valid_q``, so it is low only while a valid B word
+holds a non-finite exponent.
+
+The flag register is the spare flop ``spare_c009_sdf`` (``SDFHx1``). Its
+next state is the flag ORed with the set term and ANDed with the existing
+net ``_28115_``. That net is low on ``take`` or while the core is in reset,
+and it is the clear term of ``FRAME_ERR``, so the flag is cleared
+synchronously and together with ``FRAME_ERR``. The flop's clock is the
+``core_clk`` leaf net of ``resp_rdata_q[10]``
+(``clknet_leaf_114__08164_``), which gains one sink. Unlike an unused spare
+(section 14.4), the flop is a clock sink and a scan flop. It takes the scan
+enable of ``resp_rdata_q[10]`` (``net6781``) and the scan data that fed
+that flop (``net19688``, from a hold cell), and its QN output now drives
+the ``SI`` pin of ``resp_rdata_q[10]``. It is stitched just ahead of
+``resp_rdata_q[10]``, so that chain is one flop longer and has one more
+inversion.
+
+The flag reaches the read data through the spare ``ao21``. Its inputs are
+the flag (QN through ``inv_0``), the STATUS read select (``inv_1`` on
+``_10672_``, which is high unless ``STATUS`` is read), and ``_10727_``, bit
+10 of the read multiplexer of the registers from ``SWEEPS`` to ``CYCLES``.
+Its output takes the place of ``_10727_`` at pin ``A1`` of the AO32
+``_31634_``, the D logic of ``resp_rdata_q[10]``. A read of ``STATUS``
+returns the flag in bit 10, a read of any other register returns what 1.4
+returns, and the path of that bit gains one gate.
+
+Every pin of the change is a row of the committed pin list
+``flow/ulithi_svd_metal/eco.tsv``, which gives the pin's instance and the
+net that it joins. An input of a used cluster that the list leaves out
+stays on the cluster's tie net, and every output that it leaves out stays
+open. No cell is added, moved, resized or removed.
+
+15.4 Layers and routing
+-----------------------
+
+The change may use M1 to M4 and the vias V1 to V3. Every layer from V4
+and M5 up, Pad included, and every base layer is held to the 1.4 top. Each
+net that the change touches loses its wire and is routed again, on M2 to
+M4 at most, with its pins on M1. These are the nets that the pin list names
+and the tie nets from which the used spares are taken. A net left without a
+pin is removed.
+
+Every other net is held as it is. The router's incremental mode moves the
+wires of neighbouring nets to make way, and a trial showed that marking
+them dont-touch does not stop it: two nets beside the new finite term
+moved, one of them by a V4 via and its M5 segment. Each stage therefore
+routes a copy of the rewired design in which every other net's wires are
+FIXED, so that the router routes the changed nets alone and around them,
+and then takes that copy, with those wires back to ROUTED, as its result.
+The stage then compares its DEF with that of the stage before, net by net,
+and stops unless every net that differs is one that it routed, and every
+routed net lies on the allowed layers. The comparison is seen to reject a
+copy in which a held net moved by one database unit and a copy in which a
+changed net reaches M5. The layer bound of the changed nets is set through
+a hook of the layout tool's own, which the comparison checks.
+
+The change is made by the scripts of ``flow/ulithi_svd_metal/`` in two
+scripted stages on a copy of the 1.4 top's final database, as the
+following table lists.
+
+==========  ===================================  ==============  =======================
+Stage       Rows of the pin list                 Nets routed on  Layers it may change
+==========  ===================================  ==============  =======================
+revision    Metal revision bit 0 (section 15.2)  M2 and M3       M1, V1, M2, V2, M3
+invalid     The flag (section 15.3)              M2 to M4        M1, V1, M2, V2, M3, V3,
+                                                                 M4
+==========  ===================================  ==============  =======================
+
+The stock flow's fill stage, its final report and the GDS follow. The fill
+adds no metal on this platform, and the filler cells of 1.4 stay. Each
+stage writes every pin that it moved with its net before and after, and
+the nets that it routed again. It stops on a violation that the router
+leaves, on an unrouted net, on any change in the cell count and on a
+failed comparison.
+
+The kit has no antenna rules, so the antenna check of sign-off has nothing
+to judge, as in 1.4. The longest new wires are the three legs of the
+finite term, each some 70 um on M2 to M4 into one gate input. Sign-off's
+DRC deck runs on sampled windows of the top, which need not include the
+windows of the changed nets, so the router's own check is the only one
+sure to see every changed wire.
+
+15.5 RTL and equivalence
+------------------------
+
+The 1.4.1 sources are the 1.4 sources with one more patch
+(``eco/ulithi_svd_metal.patch``), which the build applies to a copy. The
+patch builds the flag as the gates do, as the following table lists.
+
+==================  ===========================================================
+Module or file      Change
+==================  ===========================================================
+``axis_rx``         New output ``nonfinite``, high when ``bd_valid_q`` is high
+                    and ``bd_data_q`` holds all ones in bits 30:23 or 62:55
+``core_regs``       New input ``nonfinite`` and register ``invalid_q``, cleared
+                    by a core reset and by ``take``, and set otherwise by
+                    ``nonfinite``, as ``frame_err_q`` is by ``frame_err``.
+                    ``STATUS`` bit 10 reads ``invalid_q``
+``ulithi_svd``      ``nonfinite`` wired from ``axis_rx`` to ``core_regs``
+``metal_revision``  Bit 0 from ``u_metal0_hi``, with ``u_metal0_lo`` open
+Bench               ``REVISION`` expected to read 0x0000_0114, and the tests
+                    of ``INVALID`` in a new file, run at the end of
+                    ``+test=special`` and alone as ``+test=invalid``
+==================  ===========================================================
+
+``bd_data_q`` is the B word register of section 5.2, in which e_(n-1) is
+already zero, so the term needs no row count.
+
+The tests of ``INVALID`` build their own problems in the bench (n of 3 to
+8). They cover an infinity or a NaN in d and in e of the first, a middle
+and the last beats, e_(n-1) left unflagged for infinities and NaNs, the
+largest finite value and subnormals left unflagged, exponents of all ones
+in U and V entries left unflagged, the clear by the next problem's first
+beat (and not by its commit), a core reset with the core idle and in
+mid-problem, a misplaced and a missing ``tlast`` together with
+``FRAME_ERR``, ``bist_mode`` high (the commit refused and no beat taken)
+and no interrupt from the flag. The results of a flagged problem are not
+compared, only its length, its ``tlast`` and its ``STATUS``. The model
+computes the flag. The design check of sign-off allows 12 bench runs, so
+the tests run at the end of ``+test=special``. Two faults of the sign-off
+must fail the bench: the patch without its set term, so that ``INVALID``
+is never set, and bit 0 back on ``u_metal0_lo``.
+
+The layout's netlist holds ``invalid_q`` in the spare flop
+``spare_c009_sdf``, whose name the RTL does not have, and its logic comes
+from no synthesis. The equivalence checker found no relation between that
+netlist and the RTL, with the hints of a synthesis of the 1.4.1 RTL, with
+those of 1.4 and with none. The proof therefore goes through a synthesis
+of the 1.4.1 RTL made for it alone: the RTL is proved equal to that
+netlist with its own hints, and that netlist to the layout's netlist,
+register for register, where the checker pairs the spare flop with
+``invalid_q`` by its behaviour. Both proofs must pass. The proof holds
+``scan_en`` low, as every proof of the project does, so the new stitch is
+shown by the scan shift simulation instead, in which the chain through
+``resp_rdata_q[10]`` holds 323 flops, 322 in 1.4, and now inverts.
+
+15.6 Targets
+------------
+
+The 1.4.1 top has a sign-off configuration of its own, which includes the
+locked limits unchanged. The period of ``core_clk`` is 1.000 ns in the func
+and mbist constraints, which are those of 1.4. Its ``[frozen]`` section
+starts from the 1.4 top's final layout. It keeps the base layers, the pins,
+the pin order and the outline, and holds every layer that the change does
+not use. The targets are those of 1.4, as the following table lists.
+
+================================================  ==============
+Target                                            Top
+================================================  ==============
+``core_clk`` period at SS                         1.000 ns
+Longest step interval in the top bench            42 cycles
+Workload problem time (bench cycles x period)     187,841 ns
+Power at the workload, TT, spares included        140 mW
+================================================  ==============
+
+Each bound is a maximum. Every 1.0 target also holds at the 1.4.1 top, as
+in 1.4 (section 14.7). The slice keeps its 1.4 layout and sign-off.
+
+The spare targets of section 14.4 were met by the 1.4 placement, and a fix
+uses spares up. After 1.4.1, 564 of the top's 588 spare gates and flops
+(tie cells aside) are unused, in 41 complete clusters. The farthest
+register from a complete cluster is 34.36 um away
+(``u_axis_rx.in_data[16]``), and 20 registers lie beyond 30 um, all near
+the input stream (run 40). The spare check of 1.4.1 judges that the used
+spares are wired as the pin list gives, that every other spare is still
+tied and open, and the revision pairs, and it reports the spares left by
+type and this reach without judging them.
