@@ -124,6 +124,24 @@ ulithi_svd_irq,setup_slack_ns,0.076284
 ulithi_svd_irq,synth_cells,27756
 ulithi_svd_irq,timed_endpoints,56081
 ulithi_svd_irq,wire_length_um,302749
+ulithi_svd_metal,bench_bist_cycles,2360
+ulithi_svd_metal,bench_cycles,183597
+ulithi_svd_metal,bench_step_cycles,42
+ulithi_svd_metal,bench_sweeps,102
+ulithi_svd_metal,cell_area_um2,6638.84
+ulithi_svd_metal,core_area_um2,81336.7
+ulithi_svd_metal,die_area_um2,90276.7
+ulithi_svd_metal,excepted_endpoints,530
+ulithi_svd_metal,exceptions,14
+ulithi_svd_metal,hold_slack_ns,0.013095
+ulithi_svd_metal,max_delays_ns,2.176
+ulithi_svd_metal,period_ns,1
+ulithi_svd_metal,power_mw,128.255
+ulithi_svd_metal,setup_slack_ns,0.017925
+ulithi_svd_metal,synth_cells,47155
+ulithi_svd_metal,timed_endpoints,56096
+ulithi_svd_metal,wire_length_um,316673
+ulithi_svd_metal,workload_time_ns,183597
 ulithi_svd_spare,bench_bist_cycles,2360
 ulithi_svd_spare,bench_cycles,183597
 ulithi_svd_spare,bench_step_cycles,42
