@@ -59,3 +59,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 38_release_1_4_signed_off,2026-12-24,ulithi_svd_spare,signoff,0.018,0.000,0.013,,0,6639,28285,25f4963,make signoff from a fresh clone: SIGNOFF PASS (32); checks-spare and flat-timing-spare pass (flat setup +0.018 ns; hops +0.555 ns); 104 endpoints within 50 ps; 637 spares (1.35%)
 39_tie_cell_estimate,2026-12-24,ulithi_svd_spare,synth,,,,,,4700,28294,c7e7ca4,synthesis estimate missed by 60 ps on test_mode into u_apb_rst_sync; the same RTL with the tie cells replaced by a constant met with 6 ps (28057 cells; area 4649.2)
 40_release_1_4_1_eco,2026-12-24,ulithi_svd_metal,signoff,0.018,0.000,0.013,,0,6639,47155,3d9506c,working build: revision stage then 24 spares in 8 clusters; dont-touch let the router move a V4 via so every other net FIXED; only 55 listed nets changed on M1 to M4; equivalence through a synthesis of the 1.4.1 RTL (both EQUIVALENT); SIGNOFF PASS (31; record written); 128.25 mW
+41_release_1_4_1_signed_off,2026-12-24,svd_slice_spare,signoff,0.072,0.000,0.013,,0,2010,11011,8b4377e,make signoff from a fresh clone (85.9 min): every step passed; 1.0 to 1.4 GDS as released; SIGNOFF PASS (31)
+41_release_1_4_1_signed_off,2026-12-24,ulithi_svd_metal,signoff,0.018,0.000,0.013,,0,6639,47155,8b4377e,make signoff from a fresh clone: revision stage frozen PASS; only listed nets changed; both equivalence proofs EQUIVALENT; SIGNOFF PASS (32; record 20 of 20); checks-metal and flat-timing-metal pass; GDS 913cd059 as run 40; make handoff with nothing copied in

@@ -17,6 +17,21 @@ outline and pins. Release 1.3 is the same engine at 1 GHz, a drop-in for
 1.2 with the same outline, pins and cycle counts. Release 1.4 is the 1 GHz
 engine made ready for metal-only ECOs: spare cells in both levels and a
 `REVISION` register whose metal field a change of metal alone can set.
+Release 1.4.1 is the first such ECO: on the routed 1.4 top, 24 spare cells
+wired by metal up to M4 flag infinities and NaNs in B with
+`STATUS.INVALID`, and `REVISION` reads metal revision 1.
+
+The releases are the following commits; each section below says which run
+signed it off.
+
+| Release | Commit | Tag | Signed off by | What it is |
+| --- | --- | --- | --- | --- |
+| 1.0 | 315283b | `v1.0` | run 22 (d7125e5) | The block at 850 MHz |
+| 1.1 | d00484c | `v1.1` | run 28 (8c0583d) | `apb_irq`, an ECO on the 1.0 top |
+| 1.2 | 4c460d5 | none | run 31 | Register file clock gating |
+| 1.3 | 264cd1c | none | run 35 | The 1 GHz grade |
+| 1.4 | 25f4963 | none | run 38 | Spare cells and `REVISION` |
+| 1.4.1 | 8b4377e | none | run 41 | `STATUS.INVALID` by metal alone on the 1.4 top |
 
 ![Ulithi-SVD top, routed](doc/img/ulithi_svd.png)
 
@@ -34,7 +49,8 @@ routed 1.2 top and slice of run 30, and `doc/img/ulithi_svd_fast.png` and
 floorplan. `doc/img/ulithi_svd_spare.png` and `doc/img/svd_slice_spare.png`
 show the 1.4 top and slice of run 37, the layout that run 38 signed off,
 with each level's spare clusters and, at the top, the revision tie pairs
-marked (pink).
+marked (pink). `doc/img/ulithi_svd_metal.png` shows the 1.4.1 top of run
+40 with the 24 spares that its fix used marked apart (yellow).
 
 ## Targets
 
@@ -117,8 +133,25 @@ released, both 1.4 netlists were proved equal to the 1.4 RTL, the
 floorplan check passed both 1.4 levels, SIGNOFF PASS on the 1.4 slice (31
 checks) and the 1.4 top (32), and every own check of 1.4, the
 spare check included, and its flat timing passed. `signoff/pending` is
-empty. The whole sign-off of every release, `make signoff-all`, last ran
-for 1.0 to 1.3 as run 35 at commit 264cd1c; it was not run with 1.4.
+empty.
+
+Release 1.4.1 is signed off too. From a fresh clone with an empty
+`build/`, `make signoff` of commit 8b4377e ended with every step
+passing (run 41, 85.9 minutes): the 1.0 to 1.4 GDS came out byte for byte
+as released (1.4's slice 967d5447 and top 869addd5 added to the list), the
+revision stage alone passed `frozen` with the base layers and every layer
+from V3 and M4 up held, the 1.4.1 top was made from the 1.4 top's final
+database with only its listed nets changed, both the 1.4 slice and the
+1.4.1 top were proved equal to their RTL, SIGNOFF PASS on the 1.4 slice
+(31 checks) and the 1.4.1 top (32, `frozen` with every layer from V4 up
+held among them), and every own check of 1.4.1, the spare check against
+the pin list included, and its flat timing passed. `signoff/pending` is
+empty. The 1.4.1 top's GDS (913cd059, first eight hex digits of SHA-256)
+equals the working build's of run 40, and `make handoff` in the same
+clone wrote every release's views, 1.4.1's with its ECO record, with
+nothing copied in. The whole sign-off of every release, `make signoff-all`, last ran
+for 1.0 to 1.3 as run 35 at commit 264cd1c; it was not run with 1.4 or
+1.4.1.
 
 ## Release 1.0
 
@@ -416,9 +449,99 @@ at FF at both levels (13 ps). The reset pin's path to `s_axis_tready`,
 more than these paths have, so a metal fix there must rewire rather than
 add a gate (block specification, section 14.8).
 
+## Release 1.4.1
+
+Release 1.4.1 is commit 8b4377e, with no tag kept, signed off as a whole
+by run 41 (`make signoff` from a fresh clone, every step passing); later
+commits change only documents, run records and CI.
+
+Release 1.4.1 is the first metal-only ECO, made on the routed 1.4 top
+(block specification, section 15). `STATUS.INVALID` (bit 10) is set when a
+B beat that the core takes holds an exponent of all ones in d_i, or in e_i
+for i < n-1, and is cleared by the next problem's first beat and by a core
+reset; the results stay undefined, the problem runs and ends as in 1.4, and
+the flag is no interrupt source. `REVISION` reads 0x0000_0114. Every other
+register, port, mode and cycle count stays, and the 1.4 slice is used as
+built.
+
+* The RTL change is one patch, `eco/ulithi_svd_metal.patch`, on a copy of
+  the 1.4 sources in `build/metal/src/` (`make metal-sources`): the flag in
+  `axis_rx` and `core_regs` as the gates build it, `metal_revision` bit 0
+  from its tie-high cell, and the bench file
+  `ulithi_svd_invalid_tests.svh`, run at the end of `+test=special`.
+  Sign-off faults that leave out the set term or put bit 0 back must fail
+  the bench, and do.
+* The layout change is a committed pin list, `flow/ulithi_svd_metal/eco.tsv`:
+  24 spares of 8 clusters (NOR2 and NAND2 trees on the exponent bits beside
+  `bd_data_q`, two buffers carrying the finite term 250 um along the row,
+  the set gate, the flag register on the spare scan flop, and the read into
+  bit 10), each pin with its net. Two scripted stages on a copy of the 1.4
+  top's final database, which must carry the released GDS, apply it: the
+  revision bit alone (`make check-revision-metal` judges its held layers),
+  then the fix (`make eco-top-metal`). Each routes its changed nets in a
+  copy where every other net is FIXED and fails unless only those nets
+  changed, on its own layers. Fill, the final report and the GDS of the
+  stock flow follow (`make gds-top-metal`). No cell is added, moved,
+  resized or removed.
+* `signoff/ulithi_svd_metal.toml` includes the locked limits unchanged,
+  holds the base layers, pins, pin order, outline and every layer from V4
+  up to the 1.4 top under `[frozen]`, and sets the goals of 1.4.
+* `make equiv-top-metal` proves the layout's netlist equal to the 1.4.1 RTL
+  through a synthesis of that RTL (`tools/README.rst`, section 4).
+  `make checks-metal` runs the own checks, with the scan check and the
+  spare check taking the pin list, and `make flat-timing-metal` the flat
+  timing. `make eco-record-metal` writes the ECO record.
+* `make handoff` writes the 1.4.1 top's views, its spare map and the ECO
+  record into `build/handoff/release_1.4.1/` (`doc/integration.rst`,
+  section 15).
+
+The 1.4.1 targets against run 41 are given in the following table, with
+the 1.4 top (run 38) beside them; `runs/40_release_1_4_1_eco.rst` and
+`runs/41_release_1_4_1_signed_off.rst` have the before-and-after tables.
+
+| Target | Limit | Top 1.4.1 | Top 1.4 | Source |
+| --- | --- | --- | --- | --- |
+| Period at SS | <= 1.000 ns | 1.000 ns | 1.000 ns | sign-off goals, run 41 |
+| Setup at SS / FF, func and mbist | slack >= 0 | +0.018 / +0.238 ns | +0.018 / +0.239 ns | sign-off, run 41 |
+| Setup at SS / FF, shift | slack >= 0 | +3.677 / +4.037 ns | +3.678 / +4.037 ns | sign-off, run 41 |
+| Hold at SS / FF, every mode | slack >= 0 | +0.031 / +0.013 ns | +0.031 / +0.013 ns | sign-off, run 41 |
+| Endpoints within 50 ps of the worst setup, SS | report | 104 | 104 | `make report-classes-metal`, run 40 |
+| Step interval | <= 42 cycles | 42 | 42 | sign-off goals, run 41 |
+| Workload problem time | <= 187,841 ns | 183,597 ns | 183,597 ns | sign-off goals, run 41 |
+| Power at the workload, 1 GHz | <= 140 mW | 128.25 mW | 128.25 mW | sign-off goals, run 41 |
+| Static IR drop VDD / VSS | 2.0% | 0.43% / 0.47% | 0.43% / 0.47% | sign-off, run 41 |
+| Base layers, pins, outline, V4 and up | as 1.4 | unchanged | . | sign-off frozen, run 41 |
+| Revision stage: base layers, V3 and up | as 1.4 | unchanged | . | `make check-revision-metal`, run 41 |
+| Nets changed from 1.4 | report | 57, on M1 to M4 and V1 to V3 | . | ECO record, run 41 |
+| Equal to the 1.4.1 RTL | proved | EQUIVALENT (two steps) | . | `make equiv-top-metal`, run 41 |
+| Scan chains | <= 400 flops, every chain shifts | 88 of 179 to 323 flops | 88 of 179 to 322 | `make checks-metal`, run 41 |
+| Spares used as listed, the rest tied and open | as the pin list | 24 used, 564 of 588 left | 588 unused | spare check, run 41 |
+| Farthest register from a complete cluster | reported | 34.36 um (20 beyond 30 um) | 18.21 um | spare check, run 41 |
+| Metal revision | 1 | 1 | 0 | spare check and bench, run 41 |
+| SLVT share | <= 28% | 13.2% | 13.2% | `make checks-metal`, run 41 |
+| BIST at 1.000 ns, 49 macros | each fault on its own macro | 2,360 cycles, pass | 2,360 cycles | `make checks-metal`, run 41 |
+| Coverage, lines / branches | 90% | 98.66% / 95.4% | 98.06% / 94.7% | sign-off, run 41 |
+| Mutants, all / control | 85% / 70% | 86.7% / 85% | 86.7% / 85% | sign-off, run 41 |
+| Flat timing, every mode | slack >= 0 | setup +0.018 ns, hold +0.013 ns at FF | same | `make flat-timing-metal`, run 41 |
+
+The change costs the top no timing: the worst setup stays on
+`u_chase.tag_dst` into `table_m` (17.9 ps, 18.1 in 1.4), the new flop has
+311.6 ps of setup at SS, and its new scan link 21.3 ps of hold at FF
+(run 40). Closed for 1.4.1: everything in the table, from one
+`make signoff` on a fresh clone. Open for 1.4.1: the reach of the spares
+left near the input stream (34.36 um), the sampled DRC windows, which need
+not include the changed nets' windows, and the items below.
+
 ## Closed and open
 
-Closed: release 1.4, with SIGNOFF PASS on both 1.4 levels, every own
+Closed: release 1.4.1, with SIGNOFF PASS on the 1.4 slice and the 1.4.1
+top, `frozen` passing on the held layers of both stages, both equivalence
+proofs, every own check and the flat timing passing, and the 1.0 to 1.4 GDS
+equal to their releases, from one `make signoff` on a fresh clone (run 41,
+commit 8b4377e); the first metal-only ECO, whose revision stage showed
+that a revision bit changes only M2 and V1 beside its pair; the hand-off
+of 1.4.1 with its ECO record, which a fresh clone builds after
+`make signoff` with nothing copied in; release 1.4, with SIGNOFF PASS on both 1.4 levels, every own
 check (the spare check included), the flat timing and both equivalence
 proofs passing, and the 1.0 to 1.3 GDS equal to their releases, from one
 `make signoff` on a fresh clone (run 38, commit 25f4963); the spare map
@@ -443,26 +566,35 @@ three `apb_clk` cycles in both specifications.
 
 Open, each with its reason:
 
-* No metal-only ECO was tried on the 1.4 layout. That setting a revision
-  bit changes only M1 to M3 beside its pair, and that a spare can be wired
-  in on metal alone, rests on the placement and on the rule of block
-  specification section 14.2 (the ECO holds every other net, and its
-  sign-off holds the base layers and M4 up under `[frozen]`), not on a
-  run. After such an ECO the spare check fails on the spares it used,
-  which then stand in `signoff/pending` with the fix as their reason.
-* The 1.4 top's least setup margin is 18.1 ps between registers (into the
-  exponent table's `table_m`), and 104 endpoints lie within 50 ps of it. A
-  spare in series costs 29 to 43 ps, so a metal fix on those paths must
-  rewire rather than add a gate (block specification, section 14.8).
+* After 1.4.1, 20 registers near the input stream lie more than 30 um from
+  a complete spare cluster (farthest 34.36 um, `u_axis_rx.in_data[16]`),
+  since the fix used the four clusters there; the spare check reports the
+  reach and no longer judges it (block specification, section 15.6).
+* The DRC deck runs on windows that sign-off samples (187 of the top's
+  935), which need not include those of the 1.4.1 change's nets; the
+  router's own check found no violation there (design review, finding 55).
+  The kit has no antenna rules, so the three 70 um legs of the finite term
+  are not judged for antennas.
+* The 1.4.1 scan chain through `resp_rdata_q[10]` is one flop longer (323)
+  and now inverts; the shift simulation shows it, but no scan patterns
+  were generated for it, as for every chain.
+* The top's least setup margin is 17.9 ps between registers in 1.4.1
+  (18.1 ps in 1.4, into the exponent table's `table_m`), and 104 endpoints
+  lie within 50 ps of it. A spare in series costs 29 to 43 ps, so a metal
+  fix on those paths must rewire rather than add a gate (block
+  specification, section 14.8).
 * The spares' distance limit serves registers. The chain hop buffers in
   the channels and the `m_axis_tdata` output buffers can lie more than
   30 um from a cluster (design review, finding 45).
-* Synthesis's own estimate of the 1.4 top reads the period missed by
-  60 ps on the path from `test_mode` through the instantiated reset bypass
-  cells, which the tie cells' presence brings about (`tools/README.rst`);
-  the layout meets the period and sign-off judges it.
-* `make signoff-all`, every release in full, was not run with 1.4; it
-  last ran for 1.0 to 1.3 as run 35 at commit 264cd1c (122.6 minutes).
+* Synthesis's own estimate of the 1.4 and 1.4.1 tops reads the period
+  missed by 60 ps on the path from `test_mode` through the instantiated
+  reset bypass cells. Run 39 showed that the tie cells cause it: the same
+  RTL with the tie cells replaced by a constant is met with 6 ps. Why the
+  estimate takes that path was not traced; the layout meets the period and
+  sign-off judges it.
+* `make signoff-all`, every release in full, was not run with 1.4 or
+  1.4.1; it last ran for 1.0 to 1.3 as run 35 at commit 264cd1c (122.6
+  minutes).
 
 * The 1.3 top's setup margin at SS is 17.6 ps (`core_rst_n` through the
   stream gate to `s_axis_tready`) and 22.4 ps between registers, the least
@@ -475,9 +607,10 @@ Open, each with its reason:
   The `bd_ram` write-order bench (`make test-units`) catches it at the
   macro's pins (917 errors on the mutated copy), but sign-off counts only
   the top's benches, so it stays a survivor there.
-* `make signoff` takes about two hours (122.6 minutes in run 35); three top
-  sign-offs side by side used up to 45 of 47 GB (run 34), and the build
-  folder holds 29 GB.
+* `make signoff` took 85.9 minutes in run 41 (68.1 in run 38, 122.6 in run
+  35, when it still signed off every release); `make signoff-all` runs
+  three top sign-offs side by side, which used up to 45 of 47 GB (run 34),
+  and the build folder holds some 30 GB.
 
 * The DRC deck checks windows that sign-off samples, not the whole die.
   Three draws at each level passed on the run 17 layout (runs 17 and 19),
@@ -520,7 +653,8 @@ Open, each with its reason:
   is written from the RTL change, not derived. The proof of the 1.1
   netlist against the patched RTL would fail if it missed one, and it
   passed.
-* Releases 1.2, 1.3 and 1.4 have no tag; each is named by its commit.
+* Releases 1.2, 1.3, 1.4 and 1.4.1 have no tag; each is named by its
+  commit in the table at the top.
 * Release 1.2 gates only the register file clocks. Run 29 found the other
   parts that a further fix could reach: the top's own registers not behind
   a gate (4.1 mW, 3,475 of them mostly holding) and the slice's (0.38 mW).
@@ -541,20 +675,21 @@ Open, each with its reason:
 
 | Document | Contents |
 | --- | --- |
-| `doc/spec.rst` | Block specification: function, units, arithmetic, cycle budgets, clocks, test, floorplan, releases 1.1 to 1.4 |
+| `doc/spec.rst` | Block specification: function, units, arithmetic, cycle budgets, clocks, test, floorplan, releases 1.1 to 1.4.1 |
 | `doc/interface.rst` | Ports, streams, APB registers, chain beats, meeting requests, resets, BIST |
-| `doc/design_review.rst` | Review findings with their fixes and covering runs, those of the 1.1 interrupt, the 1.2 clock gating, the 1.3 grade and the 1.4 spare cells included |
+| `doc/design_review.rst` | Review findings with their fixes and covering runs, those of the 1.1 interrupt, the 1.2 clock gating, the 1.3 grade, the 1.4 spare cells and the 1.4.1 metal ECO included |
 | `doc/checks.rst` | The project's own checks of targets that sign-off does not measure |
 | `runs/` | Table of runs (`runs.csv`) and a record of each run that decided something |
-| `results/` | Hand-off results: scan shift and BIST simulations, flat timing of 1.0 (generated by `make results`), of 1.3 in `release_1.3/` (`make results-fast`) and of 1.4 in `release_1.4/` (`make results-spare`, run 38) |
-| `eco/` | Release 1.1: the patch on the 1.0 sources and the list of 1.0 registers whose logic it changes; release 1.2: the patch on the 1.1 sources; release 1.3: the patch on the 1.2 sources; release 1.4: the patch on the 1.3 sources |
+| `results/` | Hand-off results: scan shift and BIST simulations, flat timing of 1.0 (generated by `make results`), of 1.3 in `release_1.3/` (`make results-fast`), of 1.4 in `release_1.4/` (`make results-spare`, run 38) and of 1.4.1 in `release_1.4.1/` (`make results-metal`, run 41); the sign-off power figures of the released 1.2, 1.3 and 1.4 levels that `make handoff` takes (`*_signoff.json`, written by `scripts/signoff_figures.py` from runs 35 and 38) |
+| `eco/` | Release 1.1: the patch on the 1.0 sources and the list of 1.0 registers whose logic it changes; release 1.2: the patch on the 1.1 sources; release 1.3: the patch on the 1.2 sources; release 1.4: the patch on the 1.3 sources; release 1.4.1: the patch on the 1.4 sources (its pin list is `flow/ulithi_svd_metal/eco.tsv`) |
 | `tests/unit/` | Unit benches of `bd_ram`'s write order and the macro wrappers' write edge, and their runner (`make test-units`) |
 | `tools/README.rst` | Tool versions and which tool runs each step |
 
 ## Building and testing
 
 The test command is `make test`. It runs the benches of both levels, of
-the 1.1 top and of both levels of 1.2, 1.3 and 1.4, on their patched sources,
+the 1.1 top, of both levels of 1.2, 1.3 and 1.4 and of the 1.4.1 top, on
+their patched sources,
 through the sign-off command, and `make test-units`: two unit benches
 (`tests/unit/`) on the 1.0 and 1.3 sources, one that watches `bd_ram`'s
 macro pins for the held write of block specification section 3.7 and one
@@ -562,54 +697,62 @@ that checks that both macro wrappers write at the clock's rising edge, and
 the same benches on three wrong copies of the 1.3 sources, which they must
 reject (`doc/checks.rst`, section 6).
 
-`make signoff` signs off the newest release, 1.4, in full and checks that
+`make signoff` signs off the newest release, 1.4.1, in full and checks that
 every earlier release still builds as released. It builds both levels of
 1.0 from RTL to GDS and hand-off views (`gds-slice`, `views-slice`,
 `gds-top`, `views-top`), the 1.1 top by its ECO on the 1.0 top
-(`gds-irq`, `views-irq`), both 1.2 and both 1.3 levels from synthesis, and
-compares the 1.0, 1.1, 1.2 and 1.3 GDS with the released checksums in
-`flow/released_gds.sha256` (`check-released`). It then builds both 1.4
-levels (`gds-slice-spare`, `views-slice-spare`, `gds-top-spare`,
-`views-top-spare`), proves both 1.4 netlists equal to the 1.4 RTL, checks
-their floorplans, runs the sign-off command on the 1.4 slice and then the
-1.4 top, and runs the project's own checks of 1.4 (`make checks-spare`:
-scan shift through every chain, four-state reset, latency, memory read
-cycle, SLVT share, BIST and the spare check) and the top's flat timing
-with its eight slices in every mode at SS and FF with extracted parasitics
-(`make flat-timing-spare`). Each step runs with its own log in
+(`gds-irq`, `views-irq`), both levels of 1.2, 1.3 and 1.4 from synthesis,
+and compares the 1.0 to 1.4 GDS with the released checksums in
+`flow/released_gds.sha256` (`check-released`). It then makes the 1.4.1 top
+from the 1.4 top's final database: the revision stage, judged alone by
+`signoff run --only frozen` (`check-revision-metal`), the fix, fill and
+GDS and the views (`gds-top-metal`, `views-top-metal`). It proves the 1.4
+slice and the 1.4.1 top equal to their RTL, checks the 1.4 floorplans,
+runs the sign-off command on the 1.4 slice and then the 1.4.1 top, and
+runs the project's own checks of 1.4.1 (`make checks-metal`: scan shift
+through every chain, four-state reset, latency, memory read cycle, SLVT
+share, BIST and the spare check against the pin list) and the top's flat
+timing with its eight slices in every mode at SS and FF with extracted
+parasitics (`make flat-timing-metal`). Each step runs with its own log in
 `build/signoff/logs/`, a failed step never stops the later ones, and the
 target fails if any step fails. It ends with a summary that names the
 commit, both verdicts and each check's result
 (`build/signoff/logs/summary.txt`). From an empty `build/` it took
-68.1 minutes on 4 layout threads and 8 sign-off jobs (run 38), of
-which the layouts of 1.0 to 1.3 took 16.3 minutes and the 1.4 top's
-sign-off 32.0.
+85.9 minutes on 4 layout threads and 8 sign-off jobs (run 41), of which
+the layouts of 1.0 to 1.4 took 22.7 minutes, the two 1.4.1 stages with
+their GDS and views 3.2 and the 1.4.1 top's sign-off 40.5.
 
 `make signoff-all` is the whole sign-off of every release: all layouts and
-released GDS, all eight equivalence proofs and four floorplan checks, the
-sign-off of all nine configurations in three lanes side by side (1.0 and
-1.1; 1.2 then 1.4; 1.3), each slice before its top, and every top's own
+released GDS, the 1.4.1 stages, all nine equivalence proofs and four
+floorplan checks, the sign-off of all ten configurations (the 1.4 slice
+first, then three lanes side by side: 1.0 and 1.1; 1.2 then the 1.4 top;
+1.3 then the 1.4.1 top), each slice before its top, and every top's own
 checks and flat timing (`make checks`, `checks-irq`, `checks-gated`,
-`checks-fast`, `checks-spare` and the matching `flat-timing*`). It last
-ran for 1.0 to 1.3, before 1.4 was added, as run 35 at commit 264cd1c
-(122.6 minutes, three top sign-offs side by side at up to 45 of 47 GB).
-With 1.4 it has not run; its lane adds the 1.4 slice and top sign-offs
-(5.2 and 32.0 minutes in run 38) after the 1.2 lane.
+`checks-fast`, `checks-spare`, `checks-metal` and the matching
+`flat-timing*`). It last ran for 1.0 to 1.3, before 1.4 was added, as run
+35 at commit 264cd1c (122.6 minutes, three top sign-offs side by side at up
+to 45 of 47 GB). With 1.4 and 1.4.1 it has not run.
 
 `make handoff` gathers the views for chip integration into
 `build/handoff/` with a manifest (`doc/integration.rst`, section 1), the 1.1
 top's in `build/handoff/release_1.1/` (section 11), both 1.2 levels' in
 `build/handoff/release_1.2/` (section 12), both 1.3 levels' in
 `build/handoff/release_1.3/` (section 13), both 1.4 levels' with their
-spare maps in `build/handoff/release_1.4/` (section 14), and
+spare maps in `build/handoff/release_1.4/` (section 14), the 1.4.1 top's
+with its spare map and ECO record in `build/handoff/release_1.4.1/`
+(section 15), and
 `make results RESULTS_RUN=N` writes the hand-off results into `results/`
-(`make results-fast` and `make results-spare` those of 1.3 and 1.4 into
-`results/release_1.3/` and `results/release_1.4/`).
+(`make results-fast`, `make results-spare` and `make results-metal` those
+of 1.3, 1.4 and 1.4.1 into `results/release_1.3/`, `results/release_1.4/`
+and `results/release_1.4.1/`). The typical views of the released 1.2, 1.3
+and 1.4 levels take their workload power from the committed figures of
+their release runs, and those of the 1.4 slice and 1.4.1 top from this
+checkout's `make signoff`, so a fresh clone needs nothing copied in.
 `make place-slice` and `make place-top` take each level from RTL to
 placement. Results go to `build/`, which may be a link to a cache folder; a
 stage is redone when the content of its inputs changes, not their dates.
 
-CI (`.ci/run`) checks that the 1.1, 1.2, 1.3 and 1.4 patches apply, runs the
+CI (`.ci/run`) checks that the 1.1, 1.2, 1.3, 1.4 and 1.4.1 patches apply, runs the
 benches of every release and the unit benches (`make test`),
 the slice's coverage and mutant checks, both levels to placement with the
 slice's proof and the early sign-off checks, and the project's checks on
@@ -622,13 +765,20 @@ commit 264cd1c passed in 791 s (13.2 minutes), inside the aim of 20, and
 minutes) on an otherwise idle machine. With the 1.4 patch and benches,
 `.ci/run` in a clean clone of commit 4faa0ca with an empty `HOME` passed
 18 of 18 steps in 777 s (13.0 minutes; `make test` 273 s), inside the aim
-of 20.
+of 20. With the 1.4.1 patch and bench, `.ci/run` in a clean clone of
+commit 3d9506c with an empty `HOME` passed 19 of 19 steps in 984 s (16.4
+minutes; `make test` 386 s), inside the aim of 20, while a top sign-off
+and then the release run of run 41 ran beside it, so its time is an upper
+bound.
 Both levels' GDS and views are built by `make signoff` alone.
 
 The project needs these installed tools:
 
 * `signoff`, the sign-off command, which judges both levels, the 1.1
-  top and both levels of 1.2, 1.3 and 1.4 (`signoff/svd_slice.toml`,
+  top, both levels of 1.2, 1.3 and 1.4 and the 1.4.1 top
+  (`signoff/ulithi_svd_metal.toml`, with
+  `signoff/ulithi_svd_metal_revision.toml` for its revision stage;
+  `signoff/svd_slice.toml`,
   `signoff/ulithi_svd.toml`, `signoff/ulithi_svd_irq.toml`,
   `signoff/svd_slice_gated.toml`, `signoff/ulithi_svd_gated.toml`,
   `signoff/svd_slice_fast.toml`, `signoff/ulithi_svd_fast.toml`,
@@ -639,4 +789,4 @@ The project needs these installed tools:
 * The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`. Only `tools/` names them.
 * Python 3 with NumPy for the model (`model/`), and `patch`, which applies
-  the 1.1, 1.2, 1.3 and 1.4 patches.
+  the 1.1, 1.2, 1.3, 1.4 and 1.4.1 patches.
