@@ -44,7 +44,7 @@ and ``frozen`` of the 1.4.1 sign-off passed its 16 items (base layers,
 pins, pin order, outline, and V4 to V9, M5 to M9 and Pad unchanged). Each
 stage routed in about two seconds with no violation.
 
-*Equivalence.* The eqcheck job of 1.4 found no relation between the 1.4.1
+*Equivalence.* The equivalence job of 1.4 found no relation between the 1.4.1
 netlist and its RTL (``INCONCLUSIVE``, exit 2): with the hints of a
 synthesis of the 1.4.1 RTL after 8 minutes (``ladder: budget-exhausted``),
 with no hints after 5, and with the 1.4 hints it had not ended after 7.
