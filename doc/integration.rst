@@ -349,6 +349,13 @@ falls. Each domain sees the other's reset state through a two-flop
 synchronizer in ``cfg_cdc``. In scan test the reset synchronizers pass the
 pins straight through (section 7).
 
+Each pin must be held low with its clock running, ``core_rst_n`` at five or
+more consecutive rising edges of ``core_clk`` and ``apb_rst_n`` at two or
+more of ``apb_clk`` (Ulithi-SVD interface specification, section 10). A
+shorter core reset lets the streams reopen with the old state before the
+core logic enters reset, and a shorter APB reset can lose the write of an
+access that is decided just after the release.
+
 Each reset can be asserted alone. The following table gives what the ports
 show (Ulithi-SVD interface specification, section 9, Meeting requests, and
 section 10, Resets, and Ulithi-SVD block specification, sections 5.6 to
@@ -365,15 +372,21 @@ Problem in progress             Abandoned. The chain, LOAD queue, output FIFO,  
                                 slice
 APB-domain registers (``ID``,   Keep their values and are read and written          Return to their reset values
 ``M`` to ``INJECT1``)           normally
-Core registers (``CTRL``,       Every access ends at once with ``apb_pslverr``      Keep their values, but for
-``STATUS`` to ``CYCLES``)       and has no effect. ``STATUS``, ``SWEEPS``,          ``STATUS.COMMIT_PENDING``, which the cancelled
-                                ``STEP_MAX``, ``ECC_COUNT``, ``CYCLES`` and the     commit clears
-                                BIST results return to zero
-APB transfer during the reset   A core register access ends with                    ``apb_pready`` stays low until the reset is
-                                ``apb_pslverr``. An APB-domain access completes     released
-                                normally
-First access after the reset    Either ``apb_pslverr`` with no effect or a normal   Completes normally, after wait states
-                                completion, never a partial effect
+Core registers (``CTRL``,       ``STATUS``, ``SWEEPS``, ``STEP_MAX``,               Keep their values, but for
+``STATUS`` to ``CYCLES``)       ``ECC_COUNT``, ``CYCLES`` and the BIST results      ``STATUS.COMMIT_PENDING``, which the cancelled
+                                return to zero                                      commit clears
+APB transfer during the reset   A core register access whose request reaches the    ``apb_pready`` is low from the third ``apb_clk``
+                                core while the core is in reset ends with           rising edge after ``apb_rst_n`` falls until the
+                                ``apb_pslverr`` and has no effect. One in flight    reset has been released. A transfer that
+                                when the reset begins either ends so, or            completes at or before that edge completes as
+                                completes normally, and its command then ran        without the reset, and the reset then clears what
+                                before the reset, which clears it, or after it.     it wrote
+                                An APB-domain access completes normally
+Access just after the reset     A core register access whose setup cycle ends at    The first access completes normally, with two
+                                one of the first three ``apb_clk`` rising edges     more wait states than outside a reset
+                                after ``core_rst_n`` rises either ends with
+                                ``apb_pslverr`` and has no effect or completes
+                                normally, never with a partial effect
 ``bist_done``, ``bist_fail``    BIST is abandoned and its results cleared, so       Low during the reset, and show the BIST state
                                 both pins fall                                      again within three ``apb_clk`` cycles after it
 ==============================  ==================================================  ==================================================

@@ -123,10 +123,13 @@ It stops sending rows while its 32-word output FIFO has no free credit.
 The APB port is an APB3 slave with 32-bit registers at word addresses.
 Registers marked *core* live in the core_clk domain and are reached through
 a request and acknowledge handshake, so each access to them takes wait
-states. An access to a *core* register while the core is in reset ends with
-``apb_pslverr`` and has no effect. A write with a value outside a register's
-range, a write to a read-only register and an access to an unmapped address
-end with ``apb_pslverr`` and have no effect.
+states. An access to a *core* register whose request reaches the core while
+the core is in reset ends with ``apb_pslverr`` and has no effect. An access
+in flight when a core reset begins either ends so, or completes normally,
+and its command then ran before the reset, which clears it, or after it.
+A write with a value outside a register's range, a write to a read-only
+register and an access to an unmapped address end with ``apb_pslverr`` and
+have no effect.
 
 ======  ==================  ======  ======  ============  ====================================================
 Offset  Name                Access  Domain  Reset         Contents
@@ -140,7 +143,8 @@ Offset  Name                Access  Domain  Reset         Contents
 0x018   ``INJECT0``         RW      apb     0             ECC error injection, first slot
 0x01C   ``INJECT1``         RW      apb     0             ECC error injection, second slot
 0x020   ``STATUS``          RO      core    0             Problem and BIST state
-0x024   ``SWEEPS``          RO      core    0             Sweeps of the last problem
+0x024   ``SWEEPS``          RO      core    0             Sweeps of the last problem, or of the running
+                                                          problem once its chase has started
 0x028   ``STEP_MAX``        RO      core    0             Longest step interval of the last problem, cycles
 0x02C   ``ECC_COUNT``       RO      core    0             Corrected count in 15:0, uncorrectable in 31:16
 0x030   ``BIST_RESULT0``    RO      core    0             Fail bits of macros 0 to 31
@@ -174,7 +178,8 @@ Bit  Name                Meaning
 0    ``BUSY``            A problem is being received, solved or returned
 1    ``COMMIT_PENDING``  A commit waits for its problem's first beat
 2    ``DONE``            The last problem has been returned completely
-3    ``LIMIT``           The sweep limit ended the last problem before convergence
+3    ``LIMIT``           The sweep limit ended the last problem before convergence. Set when
+                         the chase ends, before the result has left ``m_axis``
 4    ``UNCORR``          An uncorrectable ECC error was counted during the last problem
 5    ``FRAME_ERR``       The last problem's input had a misplaced or missing tlast
 6    ``BIST_BUSY``       BIST is running
@@ -214,8 +219,9 @@ are: 0 bank 0 U rows 0 to 7, 1 bank 0 U rows 8 to 15, 2 bank 0 V rows 0 to 7,
 The core sends an ECC beat after each problem's last output row and on
 ``CTRL.ECC_POLL``. Counts are cumulative from the last core reset.
 ``STEP_MAX`` is the longest interval between the first ROT beats of two
-consecutive steps of one sweep. ``CYCLES`` counts from a problem's first
-input beat to its last output beat.
+consecutive steps of one sweep. ``CYCLES`` counts from the ``core_clk`` edge
+that takes a problem's first input beat to the one that takes its last
+output beat, the difference of the two edges' numbers.
 
 6 Slice ports
 =============
@@ -332,15 +338,24 @@ Row update whose word has a write in          The update is held, and released i
 flight (stages M to E)                        the forward serves it
 READ fill slots                               Empty at the head, filled only by the row's owner
 Output FIFO full                              READ and singular-value DATA beats wait for a credit; nothing is lost
-APB access to a core register during a        ``apb_pslverr``, no effect
-core reset
-APB access in the first cycle after a core    Either ``apb_pslverr`` with no effect or a normal completion, as the
-reset ends                                    core's reset synchronizer releases; never a partial effect
-APB access during an APB reset                ``apb_pready`` stays low until the reset has been released
-APB access in the first cycle after an APB    Completes normally, after wait states
+APB access to a core register whose request   ``apb_pslverr``, no effect
+reaches the core while the core is in reset
+APB access to a core register in flight when  Either ``apb_pslverr`` with no effect, or a normal completion, and
+a core reset begins                           its command then ran before the reset, which clears it, or after it
+APB access to a core register whose setup     Either ``apb_pslverr`` with no effect or a normal completion, as the
+cycle ends at one of the first three          core's reset synchronizer releases; never a partial effect
+``apb_clk`` rising edges after
+``core_rst_n`` rises
+APB access during an APB reset                ``apb_pready`` is low from the third ``apb_clk`` rising edge after
+                                              ``apb_rst_n`` falls until the reset has been released. A transfer
+                                              that completes at or before that edge completes as without the
+                                              reset, and the reset then clears what it wrote
+APB access in the first cycle after an APB    Completes normally, with two more wait states than outside a reset
 reset ends
 ``CTRL.COMMIT`` and an input beat in one      The beat is accepted only if a commit was pending before that
-cycle                                         cycle
+cycle                                         cycle. A second ``CTRL.COMMIT`` that meets the first input beat of
+                                              the pending problem either ends with ``apb_pslverr`` and has no
+                                              effect or is accepted for the next problem
 BIST against function                         BIST runs only with ``bist_mode`` high, when the stream ports are
                                               idle (``s_axis_tready`` and ``m_axis_tvalid`` low)
 Single ECC error in a used entry              Corrected, counted once per decode, and written back corrected
@@ -351,7 +366,10 @@ Uncorrectable ECC error in a used entry       Counted once per decode; the row u
 10 Resets
 =========
 
-Each reset can be asserted alone. The outcome of each is the following.
+Each reset can be asserted alone. ``core_rst_n`` must be low at five or more
+consecutive rising edges of ``core_clk``, and ``apb_rst_n`` at two or more
+of ``apb_clk``, each with its clock running. A shorter pulse is not allowed.
+The outcome of each reset is the following.
 
 *Core reset alone.* The problem in progress is abandoned, the chain, the
 output FIFO and the pending commit are cleared, and BIST is abandoned with
@@ -433,13 +451,15 @@ A source bit that stays set raises no further event, so software that
 clears a pending bit while ``STATUS`` still shows the condition gets no
 second interrupt for it. The first input beat of the next problem clears
 ``DONE``, ``LIMIT``, ``UNCORR`` and ``FRAME_ERR``, and the next
-``CTRL.BIST_START`` clears ``BIST_DONE``, so each can rise again.
+``CTRL.BIST_START`` clears ``BIST_DONE``, so each can rise again. A
+misplaced tlast on that first beat therefore raises a ``FRAME_ERR`` event
+also when the previous problem left ``FRAME_ERR`` set.
 
-After power-up, and after scan test, ``core_rst_n`` must be asserted with
-``core_clk`` running for at least four ``core_clk`` cycles before
-``apb_rst_n`` is released, because until the core reset has acted its
-``STATUS`` bits hold unknown values that can arrive as events. Software
-writes 0xBC to ``IRQ_PENDING`` before it first sets ``IRQ_ENABLE``.
+After power-up, and after scan test, ``core_rst_n`` must have been low at
+five or more rising edges of ``core_clk`` (section 10) before ``apb_rst_n``
+is released, because until the core reset has acted its ``STATUS`` bits
+hold unknown values that can arrive as events. Software writes 0xBC to
+``IRQ_PENDING`` before it first sets ``IRQ_ENABLE``.
 
 Where requests meet on the interrupt registers, the outcome is the
 following.

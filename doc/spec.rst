@@ -261,9 +261,10 @@ x with exponent e = field - 127 and significand m in [1, 2), the table index
 is the parity of e and the five leading fraction bits (64 entries). Each
 entry holds an intercept A and a slope B in FP32 for the segment of
 m in [1 + j/32, 1 + (j+1)/32]. They describe the chord of
-2^(-p/2) m^(-1/2) over the segment, lowered by half its largest error, and
-are rounded from float64 to FP32. The lookup subtracts (e - p)/2 from the
-exponent fields of A and B (TA, TB) and forms TM = m. Then:
+2^(-p/2) m^(-1/2) over the segment, lowered by half its largest error, which
+lies where the curve's slope equals the chord's, and are rounded from
+float64 to FP32. The lookup subtracts (e - p)/2 from the exponent fields of
+A and B (TA, TB) and forms TM = m. Then:
 
 #. y0 = fma(TB, TM, TA)
 #. t = fma(x, y0, 0)
@@ -272,7 +273,7 @@ exponent fields of A and B (TA, TB) and forms TM = m. Then:
 
 The seed error is below 2^-14.4 and the result error below 2^-23.7 for any
 normal input. An input that is zero, infinite or NaN gives TA = TB = TM = 0,
-so y = 0.
+so y = 0 for a zero input and 0x7FC00000 for an infinite or NaN input.
 
 3.4.4 Pair scaling
 ~~~~~~~~~~~~~~~~~~
@@ -300,15 +301,16 @@ values of c and s, not the quantized ones, update B.
 
 The shift program reads d_lo, e_lo, the trailing entries a = d_(hi-1),
 b = e_(hi-1), c = d_hi, and z = e_(hi-2) (zero when hi - 2 < lo). It scales
-all six by 2^-S, S from their largest exponent field, and takes the
-Wilkinson shift mu of the trailing 2 x 2 block of B^T B. The operations run
-in this order. Arithmetic rows are single FMAs, and the others are exponent
-or table operations.
+all six by 2^-S, where S is the largest exponent field of the six inputs
+minus 127, and takes the Wilkinson shift mu of the trailing 2 x 2 block of
+B^T B. The operations run in this order. Arithmetic rows are single FMAs,
+and the others are exponent or table operations.
 
 ===  ========================================  ==========
 No.  Operation                                 Condition
 ===  ========================================  ==========
-1    S = largest exponent of the six inputs
+1    S = largest exponent field of the six
+     inputs minus 127
 2    sd = d_lo 2^-S, se = e_lo 2^-S, sa, sb,
      sc, sz likewise
 3    zz = sz x sz
@@ -1143,8 +1145,8 @@ interval, in cycles, between two consecutive V ROT beats of one sweep
 (bit 55 starts a sweep and its interval is not counted), saturating at
 65535. It is cleared when a problem takes its first beat. ``CYCLES`` is the
 number of ``core_clk`` edges from the edge that takes a problem's first
-input beat to the edge that takes its last output beat, and it is stored
-when the problem has ended.
+input beat to the edge that takes its last output beat, the difference of
+the two edges' numbers. It is stored when the problem has ended.
 
 5.4 Chain tail and output stream
 --------------------------------
@@ -1241,9 +1243,11 @@ acknowledge when the request falls. An APB reset drops the request, which
 never starts an access.
 
 While the core is in reset, its acknowledge follows the request with the
-error set, so an access that meets a core reset ends with ``apb_pslverr``
-and never waits. A request that the core saw during its reset is never
-executed after it. An access that starts while the synchronized core reset
+error set, so an access whose request reaches the core during its reset
+ends with ``apb_pslverr`` and never waits. A request that the core saw
+during its reset is never executed after it. An access in flight when a
+core reset begins therefore either ends so, or completes normally before
+or after the reset. An access that starts while the synchronized core reset
 state shows a reset is refused at once without a request.
 
 ``bist_done`` and ``bist_fail`` are registered in the APB domain. Both are
@@ -1303,9 +1307,13 @@ Reset                Outcome
                      Four cycles later the chain ends, the LOAD queue, the
                      output FIFO, the credits, the pending commit, the problem
                      status, ``ECC_COUNT``, ``STEP_MAX``, ``CYCLES`` and the
-                     BIST results are cleared with every slice. Core register
-                     accesses end with ``apb_pslverr``. The APB registers keep
-                     their values.
+                     BIST results are cleared with every slice. A core
+                     register access whose request reaches the core while the
+                     core is in reset ends with ``apb_pslverr`` and has no
+                     effect. One in flight when the reset begins either ends
+                     so, or completes normally, and its command then ran
+                     before the reset, which clears it, or after it. The APB
+                     registers keep their values.
 ``apb_rst_n``        Two cycles after the pin the APB registers return to their
                      reset values, ``apb_pready`` is held low, and the BIST pins
                      are low. The core cancels a commit that has not met its
@@ -1516,14 +1524,13 @@ APB reset clears the toggles in the core a few cycles after it clears the
 APB logic, and that change can reach the APB side after a short reset has
 ended. A two-bit settle count is therefore set to 3 by the APB reset and
 counts down to 0 after it, and arrivals are discarded while it is not 0.
-The worst case is a reset of one ``apb_clk`` cycle. The toggles are
-cleared at most 7.1 ns after the APB logic enters reset (the core's
-two-flop synchronizer and the toggle's own cycle, 4.7 ns, and up to
-1.176 ns of wire on each crossing that the constraints allow, 1.000 ns in
-release 1.3). The change
-passes the APB synchronizer within two more ``apb_clk`` cycles, so the
-last-cycle copies have taken it at least one cycle before the settle count
-reaches 0.
+The worst case is the shortest allowed reset, of two ``apb_clk`` cycles.
+The toggles are cleared at most 7.1 ns after the APB logic enters reset
+(the core's two-flop synchronizer and the toggle's own cycle, 4.7 ns, and
+up to 1.176 ns of wire on each crossing that the constraints allow,
+1.000 ns in release 1.3). The change passes the APB synchronizer within
+two more ``apb_clk`` cycles, so the last-cycle copies have taken it at
+least one cycle before the settle count reaches 0.
 
 The pending bits take, in each cycle, their old value without the bits
 that an accepted ``IRQ_PENDING`` write clears, ORed with the arrivals, so
