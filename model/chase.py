@@ -6,6 +6,7 @@
 import fp32
 import quant
 import rsqrt_table
+import smin_estimate
 from chase_programs import SHIFT, STEP, ZSTEP, parse
 
 CONSTANTS = {"ZERO": fp32.ZERO, "ONE": fp32.ONE, "HALF": fp32.HALF}
@@ -14,8 +15,10 @@ CONSTANTS = {"ZERO": fp32.ZERO, "ONE": fp32.ONE, "HALF": fp32.HALF}
 class Chase:
     """Chase engine state: B words in the bd_ram image and the sweep loop."""
 
-    def __init__(self, words, n, tol, sweep_limit):
+    def __init__(self, words, n, tol, sweep_limit, smin_test=False):
         self.n = n
+        self.smin_test = smin_test
+        self.estimate = None
         self.tol = tol & fp32.MASK
         self.sweep_limit = sweep_limit
         self.d = [fp32.flush(w & fp32.MASK) for w in words[:n]]
@@ -47,6 +50,7 @@ class Chase:
     def converge(self):
         """Zero every converged e_i; return the list of nonzero flags."""
         active = []
+        estimate = smin_estimate.Estimate(self.d[0])
         for index in range(self.n - 1):
             e = self.e[index]
             low = self.d[index]
@@ -57,9 +61,11 @@ class Chase:
             done = (fp32.field_of(e) == 0
                     or fp32.compare_le(magnitude, limit)
                     or fp32.compare_le(magnitude, self.floor))
+            estimate.step(e, high, done)
             if done:
                 self.e[index] = fp32.ZERO
             active.append(not done)
+        self.estimate = estimate
         return active
 
     # --------------------------------------------------------------------------
@@ -150,7 +156,10 @@ class Chase:
                 })
             elif kind == "ZTEST":
                 mu, p = (get(x) for x in op["src"])
-                regs[op["dst"][0]] = fp32.compare_le(mu, fp32.scale(p, -24))
+                zero = fp32.compare_le(mu, fp32.scale(p, -24))
+                if self.smin_test:
+                    zero = zero or self.estimate.zero_shift(self.tol, self.n)
+                regs[op["dst"][0]] = zero
 
     # --------------------------------------------------------------------------
     # Sweeps
@@ -198,5 +207,5 @@ class Chase:
                 "blocks": self.blocks, "history": self.history}
 
 
-def run_chase(words, n, tol, sweep_limit):
-    return Chase(words, n, tol, sweep_limit).run()
+def run_chase(words, n, tol, sweep_limit, smin_test=False):
+    return Chase(words, n, tol, sweep_limit, smin_test).run()

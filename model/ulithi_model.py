@@ -32,8 +32,9 @@ def nonfinite(b_words, n):
 # ------------------------------------------------------------------------------
 
 class Problem:
-    def __init__(self, m, n, sweep_limit, tol, inject=(0, 0)):
+    def __init__(self, m, n, sweep_limit, tol, inject=(0, 0), smin_test=False):
         self.m = m
+        self.smin_test = smin_test
         self.n = n
         self.pairs = (n + 1) // 2
         self.sweep_limit = sweep_limit
@@ -86,7 +87,7 @@ class Problem:
                     codes.extend([code_even, code_odd])
                 store[is_v].append(codes)
 
-        result = chase.run_chase(b_words, n, self.tol, self.sweep_limit)
+        result = chase.run_chase(b_words, n, self.tol, self.sweep_limit, self.smin_test)
         corrected = 0
         uncorrectable = 0
 
