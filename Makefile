@@ -269,8 +269,8 @@ early-top: $(TOP_EARLY)
 # ------------------------------------------------------------------------------
 
 # The benches of both levels, of the 1.1 top, of both levels of 1.2, 1.3
-# and 1.4 and of the 1.4.1 top, whose patched sources come first, all run,
-# and the target fails if any does
+# and 1.4 and of the 1.4.1 and 1.5 tops, whose patched sources come first,
+# all run, and the target fails if any does
 test:
 	status=0; \
 	signoff run -j $(NUM_CORES) signoff/svd_slice.toml --only lock,design,bench \
@@ -298,6 +298,9 @@ test:
 	$(MAKE) --no-print-directory metal-sources || status=1; \
 	signoff run -j $(NUM_CORES) signoff/ulithi_svd_metal.toml --only lock,design,bench \
 	    --out build/signoff/ulithi_svd_metal_bench || status=1; \
+	$(MAKE) --no-print-directory fix-sources || status=1; \
+	signoff run -j $(NUM_CORES) signoff/ulithi_svd_fix.toml --only lock,design,bench \
+	    --out build/signoff/ulithi_svd_fix_bench || status=1; \
 	$(MAKE) --no-print-directory test-units || status=1; \
 	exit $$status
 
@@ -341,16 +344,16 @@ test-units: fast-sources
 	    { echo "FAIL sram_write_edge accepts write_gate_fall"; status=1; }; \
 	exit $$status
 
-# Sign-off of the newest release, 1.4.1: the 1.4 slice and the 1.4.1 top.
-# Every earlier release's GDS, 1.4's included, is built again and compared
-# byte for byte with its released checksum. The 1.4.1 top is then made from
-# the 1.4 top's final database by its two scripted stages, the revision
-# stage judged alone on its held layers first. Both levels get their
-# equivalence proofs, floorplan check and sign-off, the slice before the top
-# that holds it, and every check of the project's own with the top's flat
-# timing. No two make steps run at once, since they share stamps. Each step
-# runs to the end with its own log, so one failure never hides a later one,
-# and the target fails if any step does.
+# Sign-off of the newest release, 1.5: the 1.4 slice and the 1.5 top. Every
+# earlier release's GDS that this checkout builds, 1.0 to 1.4, is built again
+# and compared byte for byte with its released checksum; the 1.4.1 top, a
+# metal-only change of 1.4 that 1.5 does not build on, is built at commit
+# 8b4377e. The 1.5 top is laid out from its synthesis with the 1.4 slice.
+# Both levels get their equivalence proofs, floorplan check and sign-off,
+# the slice before the top that holds it, and every check of the project's
+# own with the top's flat timing. No two make steps run at once, since they
+# share stamps. Each step runs to the end with its own log, so one failure
+# never hides a later one, and the target fails if any step does.
 SIGNOFF_LOGS  := build/signoff/logs
 SIGNOFF_JOBS  := 8
 
@@ -402,24 +405,24 @@ signoff:
 	@status=0; \
 	$(call signoff_step,layout_released,$(MAKE) --no-print-directory $(RELEASED_LAYOUTS)) \
 	$(call signoff_step,released,$(MAKE) --no-print-directory check-released) \
-	$(call signoff_step,revision_metal,$(MAKE) --no-print-directory check-revision-metal) \
-	$(call signoff_step,layout_metal,$(MAKE) --no-print-directory gds-top-metal views-top-metal) \
+	$(call signoff_step,layout_fix,$(MAKE) --no-print-directory gds-top-fix views-top-fix) \
 	$(call signoff_step,equiv_slice_spare,$(MAKE) --no-print-directory equiv-slice-spare) \
-	$(call signoff_step,equiv_top_metal,$(MAKE) --no-print-directory equiv-top-metal) \
-	$(call signoff_step,floorplan_spare,$(MAKE) --no-print-directory check-floorplan-spare) \
+	$(call signoff_step,equiv_top_fix,$(MAKE) --no-print-directory equiv-top-fix) \
+	$(call signoff_step,floorplan_fix,$(MAKE) --no-print-directory check-floorplan-fix) \
 	$(call signoff_step,svd_slice_spare,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_spare.toml --out $(SSLICE_SIGNOFF)) \
-	$(call signoff_step,ulithi_svd_metal,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_metal.toml --out $(MTOP_SIGNOFF)) \
-	$(call signoff_step,checks_metal,$(MAKE) --no-print-directory checks-metal) \
-	$(call signoff_step,flat_timing_metal,$(MAKE) --no-print-directory flat-timing-metal) \
-	$(call signoff_summary,svd_slice_spare ulithi_svd_metal,checks_metal,$(METAL_CHECKS)/flat_timing_final.txt)
+	$(call signoff_step,ulithi_svd_fix,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_fix.toml --out $(FXTOP_SIGNOFF)) \
+	$(call signoff_step,checks_fix,$(MAKE) --no-print-directory checks-fix) \
+	$(call signoff_step,flat_timing_fix,$(MAKE) --no-print-directory flat-timing-fix) \
+	$(call signoff_summary,svd_slice_spare ulithi_svd_fix,checks_fix,$(FIX_CHECKS)/flat_timing_final.txt)
 
-# Every release in full: the layouts of 1.0 to 1.4.1, the released GDS,
-# every equivalence proof and floorplan check, the sign-off of all ten
-# configurations in three lanes side by side, and every own check and flat
-# timing of each top. The 1.0 lane holds two tops, so the other lanes' checks
-# run while its second sign-off does. The 1.4 slice, whose power both later
-# tops take, is signed off before the lanes start; the 1.4 top follows the
-# 1.2 lane and the 1.4.1 top the 1.3 lane. Three top sign-offs at once took
+# Every release that this checkout builds in full: the layouts of 1.0 to 1.4
+# and 1.5, the released GDS, every equivalence proof and floorplan check, the
+# sign-off of all ten configurations in three lanes side by side, and every
+# own check and flat timing of each top. The 1.4.1 top is built and signed
+# off at commit 8b4377e. The 1.0 lane holds two tops, so the other lanes'
+# checks run while its second sign-off does. The 1.4 slice, whose power both
+# later tops take, is signed off before the lanes start; the 1.4 top follows
+# the 1.2 lane and the 1.5 top the 1.3 lane. Three top sign-offs at once took
 # 45 of the 47 GB.
 signoff-all:
 	$(call signoff_header,Sign-off of every release)
@@ -433,8 +436,7 @@ signoff-all:
 	$(call signoff_step,layout_spare,$(MAKE) --no-print-directory gds-slice-spare views-slice-spare \
 	    gds-top-spare views-top-spare) \
 	$(call signoff_step,released,$(MAKE) --no-print-directory check-released) \
-	$(call signoff_step,revision_metal,$(MAKE) --no-print-directory check-revision-metal) \
-	$(call signoff_step,layout_metal,$(MAKE) --no-print-directory gds-top-metal views-top-metal) \
+	$(call signoff_step,layout_fix,$(MAKE) --no-print-directory gds-top-fix views-top-fix) \
 	$(call signoff_step,equiv_slice,$(MAKE) --no-print-directory equiv-slice) \
 	$(call signoff_step,equiv_irq,$(MAKE) --no-print-directory equiv-irq) \
 	$(call signoff_step,equiv_slice_gated,$(MAKE) --no-print-directory equiv-slice-gated) \
@@ -443,11 +445,12 @@ signoff-all:
 	$(call signoff_step,equiv_top_fast,$(MAKE) --no-print-directory equiv-top-fast) \
 	$(call signoff_step,equiv_slice_spare,$(MAKE) --no-print-directory equiv-slice-spare) \
 	$(call signoff_step,equiv_top_spare,$(MAKE) --no-print-directory equiv-top-spare) \
-	$(call signoff_step,equiv_top_metal,$(MAKE) --no-print-directory equiv-top-metal) \
+	$(call signoff_step,equiv_top_fix,$(MAKE) --no-print-directory equiv-top-fix) \
 	$(call signoff_step,floorplan,$(MAKE) --no-print-directory check-floorplan) \
 	$(call signoff_step,floorplan_gated,$(MAKE) --no-print-directory check-floorplan-gated) \
 	$(call signoff_step,floorplan_fast,$(MAKE) --no-print-directory check-floorplan-fast) \
 	$(call signoff_step,floorplan_spare,$(MAKE) --no-print-directory check-floorplan-spare) \
+	$(call signoff_step,floorplan_fix,$(MAKE) --no-print-directory check-floorplan-fix) \
 	$(call signoff_step,svd_slice_spare,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_spare.toml --out $(SSLICE_SIGNOFF)) \
 	( status=0; \
 	  $(call signoff_step,svd_slice,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice.toml --out build/signoff/svd_slice) \
@@ -462,7 +465,7 @@ signoff-all:
 	( status=0; \
 	  $(call signoff_step,svd_slice_fast,signoff run -j $(SIGNOFF_JOBS) signoff/svd_slice_fast.toml --out $(FSLICE_SIGNOFF)) \
 	  $(call signoff_step,ulithi_svd_fast,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_fast.toml --out $(FTOP_SIGNOFF)) \
-	  $(call signoff_step,ulithi_svd_metal,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_metal.toml --out $(MTOP_SIGNOFF)) \
+	  $(call signoff_step,ulithi_svd_fix,signoff run -j $(SIGNOFF_JOBS) signoff/ulithi_svd_fix.toml --out $(FXTOP_SIGNOFF)) \
 	  exit $$status ) & lane_fast=$$!; \
 	wait $$lane_fast || status=1; \
 	$(call signoff_step,checks_fast,$(MAKE) --no-print-directory checks-fast) \
@@ -477,19 +480,20 @@ signoff-all:
 	$(call signoff_step,flat_timing_gated,$(MAKE) --no-print-directory flat-timing-gated) \
 	$(call signoff_step,checks_spare,$(MAKE) --no-print-directory checks-spare) \
 	$(call signoff_step,flat_timing_spare,$(MAKE) --no-print-directory flat-timing-spare) \
-	$(call signoff_step,checks_metal,$(MAKE) --no-print-directory checks-metal) \
-	$(call signoff_step,flat_timing_metal,$(MAKE) --no-print-directory flat-timing-metal) \
+	$(call signoff_step,checks_fix,$(MAKE) --no-print-directory checks-fix) \
+	$(call signoff_step,flat_timing_fix,$(MAKE) --no-print-directory flat-timing-fix) \
 	$(call signoff_summary,svd_slice ulithi_svd ulithi_svd_irq svd_slice_gated ulithi_svd_gated svd_slice_fast \
-	    ulithi_svd_fast svd_slice_spare ulithi_svd_spare ulithi_svd_metal,\
-	    checks checks_irq checks_gated checks_fast checks_spare checks_metal,\
+	    ulithi_svd_fast svd_slice_spare ulithi_svd_spare ulithi_svd_fix,\
+	    checks checks_irq checks_gated checks_fast checks_spare checks_fix,\
 	    $(CHECKS)/flat_timing_final.txt $(IRQ_CHECKS)/flat_timing_final.txt $(GATED_CHECKS)/flat_timing_final.txt \
 	    $(FAST_CHECKS)/flat_timing_final.txt $(SPARE_CHECKS)/flat_timing_final.txt \
-	    $(METAL_CHECKS)/flat_timing_final.txt)
+	    $(FIX_CHECKS)/flat_timing_final.txt)
 
 clean:
 	rm -rf build/svd_slice build/ulithi_svd build/ulithi_svd_irq build/gated build/svd_slice_gated \
 	    build/ulithi_svd_gated build/fast build/svd_slice_fast build/ulithi_svd_fast build/spare \
-	    build/svd_slice_spare build/ulithi_svd_spare build/metal build/ulithi_svd_metal build/flow
+	    build/svd_slice_spare build/ulithi_svd_spare build/metal build/ulithi_svd_metal build/fix \
+	    build/ulithi_svd_fix build/flow
 
 include flow/ulithi_svd_irq/flow.mk
 include flow/svd_slice_gated/flow.mk
@@ -498,6 +502,7 @@ include flow/svd_slice_fast/flow.mk
 include flow/ulithi_svd_fast/flow.mk
 include flow/svd_slice_spare/flow.mk
 include flow/ulithi_svd_spare/flow.mk
-include flow/ulithi_svd_metal/flow.mk
+include flow/ulithi_svd_metal/sources.mk
+include flow/ulithi_svd_fix/flow.mk
 include flow/timing_classes.mk
 include flow/handoff.mk

@@ -40,21 +40,21 @@ endef
 # ------------------------------------------------------------------------------
 
 # The folder is emptied first, so the manifests list only what this run
-# copied. Releases 1.1 and 1.4.1 change only the top, and releases 1.2, 1.3
+# copied. Releases 1.1 and 1.5 change only the top, and releases 1.2, 1.3
 # and 1.4 both levels, whose views stand in folders of their own beside those
 # of 1.0. The typical views of 1.2 and later take the workload power that
-# their sign-off measured at TT: the 1.4 slice and the 1.4.1 top from this
+# their sign-off measured at TT: the 1.4 slice and the 1.5 top from this
 # checkout's make signoff, the released tops and slices before them from
 # the figures of their release runs, committed in results/. Each 1.4 level
-# and the 1.4.1 top also get their spare map, written from the final DEF,
-# and the 1.4.1 top its ECO record.
+# and the 1.5 top also get their spare map, written from the final DEF. The
+# 1.4.1 hand-off is written at commit 8b4377e.
 HANDOFF_FIGURES   = results/release_$(1)/$(2)_signoff.json
 
 handoff: gds-slice views-slice gds-top views-top gds-irq views-irq \
          gds-slice-gated views-slice-gated gds-top-gated views-top-gated \
          gds-slice-fast views-slice-fast gds-top-fast views-top-fast \
          gds-slice-spare views-slice-spare gds-top-spare views-top-spare \
-         gds-top-metal views-top-metal eco-record-metal
+         gds-top-fix views-top-fix
 	rm -rf $(HANDOFF)
 	$(call handoff_level,svd_slice,$(SLICE_FINAL),$(SLICE_VIEWS),constraints,$(HANDOFF))
 	$(call handoff_level,ulithi_svd,$(TOP_FINAL),$(TOP_VIEWS),constraints,$(HANDOFF))
@@ -91,11 +91,10 @@ handoff: gds-slice views-slice gds-top views-top gds-irq views-irq \
 	    --slice-lef $(SSLICE_VIEWS)/svd_slice.lef --out $(HANDOFF)/release_1.4/ulithi_svd/ulithi_svd_spares.csv
 	python3 scripts/handoff_manifest.py $(HANDOFF)/release_1.4 --levels svd_slice ulithi_svd \
 	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --spare-maps
-	$(call handoff_level,ulithi_svd,$(MTOP_FINAL),$(MTOP_VIEWS),$(METAL_SRC)/constraints,$(HANDOFF)/release_1.4.1)
-	python3 scripts/liberty_power.py $(HANDOFF)/release_1.4.1/ulithi_svd/ulithi_svd_typical.lib \
-	    $(MTOP_SIGNOFF)/report.json
-	openroad -python -exit scripts/spare_map.py ulithi_svd --def $(MTOP_FINAL)/ulithi_svd.def \
-	    --slice-lef $(SSLICE_VIEWS)/svd_slice.lef --out $(HANDOFF)/release_1.4.1/ulithi_svd/ulithi_svd_spares.csv
-	cp -r $(MTOP_WORK)/eco_record $(HANDOFF)/release_1.4.1/ulithi_svd/
-	python3 scripts/handoff_manifest.py $(HANDOFF)/release_1.4.1 --levels ulithi_svd \
-	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --spare-maps --eco-record
+	$(call handoff_level,ulithi_svd,$(FXTOP_FINAL),$(FXTOP_VIEWS),$(FIX_SRC)/constraints,$(HANDOFF)/release_1.5)
+	python3 scripts/liberty_power.py $(HANDOFF)/release_1.5/ulithi_svd/ulithi_svd_typical.lib \
+	    $(FXTOP_SIGNOFF)/report.json
+	openroad -python -exit scripts/spare_map.py ulithi_svd --def $(FXTOP_FINAL)/ulithi_svd.def \
+	    --slice-lef $(SSLICE_VIEWS)/svd_slice.lef --out $(HANDOFF)/release_1.5/ulithi_svd/ulithi_svd_spares.csv
+	python3 scripts/handoff_manifest.py $(HANDOFF)/release_1.5 --levels ulithi_svd \
+	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --spare-maps

@@ -3,7 +3,7 @@
 # Endpoint slack by path class on signed-off layouts
 # ------------------------------------------------------------------------------
 
-.PHONY: report-classes-gated report-classes-fast report-classes-spare report-classes-metal
+.PHONY: report-classes-gated report-classes-fast report-classes-spare report-classes-fix
 
 CLASSES_SCRIPT     := flow/timing_classes.tcl
 CLASSES_REPORT     := scripts/timing_classes.py
@@ -28,9 +28,9 @@ CLASSES_FAST_OUT   := build/timing_classes/fast
 CLASSES_SPARE_SDC  := $(SPARE_SRC)/constraints
 CLASSES_SPARE_OUT  := build/timing_classes/spare
 
-# The 1.4 slice and the 1.4.1 top, once they are signed off
-CLASSES_METAL_SDC  := $(METAL_SRC)/constraints
-CLASSES_METAL_OUT  := build/timing_classes/metal
+# The 1.4 slice and the 1.5 top, once they are signed off
+CLASSES_FIX_SDC    := $(FIX_SRC)/constraints
+CLASSES_FIX_OUT    := build/timing_classes/fix
 
 # ------------------------------------------------------------------------------
 # Inputs of one run
@@ -96,4 +96,4 @@ endef
 $(eval $(call classes_variant,report-classes-gated,$(CLASSES_GATED_OUT),$(GSLICE_SIGNOFF),$(GTOP_SIGNOFF),$(GSLICE_VIEWS),$(CLASSES_GATED_SDC)))
 $(eval $(call classes_variant,report-classes-fast,$(CLASSES_FAST_OUT),$(FSLICE_SIGNOFF),$(FTOP_SIGNOFF),$(FSLICE_VIEWS),$(CLASSES_FAST_SDC)))
 $(eval $(call classes_variant,report-classes-spare,$(CLASSES_SPARE_OUT),$(SSLICE_SIGNOFF),$(SPTOP_SIGNOFF),$(SSLICE_VIEWS),$(CLASSES_SPARE_SDC)))
-$(eval $(call classes_variant,report-classes-metal,$(CLASSES_METAL_OUT),$(SSLICE_SIGNOFF),$(MTOP_SIGNOFF),$(SSLICE_VIEWS),$(CLASSES_METAL_SDC)))
+$(eval $(call classes_variant,report-classes-fix,$(CLASSES_FIX_OUT),$(SSLICE_SIGNOFF),$(FXTOP_SIGNOFF),$(SSLICE_VIEWS),$(CLASSES_FIX_SDC)))

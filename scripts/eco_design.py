@@ -8,8 +8,9 @@
 
 Every RTL, bench and constraint path of the 1.0 description is moved into the
 copy, and the flow configuration becomes the ECO's. Test vectors, the model
-and the specification stay where they are. A speed grade (--period) sets
-core_clk's period and target, and passes the period to every bench run.
+and the specification stay where they are, and --data adds a folder of
+vectors. A speed grade (--period) sets core_clk's period and target, and
+passes the period to every bench run.
 """
 
 import argparse
@@ -24,6 +25,8 @@ def main():
     parser.add_argument("flow", help="flow configuration of the ECO")
     parser.add_argument("output")
     parser.add_argument("--period", type=float, help="core_clk period of a speed grade, in ns")
+    parser.add_argument("--data", action="append", default=[],
+                        help="a further folder of test vectors for the bench")
     arguments = parser.parse_args()
 
     try:
@@ -44,6 +47,7 @@ def main():
         bench = design["bench"]
         bench["files"] = [moved(path) for path in bench["files"]]
         bench["inc"] = [moved(path) for path in bench["inc"]] + [f"{arguments.copy}/tb"]
+        bench["data"] = bench["data"] + arguments.data
         design["flow"] = {"config": arguments.flow, "sdc": [moved(path) for path in design["flow"]["sdc"]]}
         if arguments.period is not None:
             clocks = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]

@@ -3,12 +3,13 @@
 # Release 1.4.1 top, a metal-only change of the 1.4 top
 # ------------------------------------------------------------------------------
 
-.PHONY: metal-sources eco-top-metal check-revision-metal gds-top-metal views-top-metal \
+# The Makefile includes only sources.mk of this folder, since the 1.5 top is
+# laid out anew and needs none of the metal change's stages. These rules run
+# at commit 8b4377e, which signed release 1.4.1 off.
+
+.PHONY: eco-top-metal check-revision-metal gds-top-metal views-top-metal \
         equiv-top-metal image-top-metal checks-metal flat-timing-metal results-metal \
         eco-record-metal
-
-METAL_SRC     := build/metal/src
-METAL_PATCH   := eco/ulithi_svd_metal.patch
 
 MTOP_WORK     := build/ulithi_svd_metal
 MTOP_FLOW     := flow/ulithi_svd_metal
@@ -22,26 +23,6 @@ MTOP_SDC      := $(METAL_SRC)/constraints
 MTOP_ECO_LIST := $(MTOP_FLOW)/eco.tsv
 comma         := ,
 MTOP_SIGNOFF  := build/signoff/ulithi_svd_metal
-
-# ------------------------------------------------------------------------------
-# Patched sources
-# ------------------------------------------------------------------------------
-
-# The 1.4.1 sources are the 1.4 copy with one more patch: the INVALID flag,
-# metal revision 1, and their bench tests, which the special run also runs
-metal-sources: $(METAL_SRC)/applied
-
-$(METAL_SRC)/applied: $(SPARE_SRC)/applied $(call content,metal_sources,$(METAL_PATCH) design.json \
-                      scripts/eco_design.py)
-	rm -rf $(METAL_SRC)
-	mkdir -p $(METAL_SRC)
-	cp -r $(SPARE_SRC)/rtl $(SPARE_SRC)/tb $(SPARE_SRC)/constraints $(SPARE_SRC)/scripts $(METAL_SRC)/
-	patch -d $(METAL_SRC) -p1 --forward --no-backup-if-mismatch < $(METAL_PATCH)
-	sed -i -E 's|$(SPARE_SRC)/constraints/|$(METAL_SRC)/constraints/|' $(METAL_SRC)/constraints/*.sdc
-	! grep -l '$(SPARE_SRC)' $(METAL_SRC)/constraints/*.sdc
-	python3 scripts/eco_design.py design.json $(METAL_SRC) $(MTOP_FLOW)/config.mk \
-	    build/metal/design.json --period 1.000
-	touch $@
 
 # ------------------------------------------------------------------------------
 # Change on the routed 1.4 top
