@@ -126,15 +126,17 @@ diff -ruN a/rtl/chase_ctrl.v b/rtl/chase_ctrl.v
      reg  [2:0]  drain_count;
  
      // Streaming read and return counters
-@@ -347,6 +385,7 @@
+@@ -347,6 +385,9 @@
      reg         tag_conv [1:4];
      reg  [5:0]  tag_conv_index [1:4];
      reg  [31:0] tag_conv_e [1:4];
-+    reg  [12:0] tag_conv_d [1:4];
++    reg  [12:0] tag_conv_d [1:3];
++    reg  signed [16:0] tag_log_d;
++    reg  signed [16:0] tag_log_e;
  
      wire        xu_write_pair = x_issue && (x_op == XU_PAIR);
      wire        xu_write_single = x_issue && ((x_op == XU_UP) || (x_op == XU_DOWN));
-@@ -497,7 +536,7 @@
+@@ -497,7 +538,7 @@
          if (!rst_n) begin
              zero_flag <= 1'b0;
          end else if (x_issue && (x_op == XU_ZTEST)) begin
@@ -143,23 +145,30 @@ diff -ruN a/rtl/chase_ctrl.v b/rtl/chase_ctrl.v
          end
      end
  
-@@ -546,6 +585,7 @@
+@@ -546,6 +587,7 @@
          tag_first[1] <= (f_k == block_lo);
          tag_conv_index[1] <= return_index[5:0] - 6'd1;
          tag_conv_e[1] <= {1'b0, previous_e[30:0]};
-+        tag_conv_d[1] <= word_d[30:18];
++        tag_conv_d[1] <= read_word[30:18];
          for (stage = 2; stage <= 4; stage = stage + 1) begin
              tag_dst[stage] <= tag_dst[stage - 1];
              tag_wr_e[stage] <= tag_wr_e[stage - 1];
-@@ -556,6 +596,7 @@
-             tag_first[stage] <= tag_first[stage - 1];
+@@ -557,6 +599,14 @@
              tag_conv_index[stage] <= tag_conv_index[stage - 1];
              tag_conv_e[stage] <= tag_conv_e[stage - 1];
-+            tag_conv_d[stage] <= tag_conv_d[stage - 1];
          end
++        for (stage = 2; stage <= 3; stage = stage + 1) begin
++            tag_conv_d[stage] <= tag_conv_d[stage - 1];
++        end
++
++        // The estimate's logarithms are taken a stage early, out of its
++        // one-cycle recurrence
++        tag_log_d <= log_magnitude(tag_conv_d[3]);
++        tag_log_e <= log_magnitude(tag_conv_e[3][30:18]);
      end
  
-@@ -713,6 +754,84 @@
+     // ==========================================================================
+@@ -713,6 +763,84 @@
      wire [5:0]  top_gap = highest(gaps);
  
      // ==========================================================================
@@ -182,8 +191,8 @@ diff -ruN a/rtl/chase_ctrl.v b/rtl/chase_ctrl.v
 +    reg                smin_active;
 +
 +    wire signed [16:0] smin_first = log_magnitude(word_d[30:18]);
-+    wire signed [16:0] smin_d_log = log_magnitude(tag_conv_d[4]);
-+    wire signed [16:0] smin_e_log = log_magnitude(conv_e[30:18]);
++    wire signed [16:0] smin_d_log = tag_log_d;
++    wire signed [16:0] smin_e_log = tag_log_e;
 +    wire signed [16:0] smin_difference = smin_mu - smin_e_log;
 +    wire        [15:0] smin_distance = smin_difference[16] ? ~smin_difference[15:0] : smin_difference[15:0];
 +    wire         [5:0] smin_softplus = (smin_distance[15:8] == 8'd0) ? softplus_log(smin_distance[7:1]) : 6'd0;
@@ -451,6 +460,275 @@ diff -ruN a/rtl/smin_tables.vh b/rtl/smin_tables.vh
 +            endcase
 +        end
 +    endfunction
+diff -ruN a/tb/ulithi_svd_fix_tests.svh b/tb/ulithi_svd_fix_tests.svh
+--- a/tb/ulithi_svd_fix_tests.svh
++++ b/tb/ulithi_svd_fix_tests.svh
+@@ -0,0 +1,265 @@
++// ------------------------------------------------------------------------------
++// ulithi_svd_fix_tests.svh
++// Back-to-back framing and zero-shift checks for the top bench
++// ------------------------------------------------------------------------------
++
++    // ==========================================================================
++    // Bounded waits
++    // ==========================================================================
++
++    localparam integer FIX_PHASE_LIMIT   = 40000;
++    localparam integer FIX_SWEEPS_WAITED = 100;
++
++    localparam integer FIX_AFTER_FIRST_BEAT = 0;
++    localparam integer FIX_IN_CHASE         = 1;
++    localparam integer FIX_IN_UNLOAD        = 2;
++
++    // A problem that never ends, or leaves beats on s_axis, is cleared by a
++    // core reset, so that the checks after it still run
++    task automatic fix_reset();
++        out_hold = 1'b0;
++        core_reset(1'b0, 4);
++        wait_core(40);
++        end_watch();
++        ecc_base = 32'd0;
++    endtask
++
++    task automatic fix_recover(input string what);
++        reg [31:0] status;
++        reg [31:0] sweeps;
++
++        read_status(status);
++        apb_read(REG_SWEEPS, sweeps, 1'b0);
++        fail($sformatf("%s, STATUS %03h, SWEEPS %0d, core reset follows", what, status, sweeps));
++        fix_reset();
++    endtask
++
++    task automatic fix_wait_output(input integer k, input integer limit, output bit done);
++        integer start;
++        integer slot;
++        integer taken;
++        integer returned;
++
++        start = core_cycle;
++        while (out_prob <= k && core_cycle - start < limit)
++            @(posedge core_clk);
++        done = (out_prob > k);
++        if (!done) begin
++            slot = prob_slot[k];
++            taken = (in_prob > k) ? in_len[slot] : (in_prob == k) ? in_pos : 0;
++            returned = (out_prob == k) ? out_pos : 0;
++            fix_recover($sformatf("%s: output not complete after %0d cycles, %0d of %0d input beats taken, %0d of %0d returned",
++                                  case_name[slot], limit, taken, in_len[slot], returned, out_len[slot]));
++        end
++    endtask
++
++    task automatic fix_summary(input string what, input integer errors_at_start);
++        if (errors == errors_at_start)
++            note($sformatf("%s: passed", what));
++        else
++            note($sformatf("%s: FAILED with %0d errors", what, errors - errors_at_start));
++    endtask
++
++    // ==========================================================================
++    // Back-to-back problems
++    // ==========================================================================
++
++    function automatic string fix_moment_name(input integer moment);
++        case (moment)
++            FIX_AFTER_FIRST_BEAT: return "after the first input beat";
++            FIX_IN_CHASE:         return "in the chase";
++            default:              return "in the unload";
++        endcase
++    endfunction
++
++    // Port events around the second commit
++    integer fix_select_at   = -1;
++    integer fix_offer_at    = -1;
++    reg     fix_offer_watch = 1'b0;
++
++    always @(posedge apb_psel)
++        fix_select_at = core_cycle;
++
++    always @(posedge core_clk)
++        if (fix_offer_watch && fix_offer_at < 0 && m_axis_tvalid === 1'b1)
++            fix_offer_at = core_cycle;
++
++    // The second problem's settings are written before the first problem is
++    // offered, so that only the commit falls in the chosen phase. The first
++    // problem's STATUS cannot be judged once the second has started, so its
++    // output beats alone are compared. A commit write takes about 70 cycles,
++    // longer than the 40-cycle chase of an n = 1 problem, so a commit in the
++    // chase is judged by when its transfer begins.
++    task automatic fix_pair(input string first_name, input string second_name, input integer moment,
++                            input string what);
++        integer    first;
++        integer    second;
++        integer    slot;
++        integer    deadline;
++        integer    select_at;
++        bit        done;
++        bit        reached;
++        reg [31:0] status;
++
++        // First problem held back until the second is programmed
++        start_case(first_name, first, 1'b0);
++        claim_slot(slot);
++        load_case(second_name, slot);
++        program_case(slot);
++        fix_offer_at = -1;
++        fix_offer_watch = 1'b1;
++        prob_offer[first] = 1'b1;
++
++        // Commit point
++        deadline = core_cycle + FIX_PHASE_LIMIT;
++        reached = 1'b0;
++        while (!reached && out_prob <= first && core_cycle < deadline) begin
++            @(posedge core_clk);
++            case (moment)
++                FIX_AFTER_FIRST_BEAT: reached = (prob_first_in[first] >= 0);
++                FIX_IN_CHASE:         reached = (prob_last_in[first] >= 0);
++                default:              reached = (out_prob == first && out_pos >= 2);
++            endcase
++        end
++        if (!reached) begin
++            fix_offer_watch = 1'b0;
++            fix_recover($sformatf("%s: %s never reached the commit point", what, first_name));
++            return;
++        end
++
++        // Output held through the commit in the unload
++        if (moment == FIX_IN_UNLOAD) begin
++            out_hold = 1'b1;
++            read_status(status);
++            if (status[1:0] !== 2'b01)
++                fail($sformatf("%s: STATUS %03h before the second commit, expected BUSY alone", what, status));
++        end
++        commit(1'b0);
++        select_at = fix_select_at;
++        fix_offer_watch = 1'b0;
++        note($sformatf("%s: commit write from cycle %0d to %0d, %s input %0d to %0d, first output beat offered at %0d",
++                       what, select_at, core_cycle, first_name, prob_first_in[first], prob_last_in[first],
++                       fix_offer_at));
++        read_status(status);
++        if (status[1:0] !== 2'b11)
++            fail($sformatf("%s: STATUS %03h after the second commit, expected BUSY and COMMIT_PENDING",
++                           what, status));
++        second = prob_total;
++        queue_problem(slot, 1'b1);
++
++        // The commit met the phase it was aimed at
++        case (moment)
++            FIX_AFTER_FIRST_BEAT:
++                if (select_at <= prob_first_in[first] || out_prob != first)
++                    fail($sformatf("%s: commit write began at cycle %0d, outside %s", what, select_at, first_name));
++            FIX_IN_CHASE:
++                if (select_at <= prob_last_in[first] || (fix_offer_at >= 0 && fix_offer_at <= select_at))
++                    fail($sformatf("%s: commit write began at cycle %0d, outside the chase of %s",
++                                   what, select_at, first_name));
++            default:
++                if (fix_offer_at < 0 || select_at <= fix_offer_at || out_prob != first)
++                    fail($sformatf("%s: commit write began at cycle %0d, outside the unload of %s",
++                                   what, select_at, first_name));
++        endcase
++        out_hold = 1'b0;
++
++        fix_wait_output(first, solve_limit(prob_slot[first]), done);
++        if (!done)
++            return;
++        fix_wait_output(second, solve_limit(slot), done);
++        if (!done)
++            return;
++        if (prob_first_in[second] <= prob_last_out[first])
++            fail($sformatf("%s: first beat of %s taken at cycle %0d, before %s was returned at %0d",
++                           what, second_name, prob_first_in[second], first_name, prob_last_out[first]));
++        note($sformatf("%s: %s returned at cycle %0d, first beat of %s taken at %0d",
++                       what, first_name, prob_last_out[first], second_name, prob_first_in[second]));
++        check_results(second, 1'b0);
++        check_math(slot);
++
++        // Every beat of the second problem was taken
++        if (in_prob <= second) begin
++            fail($sformatf("%s: %0d beats of %s left on s_axis after its result was returned",
++                           what, in_len[slot] - in_pos, second_name));
++            fix_reset();
++        end
++    endtask
++
++    task automatic fix_back_to_back(input string first_name, input string second_name, input integer moment);
++        integer errors_at_start;
++        string  what;
++
++        what = $sformatf("%s then %s, commit %s", first_name, second_name, fix_moment_name(moment));
++        errors_at_start = errors;
++        fix_pair(first_name, second_name, moment, what);
++        fix_summary(what, errors_at_start);
++    endtask
++
++    task automatic test_fix_framing();
++        integer errors_at_start;
++        bit     done;
++        integer k;
++
++        fix_back_to_back("size_8x5",  "size_35x1", FIX_AFTER_FIRST_BEAT);
++        fix_back_to_back("size_40x1", "size_5x3",  FIX_IN_CHASE);
++        fix_back_to_back("size_40x1", "size_5x3",  FIX_IN_UNLOAD);
++        fix_back_to_back("size_8x5",  "size_35x1", FIX_IN_CHASE);
++        fix_back_to_back("size_8x5",  "size_35x1", FIX_IN_UNLOAD);
++
++        // A problem after the last pair, committed once the core is idle
++        errors_at_start = errors;
++        start_case("size_5x3", k, 1'b1);
++        fix_wait_output(k, solve_limit(prob_slot[k]), done);
++        if (done) begin
++            check_results(k, 1'b0);
++            check_math(prob_slot[k]);
++        end
++        fix_summary("size_5x3 after the last pair", errors_at_start);
++    endtask
++
++    // ==========================================================================
++    // Zero shift from the smallest singular value estimate
++    // ==========================================================================
++
++    // Each case must converge in its own sweep count. The wait covers up to
++    // 100 sweeps, so that a case with that sweep limit which never converges
++    // ends with LIMIT and is judged on its result, and one with a higher
++    // limit is stopped by the wait.
++    task automatic fix_converge(input string name);
++        integer slot;
++        integer k;
++        integer errors_at_start;
++        integer waited;
++        integer limit;
++        bit     done;
++
++        errors_at_start = errors;
++        claim_slot(slot);
++        load_case(name, slot);
++        start_slot(slot, k, 1'b1);
++        waited = (case_limit[slot] < FIX_SWEEPS_WAITED) ? case_limit[slot] : FIX_SWEEPS_WAITED;
++        limit = 20000 + 8 * (in_len[slot] + out_len[slot]) + (waited + 2) * (case_n[slot] * 80 + 400);
++        fix_wait_output(k, limit, done);
++        if (done) begin
++            check_results(k, 1'b0);
++            check_math(slot);
++        end
++        fix_summary(name, errors_at_start);
++    endtask
++
++    task automatic test_fix_convergence();
++        fix_converge("zero_d1");
++        fix_converge("zero_d2");
++        fix_converge("wide_a");
++        fix_converge("wide_b");
++        fix_converge("smin_restart");
++        fix_converge("smin_run_max");
++        fix_converge("smin_snapshot");
++        fix_converge("smin_near");
++
++        // Corners of the estimate
++        fix_converge("smin_restart");
++        fix_converge("smin_run_max");
++        fix_converge("smin_snapshot");
++        fix_converge("smin_near");
++    endtask
 diff -ruN a/tb/ulithi_svd_revision_tests.svh b/tb/ulithi_svd_revision_tests.svh
 --- a/tb/ulithi_svd_revision_tests.svh
 +++ b/tb/ulithi_svd_revision_tests.svh
@@ -463,3 +741,122 @@ diff -ruN a/tb/ulithi_svd_revision_tests.svh b/tb/ulithi_svd_revision_tests.svh
  
      // ID to CYCLES, IRQ_ENABLE and IRQ_PENDING
      localparam integer REVISION_WATCHED = 17;
+diff -ruN a/tb/ulithi_svd_tb.sv b/tb/ulithi_svd_tb.sv
+--- a/tb/ulithi_svd_tb.sv
++++ b/tb/ulithi_svd_tb.sv
+@@ -15,6 +15,7 @@
+     localparam integer SLOT_BEATS    = 8192;
+     localparam integer SLOTS         = 4;
+     localparam integer MAX_PROBLEMS  = 64;
++    localparam integer BEATS_SHOWN   = 4;
+     localparam integer APB_TIMEOUT   = 400;
+     localparam integer BIST_LIMIT    = 20000;
+     localparam integer RESET_SETTLE  = 8;
+@@ -216,14 +217,28 @@
+         return (n + 1) / 2;
+     endfunction
+ 
++    // A case not found among the locked cases is taken from the release 1.5
++    // set. The file is only opened for reading.
++    function automatic string case_folder(input string name);
++        integer file;
++        file = $fopen({"tests/cases/", name, ".cfg.hex"}, "r");
++        if (file != 0) begin
++            $fclose(file);
++            return "tests/cases/";
++        end
++        return "tests/cases_fix/";
++    endfunction
++
+     task automatic load_case_body(input string name, input integer slot);
++        string  folder;
+         string  path;
+         integer pairs;
+         reg [64:0] blank [0:SLOT_BEATS-1];
+ 
+         for (integer i = 0; i < 16; i = i + 1)
+             cfg_mem[i] = 32'hFFFF_FFFF;
+-        path = {"tests/cases/", name, ".cfg.hex"};
++        folder = case_folder(name);
++        path = {folder, name, ".cfg.hex"};
+         $readmemh(path, cfg_mem);
+         if (cfg_mem[10] === 32'hFFFF_FFFF || cfg_mem[0] === 32'hFFFF_FFFF) begin
+             $display("BENCH FAIL case file %s is missing or short", path);
+@@ -254,12 +269,12 @@
+ 
+         for (integer i = 0; i < SLOT_BEATS; i = i + 1)
+             blank[i] = {65{1'bx}};
+-        $readmemh({"tests/cases/", name, ".in.hex"}, blank);
++        $readmemh({folder, name, ".in.hex"}, blank);
+         for (integer i = 0; i < SLOT_BEATS; i = i + 1)
+             in_mem[slot * SLOT_BEATS + i] = blank[i];
+         for (integer i = 0; i < SLOT_BEATS; i = i + 1)
+             blank[i] = {65{1'bx}};
+-        $readmemh({"tests/cases/", name, ".out.hex"}, blank);
++        $readmemh({folder, name, ".out.hex"}, blank);
+         for (integer i = 0; i < SLOT_BEATS; i = i + 1) begin
+             out_mem[slot * SLOT_BEATS + i] = blank[i];
+             got_mem[slot * SLOT_BEATS + i] = 65'd0;
+@@ -304,6 +319,7 @@
+     integer prob_frame_at  [0:MAX_PROBLEMS-1];
+     reg     prob_offer     [0:MAX_PROBLEMS-1];
+     reg     prob_junk      [0:MAX_PROBLEMS-1];
++    integer prob_wrong     [0:MAX_PROBLEMS-1];
+     reg     junk_default = 1'b0;
+ 
+     integer in_prob  = 0;
+@@ -361,6 +377,7 @@
+         prob_frame_at[prob_total] = -1;
+         prob_offer[prob_total]    = offer;
+         prob_junk[prob_total]     = junk_default;
++        prob_wrong[prob_total]    = 0;
+         prob_total = prob_total + 1;
+     endtask
+ 
+@@ -410,11 +427,19 @@
+                 // only tlast is judged
+                 if (case_flags[slot][2])
+                     beat[63:0] = out_sample[63:0];
+-                if (out_sample !== beat)
+-                    fail($sformatf("%s output beat %0d of %0d: expected %017h, got %017h",
+-                                   case_name[slot], out_pos, out_len[slot], beat, out_sample));
++                // The wrong beats of a problem after the first few are
++                // reported together once its last beat has left
++                if (out_sample !== beat) begin
++                    prob_wrong[out_prob] = prob_wrong[out_prob] + 1;
++                    if (prob_wrong[out_prob] <= BEATS_SHOWN)
++                        fail($sformatf("%s output beat %0d of %0d: expected %017h, got %017h",
++                                       case_name[slot], out_pos, out_len[slot], beat, out_sample));
++                end
+                 out_pos = out_pos + 1;
+                 if (out_pos == out_len[slot]) begin
++                    if (prob_wrong[out_prob] > BEATS_SHOWN)
++                        fail($sformatf("%s: %0d of %0d output beats wrong in all",
++                                       case_name[slot], prob_wrong[out_prob], out_len[slot]));
+                     prob_last_out[out_prob] = core_cycle - 1;
+                     out_prob = out_prob + 1;
+                     out_pos  = 0;
+@@ -1875,6 +1900,7 @@
+ `include "ulithi_svd_irq_tests.svh"
+ `include "ulithi_svd_revision_tests.svh"
+ `include "ulithi_svd_invalid_tests.svh"
++`include "ulithi_svd_fix_tests.svh"
+ 
+     // ==========================================================================
+     // Test sequence
+@@ -1901,10 +1927,14 @@
+ 
+         case (test_name)
+             "workload":     test_workload();
+-            "small":        test_small();
++            "small": begin
++                test_small();
++                test_fix_framing();
++            end
+             "special": begin
+                 test_special();
+                 test_invalid();
++                test_fix_convergence();
+             end
+             "sweep_limit":  test_sweep_limit();
+             "backpressure": test_backpressure();

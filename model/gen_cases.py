@@ -186,6 +186,26 @@ def build_fix_cases():
         words = [words[0], words[1], words[2] & 0xFFFFFFFF]
         add(name, 3, 3, words, q122_rows(orthonormal(rng, 3, 3)),
             q122_rows(orthonormal(rng, 3, 3)), limit=1000, note="tiny d, large e")
+
+    # The estimate's restart after a converged e_i, its run maximum and its
+    # block snapshot each decide a sweep of one of these
+    add("smin_restart", 4, 4, b_words(np.array([-2.0 ** -7, -0.5, 2.0 ** -5, 16.0], np.float32),
+                                      [0.0, -512.0, 512.0, 0.0]),
+        q122_rows(orthonormal(rng, 4, 4)), q122_rows(orthonormal(rng, 4, 4)), limit=100,
+        note="run restarted after e_0 = 0")
+    add("smin_run_max", 4, 4, b_words(np.array([2.0 ** -10, 2.0 ** -6, -1024.0, -2.0 ** -7], np.float32),
+                                      [-2.0 ** -11, 32.0, 0.0, 0.0]),
+        q122_rows(orthonormal(rng, 4, 4)), q122_rows(orthonormal(rng, 4, 4)), limit=100,
+        note="largest entry inside the block")
+    add("smin_snapshot", 3, 3, b_words(np.array([2.0 ** -9, 4.0, -1.0], np.float32), [-64.0, -1.0, 0.0]),
+        q122_rows(orthonormal(rng, 3, 3)), q122_rows(orthonormal(rng, 3, 3)), limit=100,
+        note="smallest mu at the block's end")
+
+    # A decision within a step's rounding of the threshold, which an odd
+    # softplus entry changes
+    add("smin_near", 3, 3, [0x3EF3D2873FB3AFA7, 0x3F1617E0C1B2155F, 0x00000000BF5D9215],
+        q122_rows(orthonormal(rng, 3, 3)), q122_rows(orthonormal(rng, 3, 3)), limit=100,
+        note="estimate near its threshold")
     return cases
 
 

@@ -136,7 +136,7 @@ def verilog_tables():
 # Accuracy against the recurrence in float64
 # ------------------------------------------------------------------------------
 
-STEP_BOUND = 0.1
+STEP_BOUND = 0.09
 DECISION_BOUND = 0.2
 
 
