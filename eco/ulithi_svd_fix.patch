@@ -463,7 +463,7 @@ diff -ruN a/rtl/smin_tables.vh b/rtl/smin_tables.vh
 diff -ruN a/tb/ulithi_svd_fix_tests.svh b/tb/ulithi_svd_fix_tests.svh
 --- a/tb/ulithi_svd_fix_tests.svh
 +++ b/tb/ulithi_svd_fix_tests.svh
-@@ -0,0 +1,265 @@
+@@ -0,0 +1,261 @@
 +// ------------------------------------------------------------------------------
 +// ulithi_svd_fix_tests.svh
 +// Back-to-back framing and zero-shift checks for the top bench
@@ -718,10 +718,6 @@ diff -ruN a/tb/ulithi_svd_fix_tests.svh b/tb/ulithi_svd_fix_tests.svh
 +        fix_converge("zero_d2");
 +        fix_converge("wide_a");
 +        fix_converge("wide_b");
-+        fix_converge("smin_restart");
-+        fix_converge("smin_run_max");
-+        fix_converge("smin_snapshot");
-+        fix_converge("smin_near");
 +
 +        // Corners of the estimate
 +        fix_converge("smin_restart");

@@ -90,6 +90,24 @@ ulithi_svd_fast,synth_cells,27927
 ulithi_svd_fast,timed_endpoints,56089
 ulithi_svd_fast,wire_length_um,319943
 ulithi_svd_fast,workload_time_ns,183597
+ulithi_svd_fix,bench_bist_cycles,2360
+ulithi_svd_fix,bench_cycles,183597
+ulithi_svd_fix,bench_step_cycles,42
+ulithi_svd_fix,bench_sweeps,102
+ulithi_svd_fix,cell_area_um2,6756.65
+ulithi_svd_fix,core_area_um2,81336.7
+ulithi_svd_fix,die_area_um2,90276.7
+ulithi_svd_fix,excepted_endpoints,530
+ulithi_svd_fix,exceptions,14
+ulithi_svd_fix,hold_slack_ns,0.012954
+ulithi_svd_fix,max_delays_ns,2.176
+ulithi_svd_fix,period_ns,1
+ulithi_svd_fix,power_mw,128.462
+ulithi_svd_fix,setup_slack_ns,0.047565
+ulithi_svd_fix,synth_cells,29723
+ulithi_svd_fix,timed_endpoints,57356
+ulithi_svd_fix,wire_length_um,326925
+ulithi_svd_fix,workload_time_ns,183597
 ulithi_svd_gated,bench_bist_cycles,2398
 ulithi_svd_gated,bench_cycles,183597
 ulithi_svd_gated,bench_step_cycles,42
