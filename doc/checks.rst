@@ -29,6 +29,7 @@ Target                     Reads                                     Limit
 ``checks-bist``            Top testbench runs on the RTL             20,000 core cycles
 ``checks-spares``          Final DEFs of both 1.4 levels             Section 2.6 (1.4 only)
 ``checks-spares-metal``    Final DEF of the 1.4.1 top, pin list      Section 2.7 (1.4.1 only)
+``checks-spares-fix``      Final DEFs of the 1.4 slice, 1.5 top      Section 2.6 (1.5 only)
 ``flat-timing``            Netlists and parasitics of both levels    Setup at SS, hold at SS and FF
 =========================  ========================================  ===============================
 
@@ -54,7 +55,16 @@ Releases 1.2 to 1.4 run them likewise, each into a folder of its own. The
 flat-timing-metal``, into ``build/checks_metal/``, on the 1.4 slice and the
 1.4.1 top as their sign-off judged them, with the 1.4.1 sources. The scan
 check then takes the pin list of the change, and ``checks-spares-metal``
-replaces ``checks-spares``.
+replaces ``checks-spares``. These 1.4.1 targets run at commit 8b4377e,
+since the Makefile no longer builds the 1.4.1 top. Release 1.5 runs the
+checks with ``make checks-fix`` and ``make flat-timing-fix``, into
+``build/checks_fix/``, on the 1.4 slice and the 1.5 top as their sign-off
+judged them, with the 1.5 sources, and ``checks-spares-fix`` judges the
+1.5 top's spares by the rules of section 2.6.
+
+Two checks of the model guard release 1.5's zero-shift estimate (section
+2.10), outside ``make checks``: CI runs the first, and the second ran in
+run 42.
 
 2 Methods
 =========
@@ -216,6 +226,26 @@ an output with no load (such as a full adder's unused ``CON``), or a driver
 with a load. The run fails on any driver of the last kind, and on any
 missing figure, hop or annotation count.
 
+2.10 Zero-shift estimate (smin_estimate.py, zero_shift_study.py)
+----------------------------------------------------------------
+
+Release 1.5 takes the zero shift also from an estimate of the block's
+smallest singular value in fixed-point logarithms (Ulithi-SVD block
+specification, section 3.3.2). ``python3 model/smin_estimate.py --check N``
+runs the estimate and the Demmel-Kahan recurrence in float64 side by side
+on N random blocks of 2 to 64 entries whose exponents spread up to +-30,
+and fails when a step is more than 0.1 from the float64 step in log2, or
+when a decision that differs from the float64 test lies more than 0.2 from
+the threshold. With N = 20,000 the worst step is 0.081 and the farthest
+differing decision 0.131 (run 42). ``python3 model/zero_shift_study.py``
+runs the bit-exact chase with the 1.4.1 test and with the 1.5 test on
+20,000 random 3 x 3 and 1,000 random 8 x 8 B with exponents within +-20,
+counts the problems that end by the sweep limit and those whose singular
+values are off the float64 ones by more than 1e-4, and fails if any
+problem stalls with the 1.5 test. CI also regenerates ``tests/cases_fix``
+and ``rtl/smin_tables.vh`` from the model and compares them with the
+committed case files and the 1.5 sources.
+
 3 Results
 =========
 
@@ -302,6 +332,10 @@ which a net that no row names moved by one database unit, and one in which
 a routed net reaches M5. The two-step equivalence proof of the 1.4.1 top
 refused a copy of its netlist with the flag inverted at the ``ao21`` spare
 (``INCONCLUSIVE``, exit 2, run 40).
+
+The estimate check rejects a softplus table skewed by 2 on every CI run
+(``FAIL a step is 0.130 from the float64 recurrence`` and ``FAIL a decision
+differs 1.243 from the threshold``).
 
 The unit benches of ``make test-units`` (section 6) are seen to reject
 three wrong copies of the 1.3 sources on every ``make test``: the held

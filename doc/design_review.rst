@@ -994,3 +994,71 @@ made the fixed change in the working build.
        flop's clock and scan pins with their nets before and after. The
        interface specification gives both values.
      - ``make eco-record-metal``, and the interface specification, section 5
+
+
+11 Release 1.5 fix review
+=========================
+
+The RTL patch of release 1.5, the model of its zero-shift estimate, its
+cases and the documents (Ulithi-SVD block specification, sections 3.3.2,
+3.4.6 and 16, interface specification, sections 2 and 13) were given to a
+reviewer who had no part in them, with the 1.4.1 and 1.5 source trees and
+the first 1.5 layout. The reviewer compared the estimate in RTL with the
+model in a chase-level simulation (29 project cases, 18,148 corner cases
+over 13 values of tol, 7,000 random problems, no mismatch), simulated the
+first-beat fix with commits from eight cycles before ``busy`` falls to four
+after, and timed the new recurrence on the routed netlist. Each finding
+below came with its failing case and a fix, and the last column names the
+run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 63
+     - ``chase_ctrl`` read ``word_d`` in the FMA tag pipeline ahead of its
+       declaration. Icarus Verilog refused the file, and the simulator and
+       synthesis only warned.
+     - medium
+     - The tag takes ``read_word[30:18]``, declared above it.
+     - The 1.5 sources of run 42, read by every tool without the warning
+   * - 64
+     - No case needed the estimate's restart, its run maximum or its block
+       snapshot: six one-line mutants of them changed no output of the 29
+       cases, while four of them changed 126 to 318 of 600 random
+       problems. A softplus table skewed by 1 still passed the step bound
+       of the estimate check (0.098 against 0.1).
+     - medium
+     - Three cases (``smin_restart``, ``smin_run_max``, ``smin_snapshot``)
+       need one part each, and the model's mutants of the restart, the run
+       maximum and the snapshot each change one of them. The step bound is
+       0.09.
+     - ``tests/cases_fix``, the 1.5 bench, and the estimate check in CI
+   * - 65
+     - The recurrence's loop ran from the tag register through the
+       mantissa table into the subtract, 31 to 36 cells, with 38.7 ps of
+       setup at SS on the routed netlist.
+     - low
+     - The logarithms of d_(i+1) and e_i are registered at the tag
+       pipeline's fourth stage, which takes the table and its add out of
+       the loop.
+     - Setup of the 1.5 sign-off
+   * - 66
+     - The block specification gave the 1.5 rule for ``s_axis_tready`` in
+       section 16.1 only, while section 5.2 still gave that of 1.4.1. It
+       also said that an idle commit reaches the settings three cycles
+       before ``commit_ready`` (two in simulation), that every problem
+       committed during the one before starts a cycle later (only a commit
+       four or more cycles before ``busy`` falls does), that the CFG beat
+       takes ``chain_src``'s registered sizes (it carries the settings),
+       and that no locked case takes the estimate (it selects in every
+       sweep of ``zero_shift``, as the Wilkinson test does).
+     - low
+     - Section 5.2 states the rule, and sections 3.3.2, 16.1 and 16.2 are
+       corrected, with the sign of tol and a field of 255 stated.
+     - Block specification, sections 3.3.2, 5.2, 16.1 and 16.2

@@ -1053,3 +1053,59 @@ clusters. The farthest register from a complete cluster is then 34.36 um
 away (``u_axis_rx.in_data[16]``), and 20 registers lie beyond the 30 um of
 section 14.5, all near the input stream, where the fix used four clusters
 (run 40, spare check). The reach is reported, not judged.
+
+
+16 Release 1.5
+==============
+
+Release 1.5 is the 1.4.1 RTL with two functional fixes, laid out anew from
+synthesis with the 1.4 slice as built (Ulithi-SVD block specification,
+section 16). It is a drop-in for 1.4 and 1.4.1: the outline, every pin and
+so the LEF abstract, the modes, the clocks and the port budgets are those
+of 1.4. ``REVISION`` reads 0x0000_0015. The views of the top are a separate
+set in ``build/handoff/release_1.5/``, with a manifest and the top's spare
+map, in the same form as the 1.4 views (section 14.3). The slice's views
+are those of 1.4, in ``build/handoff/release_1.4/svd_slice/``.
+
+16.1 Faults of the earlier releases
+-----------------------------------
+
+Releases 1.0 to 1.4.1 have two faults that 1.5 fixes, and a chip that
+carries one of those releases needs the workaround given here for each.
+
+*First beat framed with the previous n.* A problem committed while the
+previous one runs takes its first beat with the previous problem's n. When
+exactly one of the two has n = 1, the core hangs with ``FRAME_ERR`` set, or
+returns wrong results and leaves beats on the stream. Software avoids it by
+writing the next ``CTRL.COMMIT`` only once ``STATUS.BUSY`` reads 0, or by
+keeping n above 1 in every problem.
+
+*No progress with a zero diagonal entry.* A B with a zero on the diagonal,
+or with a superdiagonal far above its diagonal, can make no progress, and
+the problem ends by the sweep limit with wrong singular values. Software
+treats ``STATUS.LIMIT`` as a failed problem and solves such a B elsewhere.
+
+16.2 What changes
+-----------------
+
+The following table lists what differs between 1.4.1 and 1.5.
+
+==================================  ============================  =====================================
+Item                                1.4.1                         1.5
+==================================  ============================  =====================================
+``s_axis_tready`` for a problem     At the first ``core_clk``     At the second edge, one cycle later
+                                    edge after BUSY falls when
+                                    committed during the one
+                                    before
+Zero-shift test                     Wilkinson shift against       Also the smallest singular value
+                                    d_lo alone                    estimate of LAPACK's xBDSQR
+``REVISION``                        0x0000_0114                   0x0000_0015, all-layer revision 0x15
+Top layout and views                The 1.4 layout changed in     Laid out anew, with the outline and
+                                    metal                         pins of 1.4
+Spare cells of the top              24 of 637 used                624 in 48 clusters, all unused
+==================================  ============================  =====================================
+
+``STATUS.INVALID`` and every other register, bit and access rule stay as
+in 1.4.1. Scan patterns must be generated from the 1.5 netlist, whose
+chains are stitched anew. The workload power must stay within 140 mW,
+taken as in section 9.

@@ -65,6 +65,9 @@ A problem passes through four phases: commit, input, solve and output.
    all settings to the core together, and they apply to exactly one problem.
 2. ``s_axis_tready`` is high only while a commit is pending, the core is idle
    and ``bist_mode`` is low. The first accepted beat consumes the commit.
+   When the commit was written during the previous problem,
+   ``s_axis_tready`` rises no earlier than the second ``core_clk`` edge after
+   the core ends that problem (``STATUS.BUSY`` falls), from release 1.5.
 3. After the last input beat the core runs the chase and then returns the
    result on ``m_axis``.
 4. The core is idle again once the last output beat has left ``m_axis``.
@@ -153,7 +156,7 @@ Offset  Name                Access  Domain  Reset         Contents
 0x040   ``IRQ_ENABLE``      RW      apb     0             Interrupt enables, from release 1.1 (section 12)
 0x044   ``IRQ_PENDING``     RW1C    apb     0             Pending interrupts, from release 1.1 (section 12)
 0x0FC   ``REVISION``        RO      apb     See 13        Build revision, from release 1.4 (section 13),
-                                                          0x00000114 in 1.4.1
+                                                          0x00000015 in 1.5
 ======  ==================  ======  ======  ============  ====================================================
 
 The ``CTRL`` bits are commands. A write with more than one bit set ends with
@@ -515,20 +518,22 @@ Releases 1.0 to 1.3 do not map 0x0FC, and a read there ends with
 
 The fields of ``REVISION`` are listed in the following table.
 
-=====  ==================  =====  =====  ==============================================
-Bits   Field               1.4    1.4.1  Meaning
-=====  ==================  =====  =====  ==============================================
-7:0    All-layer revision  0x14   0x14   Set in the RTL of each release
-11:8   Metal revision      0      1      Set by a metal-only ECO, 1 for the first, up
-                                         to 15
-31:12  .                   0      0      Zero
-=====  ==================  =====  =====  ==============================================
+=====  ==================  =====  =====  =====  =========================================
+Bits   Field               1.4    1.4.1  1.5    Meaning
+=====  ==================  =====  =====  =====  =========================================
+7:0    All-layer revision  0x14   0x14   0x15   Set in the RTL of each release
+11:8   Metal revision      0      1      0      Set by a metal-only ECO, 1 for the first,
+                                                up to 15
+31:12  .                   0      0      0      Zero
+=====  ==================  =====  =====  =====  =========================================
 
-A read returns 0x0000_0014 in 1.4 and 0x0000_0114 in 1.4.1. A build laid
-out from the RTL reads 0 in the metal revision, and each metal-only ECO
-that changes the design's function raises it by one. Release 1.4.1 is the
-first such ECO. It adds ``STATUS.INVALID`` (section 5) and keeps the base
-layers of 1.4, and so its all-layer revision.
+A read returns 0x0000_0014 in 1.4, 0x0000_0114 in 1.4.1 and 0x0000_0015 in
+1.5. A build laid out from the RTL reads 0 in the metal revision, and each
+metal-only ECO that changes the design's function raises it by one. Release
+1.4.1 is the first such ECO. It adds ``STATUS.INVALID`` (section 5) and
+keeps the base layers of 1.4, and so its all-layer revision. Release 1.5 is
+laid out anew from the 1.4.1 RTL with two fixes, so its metal revision is 0
+again.
 
 ``REVISION`` is an APB-domain register. A read completes without wait
 states, whatever the core's state, so it can be made while the core is in

@@ -167,6 +167,46 @@ converged when any of the following holds:
 A converged e_i is written back as +0. The comparisons are FP32 comparisons
 in which zeros of either sign are equal.
 
+From release 1.5 the test also estimates the smallest singular value of the
+block that the sweep will take, with the recurrence of Demmel and Kahan
+("Accurate singular values of bidiagonal matrices", SIAM J. Sci. Stat.
+Comput. 11(5), 1990) that LAPACK's xBDSQR uses. A run starts at d_0 and
+again after every converged e_i, with mu = abs(d_first), and each e_i that
+has not converged continues it:
+
+    mu_(i+1) = abs(d_(i+1)) mu_i / (mu_i + abs(e_i))
+
+The bottom block's smallest mu is smin, and its largest abs(d_i) or
+abs(e_i) is smax. The recurrence runs in base-2 logarithms in fixed point
+with five fraction bits, one e_i per cycle beside the test. The table below
+gives its arithmetic, which the model repeats bit for bit. A field of 255
+counts as any other.
+
+===============================  ==============================================
+Quantity                         Value in units of 1/32
+===============================  ==============================================
+L(x), log2 of FP32 magnitude x   32 (field - 127) + round(32 log2(1 + (j + 0.5)
+                                 / 32)), j the five leading fraction bits; a
+                                 zero field gives -16384
+L(mu_(i+1))                      L(d_(i+1)) + min(a, 0) - P(a), a = L(mu_i) -
+                                 L(e_i), at least -16384
+P(a)                             round(32 log2(1 + 2^-((q + 0.5) / 16))), q =
+                                 floor(abs(a) / 2) for a >= 0 and floor((-a -
+                                 1) / 2) below, zero for q >= 128
+L(n)                             32 t + round(32 log2(1 + (j + 0.5) / 32)), t the
+                                 highest set bit of n, j its next five bits
+Threshold T                      max(-768 - L(abs(tol)), -213) - L(n)
+===============================  ==============================================
+
+The estimate selects the zero shift when L(smin) - L(smax) <= T, which is
+LAPACK's n tol smin / smax <= max(2^-24, tol / 100) (section 3.4.6) with
+the magnitude of tol. LAPACK applies it only for tol >= 0.
+Against the recurrence and the test in float64, on 20,000 random blocks of
+2 to 64 entries with exponents spread up to +-30 (``model/smin_estimate.py
+--check``, run 42), every step is within 0.081 of its log2, log2(smin /
+smax) within 0.433, and the 41 decisions that differ all lie within 0.131
+of the threshold.
+
 3.3.3 Sweep loop
 ~~~~~~~~~~~~~~~~
 
@@ -330,7 +370,8 @@ No.  Operation                                 Condition
 17   ratio = tq x yden
 18   mu = t22 - ratio x sgn(delta)
 19   plo = sd x sd
-20   zero = (mu <= plo x 2^-24)
+20   zero = (mu <= plo x 2^-24) or the
+     estimate of section 3.3.2
 21   f = sd x sd - mu                          shifted
 22   g = sd x se                               shifted
 23   dk = d_lo x 1 + 0, ek = e_lo x 1 + 0      shifted
@@ -339,7 +380,12 @@ No.  Operation                                 Condition
 ===  ========================================  ==========
 
 The zero shift is taken when mu <= 2^-24 d_lo^2, where the shift cannot
-change the first rotation and would only cost relative accuracy. The copies
+change the first rotation and would only cost relative accuracy. From
+release 1.5 it is also taken when the smallest singular value estimate of
+section 3.3.2 is small against the block's largest entry, where a shift
+would cost the small singular values their relative accuracy. A zero d_lo
+always selects it, since a shifted first rotation of (-mu, 0) is the
+identity and the sweep would make no progress. The copies
 x 1 + 0 are FMAs, so a negative zero becomes +0.
 
 3.4.7 Shifted step
@@ -1059,7 +1105,9 @@ counters that advance on every accepted beat. ``s_axis_tready`` is a
 register. It rises when a commit is armed (section 5.7), no problem runs,
 ``bist_mode`` is low and the LOAD queue has room, and it stays high while
 beats of the problem remain and the queue has room. It falls after the last
-beat of the V part.
+beat of the V part. From release 1.5 it rises only once ``busy`` has been
+low for a cycle, so the first beat finds the size registers holding its own
+problem's m and n (section 16.1).
 
 An accepted beat is registered with its part, row and pair, and one cycle
 later it is turned into one of the following words.
@@ -2531,3 +2579,80 @@ the input stream (run 40). The spare check of 1.4.1 judges that the used
 spares are wired as the pin list gives, that every other spare is still
 tied and open, and the revision pairs, and it reports the spares left by
 type and this reach without judging them.
+
+
+16 Release 1.5: problem size and zero-shift fixes
+=================================================
+
+Release 1.5 is the 1.4.1 RTL with two functional fixes, laid out anew from
+synthesis on the 1.4 floorplan with the 1.4 slice as built. The outline, the
+pins and the abstract are those of 1.1, the spare clusters and revision
+pairs are placed by the rules of 1.4 (section 14), which give 48 clusters
+of 624 cells, and ``REVISION`` reads
+0x0000_0015, all-layer revision 0x15 and metal revision 0. Every register,
+bit, port, mode and cycle count is as in 1.4.1 except where this section
+says otherwise.
+
+16.1 Problem size at the first beat
+-----------------------------------
+
+The current copy of the settings in ``core_regs`` follows the pending copy
+while no problem runs, so a commit written during a problem reaches it at
+the first ``core_clk`` edge after ``busy`` falls. ``axis_rx`` registers
+m - 1, n - 1 and the pair count from that copy one edge later, and the
+first beat's part end compares its row with them. ``s_axis_tready``
+therefore rises only once ``busy`` has been low for a cycle (section 5.2),
+at the second edge after ``busy`` falls, and the first beat finds the size
+registers holding its own problem, with no cycle to spare.
+
+``chain_src`` registers its size-derived counts from the same copy one and
+two edges after it changes and first uses them for the LOAD beats, which
+come after the first beat. The CFG beat, which ``take`` starts, carries the
+copy's m and n directly. ``chase_ctrl`` takes n at ``start``, and
+``axis_tx``, ``upd_ctrl`` and the slices take the size from the CFG beat,
+so none of them needs a change. The settings of a commit written while the
+core is idle reach the copy two cycles before ``commit_ready`` rises and
+three before ``s_axis_tready``, as in 1.0. A problem whose commit was
+written four or more cycles before ``busy`` fell starts one cycle later
+than in 1.4.1. A later commit, and every other cycle count, times as in
+1.4.1, and the workload problem, which follows a core reset, takes the
+same cycles.
+
+16.2 Zero-shift test
+--------------------
+
+The zero-shift test of the shift program (section 3.4.6, row 20) also
+takes the smallest singular value estimate of section 3.3.2. The
+recurrence runs beside the convergence test, and its verdict is registered
+in the cycle that finds the block, so it adds no cycle. The shift and step
+programs, the microcode and the figures of section 3.6.3 are those of 1.4.
+The estimate's registers hold mu, the run's and the block's smallest and
+largest logarithm and the threshold (17 bits each). A 13-bit field of
+d_(i+1) rides the test's FMA tag pipeline to its third stage, and the
+logarithms of d_(i+1) and e_i are registered at the fourth, outside the
+one-cycle recurrence. ``model/smin_estimate.py`` writes the two tables
+(32 and 128 entries) into ``rtl/smin_tables.vh``.
+
+The estimate selects the zero shift for every B with a zero d_i in the
+bottom block, and for a block whose superdiagonal dwarfs its diagonal. The
+cases of the following table end by convergence in 1.5 and by the sweep
+limit in 1.4.1 (``tests/cases_fix``, run 42).
+
+===========  =============================================  ===========  ===========
+Case         B                                              1.4.1        1.5
+===========  =============================================  ===========  ===========
+zero_d1      d = (1, 0, 1), e = (1, 1)                      100, LIMIT   1 sweep
+zero_d2      d = (2, 3, 0, 1.5), e = (1, 1, 1)              100, LIMIT   2 sweeps
+wide_a       abs(d) near 2^-14.1, 2^-18.0, 2^-10.6,         1000, LIMIT  1 sweep
+             abs(e) near 2^19.4, 2^14.9
+wide_b       abs(d) near 2^-10.2, 2^-18.7, 2^-17.6,         1000, LIMIT  1 sweep
+             abs(e) near 2^20.1, 2^14.3
+===========  =============================================  ===========  ===========
+
+Every case of ``tests/cases`` gives the same result in 1.5 as in 1.4.1,
+the workload included, since the estimate changes no decision in them. In
+``zero_shift`` it selects the zero shift in every sweep, where the
+Wilkinson test already does. The cases ``smin_restart``, ``smin_run_max``
+and ``smin_snapshot`` each need one part of the estimate (the restart
+after a converged e_i, the block's largest entry, the block's last mu) to
+take the decisions of the model.
