@@ -13,3 +13,6 @@ TOP_BUILD                  := $(FIX_BUILD)/ulithi_svd_fix
 export SDC_FILE             = $(FIX_BUILD)/fix/src/constraints/ulithi_svd_flow.sdc
 export TOP_SDC              = $(SDC_FILE)
 export TOP_MODE_SDC_DIR     = $(FIX_BUILD)/fix/src/constraints
+
+# Spares are held firm from the clock tree stage on
+export PRE_CTS_TCL          = $(PROJECT_DIR)/flow/ulithi_svd_fix/spares_firm.tcl

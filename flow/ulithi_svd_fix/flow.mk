@@ -105,7 +105,8 @@ cts-top-fix: $(FXTOP_RESULTS)/4_cts.odb
 
 $(FXTOP_RESULTS)/4_cts.odb: $(FXTOP_DEF) \
     $(call content,fxtop_cts,$(addprefix $(TOP_FLOW)/,cts_setup.tcl cts.tcl clock_balance.tcl) \
-                 $(SLICE_FLOW)/regfile_clock.tcl $(FTOP_FLOW)/cts.tcl $(FXTOP_FLOW)/config.mk)
+                 $(SLICE_FLOW)/regfile_clock.tcl $(FTOP_FLOW)/cts.tcl $(FXTOP_FLOW)/spares_firm.tcl \
+                 $(FXTOP_FLOW)/config.mk)
 	$(FXTOP_ORFS) do-cts > $(FXTOP_WORK)/cts.log 2>&1
 	$(call fxtop_reports,4_cts)
 
