@@ -94,19 +94,19 @@ ulithi_svd_fix,bench_bist_cycles,2360
 ulithi_svd_fix,bench_cycles,183597
 ulithi_svd_fix,bench_step_cycles,42
 ulithi_svd_fix,bench_sweeps,102
-ulithi_svd_fix,cell_area_um2,6756.65
+ulithi_svd_fix,cell_area_um2,6774.33
 ulithi_svd_fix,core_area_um2,81336.7
 ulithi_svd_fix,die_area_um2,90276.7
 ulithi_svd_fix,excepted_endpoints,530
 ulithi_svd_fix,exceptions,14
-ulithi_svd_fix,hold_slack_ns,0.012954
+ulithi_svd_fix,hold_slack_ns,0.012858
 ulithi_svd_fix,max_delays_ns,2.176
 ulithi_svd_fix,period_ns,1
-ulithi_svd_fix,power_mw,128.462
-ulithi_svd_fix,setup_slack_ns,0.047565
+ulithi_svd_fix,power_mw,128.415
+ulithi_svd_fix,setup_slack_ns,0.05474
 ulithi_svd_fix,synth_cells,29723
 ulithi_svd_fix,timed_endpoints,57356
-ulithi_svd_fix,wire_length_um,326925
+ulithi_svd_fix,wire_length_um,327613
 ulithi_svd_fix,workload_time_ns,183597
 ulithi_svd_gated,bench_bist_cycles,2398
 ulithi_svd_gated,bench_cycles,183597
