@@ -2656,3 +2656,17 @@ Wilkinson test already does. The cases ``smin_restart``, ``smin_run_max``
 and ``smin_snapshot`` each need one part of the estimate (the restart
 after a converged e_i, the block's largest entry, the block's last mu) to
 take the decisions of the model.
+
+16.3 Targets
+------------
+
+The 1.5 top has a sign-off configuration of its own, which includes the
+locked limits unchanged. Its ``[frozen]`` section holds the outline, the
+pins and the pin order to the 1.1 top, as for 1.4. The targets are those
+of 1.4 (section 14.7): ``core_clk`` at 1.000 ns at SS, a step interval of
+at most 42 cycles in the top bench, a workload problem time of at most
+187,841 ns and at most 140 mW at the workload, spares included. Every 1.0
+target and every spare target of section 14.4 also holds. The slice keeps
+its 1.4 layout and sign-off. The spare cells of the top are held firm from
+the clock tree stage on, since the later stages' legalisation could move
+them out of their clusters.

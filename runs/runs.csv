@@ -61,3 +61,9 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 40_release_1_4_1_eco,2026-12-24,ulithi_svd_metal,signoff,0.018,0.000,0.013,,0,6639,47155,3d9506c,working build: revision stage then 24 spares in 8 clusters; dont-touch let the router move a V4 via so every other net FIXED; only 55 listed nets changed on M1 to M4; equivalence through a synthesis of the 1.4.1 RTL (both EQUIVALENT); SIGNOFF PASS (31; record written); 128.25 mW
 41_release_1_4_1_signed_off,2026-12-24,svd_slice_spare,signoff,0.072,0.000,0.013,,0,2010,11011,8b4377e,make signoff from a fresh clone (85.9 min): every step passed; 1.0 to 1.4 GDS as released; SIGNOFF PASS (31)
 41_release_1_4_1_signed_off,2026-12-24,ulithi_svd_metal,signoff,0.018,0.000,0.013,,0,6639,47155,8b4377e,make signoff from a fresh clone: revision stage frozen PASS; only listed nets changed; both equivalence proofs EQUIVALENT; SIGNOFF PASS (32; record 20 of 20); checks-metal and flat-timing-metal pass; GDS 913cd059 as run 40; make handoff with nothing copied in
+42_release_1_5_layout,2026-12-25,ulithi_svd_fix,synth,,,,,,4883,29732,b4c399c,estimate logs registered a stage early; synthesis estimate misses by 59 ps on the tie-cell path of run 39
+42_release_1_5_layout,2026-12-25,ulithi_svd_fix,place,-0.135,-0.154,0.009,,,,,b4c399c,u_chase.k0 to mem_waddr; first layout had -0.068 and 38.7 ps on the estimate loop at route
+42_release_1_5_layout,2026-12-25,ulithi_svd_fix,route,0.038,0.000,0.013,,0,,,b4c399c,second layout: own spare check failed (two spares moved up to 3.49 um from their centroid; reach 33.25 um)
+42_release_1_5_layout,2026-12-25,ulithi_svd_fix,signoff,0.048,0.000,0.013,,0,6757,29723,74aedb1,second layout: SIGNOFF PASS (31; record written); worst setup smin_block_max to smin_zero
+42_release_1_5_layout,2026-12-25,ulithi_svd_fix,route,0.050,0.000,0.013,,0,,,4fee436,spares FIRM from the clock tree stage: 48 clusters within 2.05 um; reach 18.28 um; GDS 2daee8f4
+42_release_1_5_layout,2026-12-25,ulithi_svd_fix,signoff,0.055,0.000,0.013,,0,6774,29723,556b709,working build: SIGNOFF PASS (31; record written); 128.42 mW; mutants 26 of 30; checks-fix and flat timing pass (+0.048 ns)

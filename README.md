@@ -19,7 +19,12 @@ engine made ready for metal-only ECOs: spare cells in both levels and a
 `REVISION` register whose metal field a change of metal alone can set.
 Release 1.4.1 is the first such ECO: on the routed 1.4 top, 24 spare cells
 wired by metal up to M4 flag infinities and NaNs in B with
-`STATUS.INVALID`, and `REVISION` reads metal revision 1.
+`STATUS.INVALID`, and `REVISION` reads metal revision 1. Release 1.5 fixes
+two functional faults of every earlier release, a problem committed during
+the one before that took its first beat with the old n, and a B with a zero
+on the diagonal that never converged. It is the 1.4.1 RTL with both fixes,
+laid out anew on the 1.4 floorplan with the 1.4 slice, and a drop-in for
+1.4.
 
 The releases are the following commits; each section below says which run
 signed it off.
@@ -32,6 +37,7 @@ signed it off.
 | 1.3 | 264cd1c | none | run 35 | The 1 GHz grade |
 | 1.4 | 25f4963 | none | run 38 | Spare cells and `REVISION` |
 | 1.4.1 | 8b4377e | none | run 41 | `STATUS.INVALID` by metal alone on the 1.4 top |
+| 1.5 | 556b709 | none | run 43 | Both functional fixes, the top laid out anew |
 
 ![Ulithi-SVD top, routed](doc/img/ulithi_svd.png)
 
@@ -50,7 +56,9 @@ floorplan. `doc/img/ulithi_svd_spare.png` and `doc/img/svd_slice_spare.png`
 show the 1.4 top and slice of run 37, the layout that run 38 signed off,
 with each level's spare clusters and, at the top, the revision tie pairs
 marked (pink). `doc/img/ulithi_svd_metal.png` shows the 1.4.1 top of run
-40 with the 24 spares that its fix used marked apart (yellow).
+40 with the 24 spares that its fix used marked apart (yellow), and
+`doc/img/ulithi_svd_fix.png` the 1.5 top of run 42, with its spare
+clusters and revision pairs (pink).
 
 ## Targets
 
@@ -150,8 +158,18 @@ empty. The 1.4.1 top's GDS (913cd059, first eight hex digits of SHA-256)
 equals the working build's of run 40, and `make handoff` in the same
 clone wrote every release's views, 1.4.1's with its ECO record, with
 nothing copied in. The whole sign-off of every release, `make signoff-all`, last ran
-for 1.0 to 1.3 as run 35 at commit 264cd1c; it was not run with 1.4 or
-1.4.1.
+for 1.0 to 1.3 as run 35 at commit 264cd1c; it was not run with 1.4, 1.4.1
+or 1.5.
+
+Release 1.5 is signed off too. From a fresh clone with an empty `build/`,
+`make signoff` of commit 556b709 ended with every step passing (run 43,
+«MINUTES» minutes): the 1.0 to 1.4 GDS came out byte for byte as released,
+the 1.5 top was laid out from its synthesis with the 1.4 slice and proved
+equal to the 1.5 RTL, the floorplan check passed, SIGNOFF PASS on the 1.4
+slice (31 checks) and the 1.5 top (32, both new sign-off faults caught by
+the bench), and every own check of 1.5, the spare check included, and its
+flat timing passed. `signoff/pending` is empty. The 1.5 top's GDS
+(2daee8f4) equals the working build's of run 42.
 
 ## Release 1.0
 
@@ -532,9 +550,109 @@ The change costs the top no timing: the worst setup stays on
 left near the input stream (34.36 um), the sampled DRC windows, which need
 not include the changed nets' windows, and the items below.
 
+## Release 1.5
+
+Release 1.5 is commit 556b709, with no tag kept, signed off as a whole by
+run 43 (`make signoff` from a fresh clone, every step passing); later
+commits change only documents, run records and `results/`.
+
+Release 1.5 is the 1.4.1 RTL with two functional fixes (block
+specification, section 16), laid out anew from synthesis with every 1.4
+setting and the 1.4 slice as built. The outline, pins and abstract are
+those of 1.1, `STATUS.INVALID` stays, and `REVISION` reads 0x0000_0015.
+Releases 1.0 to 1.4.1 have both faults; the integration notes (section
+16.1) give the workarounds for a chip that carries one of them.
+
+* *First beat framed with the previous n.* A commit written during a
+  problem reaches the current settings at the edge after `busy` falls, and
+  `axis_rx`'s size registers an edge later, but `s_axis_tready` opened at
+  that first edge. With exactly one of the two problems at n = 1 the core
+  hung (`FRAME_ERR`, no output) or returned wrong results and left beats on
+  the stream. `s_axis_tready` now rises only once `busy` has been low for a
+  cycle; the other units that hold the size take it later or from the CFG
+  beat.
+* *No progress with a zero diagonal entry.* The zero shift was taken only
+  when mu <= 2^-24 d_lo^2, so with d_lo = 0 the shifted step's first
+  rotation was the identity and every sweep only flipped signs. The shift
+  program now also takes the zero shift where LAPACK's xBDSQR does, from
+  the Demmel-Kahan estimate of the bottom block's smallest singular value,
+  which `chase_ctrl` runs in fixed-point logarithms beside the convergence
+  test, one e_i per cycle, adding no cycle (block specification, section
+  3.3.2). The bit-exact model (`model/smin_estimate.py`,
+  `model/chase.py`) computes it in the same way.
+
+How it is made:
+
+* One patch, `eco/ulithi_svd_fix.patch`, on a copy of the 1.4.1 sources in
+  `build/fix/src/` (`make fix-sources`): `axis_rx`, `chase_ctrl` with the
+  generated `smin_tables.vh`, `REVISION`, and the bench file
+  `ulithi_svd_fix_tests.svh`, run at the end of `+test=small` (back-to-back
+  problems with the commit after the first beat, in the chase and in the
+  unload, n = 1 before and after n > 1) and `+test=special` (eight B that
+  need the estimate). Its cases are in `tests/cases_fix/`, written by
+  `model/gen_cases.py --fix`, which first checks that every locked case of
+  `tests/cases/` gives the same result with the estimate (all 21 do). The
+  bench fails on the 1.4.1 RTL (23 errors in `small`, 40 in `special`), and
+  two sign-off faults, each undoing one fix, must fail it.
+* `flow/ulithi_svd_fix/` lays the top out with the 1.4 settings; the spare
+  rules of 1.4 give 48 clusters of 624 cells (1.31%).
+  `signoff/ulithi_svd_fix.toml` includes the locked limits unchanged, holds
+  outline, pins and pin order to the 1.1 top, and sets the goals of 1.4.
+* `make equiv-top-fix` proves the layout's netlist equal to the 1.5 RTL;
+  `make checks-fix` runs the own checks with the spare check, and `make
+  flat-timing-fix` the flat timing. `make handoff` writes the 1.5 top's
+  views and spare map into `build/handoff/release_1.5/` (`doc/integration.rst`,
+  section 16).
+* The model's own checks: `model/smin_estimate.py --check 20000` (in CI)
+  keeps every step of the estimate within 0.09 of the float64 recurrence in
+  log2 (worst 0.081) and every differing decision within 0.2 of the
+  threshold (worst 0.131), and rejects a skewed table.
+  `model/zero_shift_study.py` (run 42): random 3 x 3 B with exponents
+  within +-20 went from 10 of 20,000 stalled and 1,345 off by more than
+  1e-4 relative to 0 and 0, and random 8 x 8 from 20 of 1,000 and 458 to 0
+  and 16.
+
+The 1.4.1 metal change is not rebuilt by this checkout: its pin list,
+stage scripts, checks and sign-off configurations stay in
+`flow/ulithi_svd_metal/`, `scripts/` and `signoff/`, and run at commit
+8b4377e (`make signoff` there), which also writes the 1.4.1 hand-off. The
+Makefile includes only `flow/ulithi_svd_metal/sources.mk`, whose 1.4.1
+sources 1.5 starts from.
+
+The 1.5 targets against run 43 are given in the following table, with the
+1.4.1 top (run 41) beside them; `runs/42_release_1_5_layout.rst` and
+`runs/43_release_1_5_signed_off.rst` have the before-and-after tables.
+
+| Target | Limit | Top 1.5 | Top 1.4.1 | Source |
+| --- | --- | --- | --- | --- |
+| Period at SS | <= 1.000 ns | 1.000 ns | 1.000 ns | sign-off goals, run 43 |
+| Setup at SS / FF, func and mbist | slack >= 0 | +0.055 / +0.237 ns | +0.018 / +0.238 ns | sign-off, run 43 |
+| Setup at SS / FF, shift | slack >= 0 | +3.651 / +4.017 ns | +3.677 / +4.037 ns | sign-off, run 43 |
+| Hold at SS / FF, every mode | slack >= 0 | +0.030 / +0.013 ns | +0.031 / +0.013 ns | sign-off, run 43 |
+| Step interval | <= 42 cycles | 42 | 42 | sign-off goals, run 43 |
+| Workload problem time | <= 187,841 ns | 183,597 ns | 183,597 ns | sign-off goals, run 43 |
+| Power at the workload, 1 GHz | <= 140 mW | 128.42 mW | 128.25 mW | sign-off goals, run 43 |
+| Static IR drop VDD / VSS | 2.0% | 0.43% / 0.47% | 0.43% / 0.47% | sign-off, run 43 |
+| Outline, pins and pin order | as 1.1 | unchanged | unchanged | sign-off frozen, run 43 |
+| Equal to the 1.5 RTL | proved | EQUIVALENT | . | `make equiv-top-fix`, run 43 |
+| Spares | 1 to 3% of the top's cells | 48 clusters, 624 cells, 1.31% | 613 of 637 unused | spare check, run 43 |
+| Farthest register from a complete cluster | 30 um | 18.28 um | 34.36 um | spare check, run 43 |
+| Scan chains | <= 400 flops, every chain shifts | 88 of 179 to 330 flops | 88 of 179 to 323 | `make checks-fix`, run 43 |
+| SLVT share | <= 28% | 13.6% | 13.2% | `make checks-fix`, run 43 |
+| BIST at 1.000 ns, 49 macros | each fault on its own macro | 2,360 cycles, pass | 2,360 cycles | `make checks-fix`, run 43 |
+| Coverage, lines / branches | 90% | 98.79% / 96.18% | 98.66% / 95.4% | sign-off, run 43 |
+| Mutants, all / control | 85% / 70% | 86.7% / 85% | 86.7% / 85% | sign-off, run 43 |
+| Faults, both fixes undone | bench fails | caught (23 and 40 errors) | . | sign-off faults, run 43 |
+| Flat timing, every mode | slack >= 0 | setup +0.048 ns, hold +0.013 ns at FF | setup +0.018 ns, hold +0.013 ns at FF | `make flat-timing-fix`, run 43 |
+
 ## Closed and open
 
-Closed: release 1.4.1, with SIGNOFF PASS on the 1.4 slice and the 1.4.1
+Closed: release 1.5, with both functional faults of 1.0 to 1.4.1 fixed
+at their causes and tested by the 1.5 bench (which fails on the 1.4.1 RTL
+and on each fix undone), SIGNOFF PASS on the 1.4 slice and the 1.5 top,
+the equivalence proof, every own check and the flat timing passing, and
+the 1.0 to 1.4 GDS equal to their releases, from one `make signoff` on a
+fresh clone (run 43, commit 556b709); release 1.4.1, with SIGNOFF PASS on the 1.4 slice and the 1.4.1
 top, `frozen` passing on the held layers of both stages, both equivalence
 proofs, every own check and the flat timing passing, and the 1.0 to 1.4 GDS
 equal to their releases, from one `make signoff` on a fresh clone (run 41,
@@ -566,6 +684,24 @@ three `apb_clk` cycles in both specifications.
 
 Open, each with its reason:
 
+* The 1.5 estimate is an estimate: in 20,000 random blocks 41 decisions
+  differ from the float64 test, all within 0.131 of log2 of the threshold,
+  and the chase still leaves 16 of 1,000 random 8 x 8 B with exponents
+  within +-20 off by more than 1e-4 relative (458 in 1.4.1), 4 of them with
+  a singular value below the FP32 range and the rest with condition
+  numbers from 2^23 to 2^91 (run 42). LAPACK's other safeguards (its own
+  convergence test on the recurrence and its choice of chase direction)
+  were not taken, since they would change the chase beyond the two fixes.
+* The estimate's verdict (`smin_block_max` to `smin_zero`) was the least
+  setup path of the second 1.5 layout, with 47.6 ps at SS; the released
+  layout's least is 54.7 ps on the FMA (run 42).
+* The first beat of a problem committed during the one before finds its
+  size registers written in the same cycle, with no cycle to spare (design
+  review, section 11).
+* The 1.4.1 top is not rebuilt by this checkout, so its GDS (913cd059) is
+  not in `flow/released_gds.sha256`; it is checked at commit 8b4377e.
+  The 1.5 GDS is added by the next release, as 1.5 could not add 1.4.1's.
+
 * After 1.4.1, 20 registers near the input stream lie more than 30 um from
   a complete spare cluster (farthest 34.36 um, `u_axis_rx.in_data[16]`),
   since the fix used the four clusters there; the spare check reports the
@@ -592,8 +728,8 @@ Open, each with its reason:
   RTL with the tie cells replaced by a constant is met with 6 ps. Why the
   estimate takes that path was not traced; the layout meets the period and
   sign-off judges it.
-* `make signoff-all`, every release in full, was not run with 1.4 or
-  1.4.1; it last ran for 1.0 to 1.3 as run 35 at commit 264cd1c (122.6
+* `make signoff-all`, every release in full, was not run with 1.4, 1.4.1
+  or 1.5; it last ran for 1.0 to 1.3 as run 35 at commit 264cd1c (122.6
   minutes).
 
 * The 1.3 top's setup margin at SS is 17.6 ps (`core_rst_n` through the
@@ -653,7 +789,7 @@ Open, each with its reason:
   is written from the RTL change, not derived. The proof of the 1.1
   netlist against the patched RTL would fail if it missed one, and it
   passed.
-* Releases 1.2, 1.3, 1.4 and 1.4.1 have no tag; each is named by its
+* Releases 1.2, 1.3, 1.4, 1.4.1 and 1.5 have no tag; each is named by its
   commit in the table at the top.
 * Release 1.2 gates only the register file clocks. Run 29 found the other
   parts that a further fix could reach: the top's own registers not behind
@@ -675,21 +811,22 @@ Open, each with its reason:
 
 | Document | Contents |
 | --- | --- |
-| `doc/spec.rst` | Block specification: function, units, arithmetic, cycle budgets, clocks, test, floorplan, releases 1.1 to 1.4.1 |
+| `doc/spec.rst` | Block specification: function, units, arithmetic, cycle budgets, clocks, test, floorplan, releases 1.1 to 1.5 |
 | `doc/interface.rst` | Ports, streams, APB registers, chain beats, meeting requests, resets, BIST |
-| `doc/design_review.rst` | Review findings with their fixes and covering runs, those of the 1.1 interrupt, the 1.2 clock gating, the 1.3 grade, the 1.4 spare cells and the 1.4.1 metal ECO included |
+| `doc/design_review.rst` | Review findings with their fixes and covering runs, those of the 1.1 interrupt, the 1.2 clock gating, the 1.3 grade, the 1.4 spare cells, the 1.4.1 metal ECO and the 1.5 fixes included |
 | `doc/checks.rst` | The project's own checks of targets that sign-off does not measure |
 | `runs/` | Table of runs (`runs.csv`) and a record of each run that decided something |
-| `results/` | Hand-off results: scan shift and BIST simulations, flat timing of 1.0 (generated by `make results`), of 1.3 in `release_1.3/` (`make results-fast`), of 1.4 in `release_1.4/` (`make results-spare`, run 38) and of 1.4.1 in `release_1.4.1/` (`make results-metal`, run 41); the sign-off power figures of the released 1.2, 1.3 and 1.4 levels that `make handoff` takes (`*_signoff.json`, written by `scripts/signoff_figures.py` from runs 35 and 38) |
-| `eco/` | Release 1.1: the patch on the 1.0 sources and the list of 1.0 registers whose logic it changes; release 1.2: the patch on the 1.1 sources; release 1.3: the patch on the 1.2 sources; release 1.4: the patch on the 1.3 sources; release 1.4.1: the patch on the 1.4 sources (its pin list is `flow/ulithi_svd_metal/eco.tsv`) |
+| `results/` | Hand-off results: scan shift and BIST simulations, flat timing of 1.0 (generated by `make results`), of 1.3 in `release_1.3/` (`make results-fast`), of 1.4 in `release_1.4/` (`make results-spare`, run 38) and of 1.4.1 in `release_1.4.1/` (`make results-metal` at commit 8b4377e, run 41) and of 1.5 in `release_1.5/` (`make results-fix`, run 43); the sign-off power figures of the released 1.2, 1.3 and 1.4 levels that `make handoff` takes (`*_signoff.json`, written by `scripts/signoff_figures.py` from runs 35 and 38) |
+| `eco/` | Release 1.1: the patch on the 1.0 sources and the list of 1.0 registers whose logic it changes; release 1.2: the patch on the 1.1 sources; release 1.3: the patch on the 1.2 sources; release 1.4: the patch on the 1.3 sources; release 1.4.1: the patch on the 1.4 sources (its pin list is `flow/ulithi_svd_metal/eco.tsv`); release 1.5: the patch on the 1.4.1 sources |
+| `tests/cases_fix/` | The 1.5 bench's own cases, written by `model/gen_cases.py --fix` |
 | `tests/unit/` | Unit benches of `bd_ram`'s write order and the macro wrappers' write edge, and their runner (`make test-units`) |
 | `tools/README.rst` | Tool versions and which tool runs each step |
 
 ## Building and testing
 
 The test command is `make test`. It runs the benches of both levels, of
-the 1.1 top, of both levels of 1.2, 1.3 and 1.4 and of the 1.4.1 top, on
-their patched sources,
+the 1.1 top, of both levels of 1.2, 1.3 and 1.4 and of the 1.4.1 and 1.5
+tops, on their patched sources,
 through the sign-off command, and `make test-units`: two unit benches
 (`tests/unit/`) on the 1.0 and 1.3 sources, one that watches `bd_ram`'s
 macro pins for the held write of block specification section 3.7 and one
@@ -697,63 +834,66 @@ that checks that both macro wrappers write at the clock's rising edge, and
 the same benches on three wrong copies of the 1.3 sources, which they must
 reject (`doc/checks.rst`, section 6).
 
-`make signoff` signs off the newest release, 1.4.1, in full and checks that
-every earlier release still builds as released. It builds both levels of
-1.0 from RTL to GDS and hand-off views (`gds-slice`, `views-slice`,
-`gds-top`, `views-top`), the 1.1 top by its ECO on the 1.0 top
-(`gds-irq`, `views-irq`), both levels of 1.2, 1.3 and 1.4 from synthesis,
-and compares the 1.0 to 1.4 GDS with the released checksums in
-`flow/released_gds.sha256` (`check-released`). It then makes the 1.4.1 top
-from the 1.4 top's final database: the revision stage, judged alone by
-`signoff run --only frozen` (`check-revision-metal`), the fix, fill and
-GDS and the views (`gds-top-metal`, `views-top-metal`). It proves the 1.4
-slice and the 1.4.1 top equal to their RTL, checks the 1.4 floorplans,
-runs the sign-off command on the 1.4 slice and then the 1.4.1 top, and
-runs the project's own checks of 1.4.1 (`make checks-metal`: scan shift
-through every chain, four-state reset, latency, memory read cycle, SLVT
-share, BIST and the spare check against the pin list) and the top's flat
-timing with its eight slices in every mode at SS and FF with extracted
-parasitics (`make flat-timing-metal`). Each step runs with its own log in
+`make signoff` signs off the newest release, 1.5, in full and checks that
+every earlier release that this checkout builds still builds as released.
+It builds both levels of 1.0 from RTL to GDS and hand-off views
+(`gds-slice`, `views-slice`, `gds-top`, `views-top`), the 1.1 top by its
+ECO on the 1.0 top (`gds-irq`, `views-irq`), both levels of 1.2, 1.3 and
+1.4 from synthesis, and compares the 1.0 to 1.4 GDS with the released
+checksums in `flow/released_gds.sha256` (`check-released`). It then lays
+the 1.5 top out from synthesis with the 1.4 slice (`gds-top-fix`,
+`views-top-fix`), proves the 1.4 slice and the 1.5 top equal to their RTL,
+checks the floorplans, runs the sign-off command on the 1.4 slice and then
+the 1.5 top, and runs the project's own checks of 1.5 (`make checks-fix`:
+scan shift through every chain, four-state reset, latency, memory read
+cycle, SLVT share, BIST and the spare check) and the top's flat timing
+with its eight slices in every mode at SS and FF with extracted parasitics
+(`make flat-timing-fix`). Each step runs with its own log in
 `build/signoff/logs/`, a failed step never stops the later ones, and the
 target fails if any step fails. It ends with a summary that names the
 commit, both verdicts and each check's result
 (`build/signoff/logs/summary.txt`). From an empty `build/` it took
-85.9 minutes on 4 layout threads and 8 sign-off jobs (run 41), of which
-the layouts of 1.0 to 1.4 took 22.7 minutes, the two 1.4.1 stages with
-their GDS and views 3.2 and the 1.4.1 top's sign-off 40.5.
+«MINUTES» minutes on 4 layout threads and 8 sign-off jobs (run 43). The
+1.4.1 top, a metal-only change of 1.4 that 1.5 does not build on, is made
+and signed off by `make signoff` at commit 8b4377e (run 41, 85.9
+minutes), whose Makefile still includes its stages.
 
-`make signoff-all` is the whole sign-off of every release: all layouts and
-released GDS, the 1.4.1 stages, all nine equivalence proofs and four
-floorplan checks, the sign-off of all ten configurations (the 1.4 slice
-first, then three lanes side by side: 1.0 and 1.1; 1.2 then the 1.4 top;
-1.3 then the 1.4.1 top), each slice before its top, and every top's own
+`make signoff-all` is the whole sign-off of every release that this
+checkout builds: all layouts and released GDS, all nine equivalence proofs
+and five floorplan checks, the sign-off of all ten configurations (the 1.4
+slice first, then three lanes side by side: 1.0 and 1.1; 1.2 then the 1.4
+top; 1.3 then the 1.5 top), each slice before its top, and every top's own
 checks and flat timing (`make checks`, `checks-irq`, `checks-gated`,
-`checks-fast`, `checks-spare`, `checks-metal` and the matching
+`checks-fast`, `checks-spare`, `checks-fix` and the matching
 `flat-timing*`). It last ran for 1.0 to 1.3, before 1.4 was added, as run
 35 at commit 264cd1c (122.6 minutes, three top sign-offs side by side at up
-to 45 of 47 GB). With 1.4 and 1.4.1 it has not run.
+to 45 of 47 GB). With 1.4 and 1.5 it has not run.
 
 `make handoff` gathers the views for chip integration into
 `build/handoff/` with a manifest (`doc/integration.rst`, section 1), the 1.1
 top's in `build/handoff/release_1.1/` (section 11), both 1.2 levels' in
 `build/handoff/release_1.2/` (section 12), both 1.3 levels' in
 `build/handoff/release_1.3/` (section 13), both 1.4 levels' with their
-spare maps in `build/handoff/release_1.4/` (section 14), the 1.4.1 top's
-with its spare map and ECO record in `build/handoff/release_1.4.1/`
-(section 15), and
-`make results RESULTS_RUN=N` writes the hand-off results into `results/`
-(`make results-fast`, `make results-spare` and `make results-metal` those
-of 1.3, 1.4 and 1.4.1 into `results/release_1.3/`, `results/release_1.4/`
-and `results/release_1.4.1/`). The typical views of the released 1.2, 1.3
-and 1.4 levels take their workload power from the committed figures of
-their release runs, and those of the 1.4 slice and 1.4.1 top from this
-checkout's `make signoff`, so a fresh clone needs nothing copied in.
+spare maps in `build/handoff/release_1.4/` (section 14) and the 1.5 top's
+with its spare map in `build/handoff/release_1.5/` (section 16). The 1.4.1
+hand-off, with its ECO record, is written at commit 8b4377e, and its
+results are in `results/release_1.4.1/`. `make results RESULTS_RUN=N`
+writes the hand-off results into `results/` (`make results-fast`, `make
+results-spare` and `make results-fix` those of 1.3, 1.4 and 1.5 into
+`results/release_1.3/`, `results/release_1.4/` and `results/release_1.5/`).
+The typical views of the released 1.2, 1.3 and 1.4 levels take their
+workload power from the committed figures of their release runs, and those
+of the 1.4 slice and 1.5 top from this checkout's `make signoff`, so a
+fresh clone needs nothing copied in.
 `make place-slice` and `make place-top` take each level from RTL to
 placement. Results go to `build/`, which may be a link to a cache folder; a
 stage is redone when the content of its inputs changes, not their dates.
 
-CI (`.ci/run`) checks that the 1.1, 1.2, 1.3, 1.4 and 1.4.1 patches apply, runs the
-benches of every release and the unit benches (`make test`),
+CI (`.ci/run`) checks that the 1.1, 1.2, 1.3, 1.4, 1.4.1 and 1.5 patches
+apply, runs the benches of every release and the unit benches (`make
+test`), regenerates the 1.5 cases and estimate tables from the model and
+compares them with the committed ones, runs the estimate's check and its
+skewed table,
 the slice's coverage and mutant checks, both levels to placement with the
 slice's proof and the early sign-off checks, and the project's checks on
 their bad inputs. The top's coverage and mutants left CI, since every top
@@ -775,18 +915,17 @@ Both levels' GDS and views are built by `make signoff` alone.
 The project needs these installed tools:
 
 * `signoff`, the sign-off command, which judges both levels, the 1.1
-  top, both levels of 1.2, 1.3 and 1.4 and the 1.4.1 top
-  (`signoff/ulithi_svd_metal.toml`, with
-  `signoff/ulithi_svd_metal_revision.toml` for its revision stage;
-  `signoff/svd_slice.toml`,
+  top, both levels of 1.2, 1.3 and 1.4 and the 1.5 top
+  (`signoff/ulithi_svd_fix.toml`; `signoff/svd_slice.toml`,
   `signoff/ulithi_svd.toml`, `signoff/ulithi_svd_irq.toml`,
   `signoff/svd_slice_gated.toml`, `signoff/ulithi_svd_gated.toml`,
   `signoff/svd_slice_fast.toml`, `signoff/ulithi_svd_fast.toml`,
-  `signoff/svd_slice_spare.toml`, `signoff/ulithi_svd_spare.toml`). Only its
-  SIGNOFF PASS counts as signed off.
+  `signoff/svd_slice_spare.toml`, `signoff/ulithi_svd_spare.toml`; the
+  1.4.1 configurations `signoff/ulithi_svd_metal*.toml` run at commit
+  8b4377e). Only its SIGNOFF PASS counts as signed off.
 * OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
   Yosys, Verilator and KLayout.
 * The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`. Only `tools/` names them.
 * Python 3 with NumPy for the model (`model/`), and `patch`, which applies
-  the 1.1, 1.2, 1.3, 1.4 and 1.4.1 patches.
+  the 1.1, 1.2, 1.3, 1.4, 1.4.1 and 1.5 patches.
