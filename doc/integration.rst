@@ -961,7 +961,8 @@ M4 and the vias V1 to V3, and the 1.4 slice is used as built. The views of
 the top are a separate set beside those of 1.4 in the hand-off, in
 ``build/handoff/release_1.4.1/``, with a manifest, in the same form as the
 1.4 views (section 14.3). The views of 1.4 and of the earlier releases stay
-as they were.
+as they were. The 1.4.1 views are written by ``make handoff`` at commit
+8b4377e, since later checkouts no longer build the 1.4.1 top.
 
 15.1 What changes
 -----------------

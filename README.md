@@ -723,7 +723,7 @@ Open, each with its reason:
   the channels and the `m_axis_tdata` output buffers can lie more than
   30 um from a cluster (design review, finding 45).
 * Synthesis's own estimate of the 1.4 and 1.4.1 tops reads the period
-  missed by 60 ps on the path from `test_mode` through the instantiated
+  missed by 60 ps (1.5: 59 ps) on the path from `test_mode` through the instantiated
   reset bypass cells. Run 39 showed that the tie cells cause it: the same
   RTL with the tie cells replaced by a constant is met with 6 ps. Why the
   estimate takes that path was not traced; the layout meets the period and
