@@ -66,4 +66,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,no
 42_release_1_5_layout,2026-12-25,ulithi_svd_fix,route,0.038,0.000,0.013,,0,,,b4c399c,second layout: own spare check failed (two spares moved up to 3.49 um from their centroid; reach 33.25 um)
 42_release_1_5_layout,2026-12-25,ulithi_svd_fix,signoff,0.048,0.000,0.013,,0,6757,29723,74aedb1,second layout: SIGNOFF PASS (31; record written); worst setup smin_block_max to smin_zero
 42_release_1_5_layout,2026-12-25,ulithi_svd_fix,route,0.050,0.000,0.013,,0,,,4fee436,spares FIRM from the clock tree stage: 48 clusters within 2.05 um; reach 18.28 um; GDS 2daee8f4
-42_release_1_5_layout,2026-12-25,ulithi_svd_fix,signoff,0.055,0.000,0.013,,0,6774,29723,556b709,working build: SIGNOFF PASS (31; record written); 128.42 mW; mutants 26 of 30; checks-fix and flat timing pass (+0.048 ns)
+42_release_1_5_layout,2026-12-25,ulithi_svd_fix,signoff,0.055,0.000,0.013,,0,6774,29723,556b709,working build: SIGNOFF PASS (31; record written); 128.42 mW; mutants 26 of 30; checks-fix and flat timing pass (+0.055 ns)
+43_release_1_5_signed_off,2026-12-25,svd_slice_spare,signoff,0.072,0.000,0.013,,0,2010,11011,556b709,make signoff from a fresh clone (73 min): every step passed; 1.0 to 1.4 GDS as released; SIGNOFF PASS (31)
+43_release_1_5_signed_off,2026-12-25,ulithi_svd_fix,signoff,0.055,0.000,0.013,,0,6774,29723,556b709,make signoff from a fresh clone: SIGNOFF PASS (32; record 18 of 18); GDS 2daee8f4 as run 42; checks-fix and flat timing (+0.055 ns) pass; make handoff with nothing copied in

@@ -163,7 +163,7 @@ or 1.5.
 
 Release 1.5 is signed off too. From a fresh clone with an empty `build/`,
 `make signoff` of commit 556b709 ended with every step passing (run 43,
-«MINUTES» minutes): the 1.0 to 1.4 GDS came out byte for byte as released,
+73 minutes): the 1.0 to 1.4 GDS came out byte for byte as released,
 the 1.5 top was laid out from its synthesis with the 1.4 slice and proved
 equal to the 1.5 RTL, the floorplan check passed, SIGNOFF PASS on the 1.4
 slice (31 checks) and the 1.5 top (32, both new sign-off faults caught by
@@ -643,7 +643,7 @@ The 1.5 targets against run 43 are given in the following table, with the
 | Coverage, lines / branches | 90% | 98.79% / 96.18% | 98.66% / 95.4% | sign-off, run 43 |
 | Mutants, all / control | 85% / 70% | 86.7% / 85% | 86.7% / 85% | sign-off, run 43 |
 | Faults, both fixes undone | bench fails | caught (23 and 40 errors) | . | sign-off faults, run 43 |
-| Flat timing, every mode | slack >= 0 | setup +0.048 ns, hold +0.013 ns at FF | setup +0.018 ns, hold +0.013 ns at FF | `make flat-timing-fix`, run 43 |
+| Flat timing, every mode | slack >= 0 | setup +0.055 ns, hold +0.013 ns at FF | setup +0.018 ns, hold +0.013 ns at FF | `make flat-timing-fix`, run 43 |
 
 ## Closed and open
 
@@ -853,7 +853,7 @@ with its eight slices in every mode at SS and FF with extracted parasitics
 target fails if any step fails. It ends with a summary that names the
 commit, both verdicts and each check's result
 (`build/signoff/logs/summary.txt`). From an empty `build/` it took
-«MINUTES» minutes on 4 layout threads and 8 sign-off jobs (run 43). The
+73 minutes on 4 layout threads and 8 sign-off jobs (run 43). The
 1.4.1 top, a metal-only change of 1.4 that 1.5 does not build on, is made
 and signed off by `make signoff` at commit 8b4377e (run 41, 85.9
 minutes), whose Makefile still includes its stages.
