@@ -698,6 +698,16 @@ Open, each with its reason:
 * The first beat of a problem committed during the one before finds its
   size registers written in the same cycle, with no cycle to spare (design
   review, section 11).
+* The 1.5 bench's "commit in the chase" case for the 40 x 1 problem starts
+  the commit write in the chase but finishes it in the unload, since that
+  chase (about 42 cycles) is shorter than an APB write (about 60); the
+  8 x 5 problem's chase case does complete in the chase. On the 1.4.1 RTL
+  the wide-range cases are stopped by the bench's bounded wait (100
+  sweeps' worth) rather than by their limit of 1000, so that run reports a
+  time-out, not `LIMIT` (run 42).
+* The 1.5 bench's output check reports the first four wrong beats of a
+  problem and then a count, in every run, so a failing run's log is
+  shorter than in 1.4.1; passing runs are unchanged.
 * The 1.4.1 top is not rebuilt by this checkout, so its GDS (913cd059) is
   not in `flow/released_gds.sha256`; it is checked at commit 8b4377e.
   The 1.5 GDS is added by the next release, as 1.5 could not add 1.4.1's.
